@@ -1,0 +1,17 @@
+// simulation model of the kit's integrated clock gate: enable latched while the clock is low
+module ICGx1_ASAP7_75t_L (
+  input  wire CLK,
+  input  wire ENA,
+  input  wire SE,
+  output wire GCLK
+);
+
+  reg enable_latched;
+
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latched = ENA | SE;
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
