@@ -1,0 +1,151 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Every finding below had a failing case, and the plan carries
+its fix. A bench run is named by its case (``tests/cases/NAME``), run by the
+testbench; other checks name their script or sign-off group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Ports ``l`` and ``l+8`` shared one accumulator: one layer with
+       x = 0.5 and weights 0.5 and 0.25 gave both ports 0.375, and the
+       second accumulator grew from RE to RE.
+     - high
+     - one accumulator per port in each lane, each cleared by its own first
+       term of the RE whatever the mask
+     - ``masks`` (two identical single-layer REs with distinct weights on
+       ``l`` and ``l+8``), ``sustained``
+   * - R2
+     - One gate per lane per lane time cut off an RE that occupies the lane
+       for 11 cycles, and the weight registers sat under that gate, so
+       reloads on zero REs never happened.
+     - high
+     - a gate per lane pipeline stage enabled by the token and mask at that
+       stage, and a separate gate on the weight registers driven by the
+       loader's write strobe
+     - ``masks`` (1111 to 0000 and back at PRB edges, subband 0 with the
+       last PRB empty), ``partial``, gate-level runs of sign-off
+   * - R3
+     - The first subband of a slot was reloaded before the swap was
+       decided: a late allocation left 384 REs on old weights, and after
+       reset X reached ``ant_tdata``.
+     - high
+     - the loader tracks half and subband with a valid flag that reset
+       clears; the swap is decided before the first RE and the sequencer
+       waits for the reload
+     - ``masks`` (alternating subband-0 user, first slot after reset),
+       ``alloc_order`` (late allocation), the four-state simulation
+   * - R4
+     - Records were updated in place: a report during the combiner's read
+       mixed old beams with new phases, and a long report overwrote 16
+       words before it was found bad.
+     - high
+     - 32 slots per store, publish at a good end only, passes hold a
+       snapshot of the pointers
+     - ``csi`` (report during the read of the same user, short and long
+       reports, source flip mid-message, sounding during a search)
+   * - R5
+     - Configuration took effect at an arbitrary cycle, and a ring reset
+       after an odd number of toggle applies loaded defaults.
+     - high
+     - four-phase handshake acting on the rising request, no apply from a
+       reset, new values at the next slot boundary
+     - ``ring_reset`` (after one and after two applies), ``config`` (mid-slot
+       applies take effect at the next ``ant_tuser`` beat)
+   * - R6
+     - Nothing tied the slot position to the layer stream, so a truncated
+       allocation or a reset in mid-symbol left the block one slot off.
+     - high
+     - slot marks in the layer stream, allocations carry their slot,
+       ``layer_tlast`` checked, zeros and resynchronization on a mismatch
+     - ``layer_sync``, ``compute_reset``
+   * - R7
+     - At 4 lanes half of each weight word reached no lane, and 5 to 7
+       lanes gave fractional lane times.
+     - high
+     - port ``p`` to lane ``p mod LANES``, ``ceil(16 / LANES)``
+       accumulators, lane time ``4 * ceil(16 / LANES)``
+     - ``tests/run_lanes.sh`` (sustained at 4 and 6 lanes, 16 and 12 cycles
+       per RE)
+   * - R8
+     - The cell ceiling allowed 255,000 synthesized cells, past what the
+       sign-off machine takes in one level.
+     - medium
+     - planned size 73,000 cells, bar 109,500
+     - sign-off group ``size`` on the synthesized netlist
+   * - R9
+     - The layer-buffer region was too narrow for two facing pairs, and the
+       lane region overfull.
+     - medium
+     - 95 um south-west region with 14 um channels; at least 9,800 um2 for
+       the lanes
+     - ``tests/check_floorplan.tcl``, global placement density
+   * - R10
+     - Idle power came to about 22% of sustained, from ungated allocation
+       tables, output stage and shadow registers.
+     - high
+     - every enabled register group is clock-gated; zero beats carry a flag
+     - power of ``idle``, ``partial`` and ``sustained`` on the routed
+       netlist
+   * - R11
+     - A tree balanced to the lane gates put the port registers about 75 ps
+       before the mean arrival.
+     - medium
+     - balance at the register clock pins, gated branches included
+     - sign-off group ``timing`` (port skew at SS and FF)
+   * - R12
+     - At 4 lanes a slot took 733,824 cycles against 705,000.
+     - high
+     - symbol mask, and zero REs every two cycles
+     - ``tests/run_lanes.sh`` (a 273-PRB slot with 12 data symbols at 4
+       lanes)
+   * - S1
+     - After an empty slot, a slot on the same half and subband reused the
+       weights of two slots earlier, because the loader compared only half
+       and subband.
+     - high
+     - every half swap clears the loader's valid flag
+     - ``masks`` (empty slot between two slots on one half and subband)
+   * - S2
+     - After a reset that lost the next allocation, the layer stream stayed
+       paired with the wrong slot, since it carried no slot number.
+     - high
+     - ``layer_tuser`` carries the slot number with the first beat of each
+       slot; older beats are dropped, a newer slot's data waits
+     - ``compute_reset``, ``layer_sync``
+   * - S3
+     - A second early allocation overwrote the one waiting for its slot.
+     - high
+     - ``csi_tready`` waits at an allocation header until the waiting half
+       is swapped in; an allocation for an output slot is dropped and
+       counted
+     - ``alloc_order``
+   * - S4
+     - A sounded user's second layer had no coefficients of its own and
+       could read a stale record.
+     - medium
+     - the search writes layer 1 as layer 0 with the second polarization
+       negated; each layer has its own present bit
+     - ``beams``
+   * - S5
+     - A search that ended after the source bit was switched published over
+       a newer report.
+     - medium
+     - the source bit is checked again at publish
+     - ``csi``
+   * - S6
+     - The search had no conjugation rule, so a channel with a phase slope
+       could be nulled.
+     - high
+     - the sounding vector is ``h`` with received signal ``sum(h*w)``, and
+       the search coefficient is ``sum(conj(h) conj(v))``
+     - ``beams`` (received power of a phase-slope channel)
