@@ -1,0 +1,983 @@
+module prc_beam_search (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+
+  input  logic        search_start,
+  input  logic [4:0]  search_user,
+  output logic        search_busy,
+  output logic        search_done,
+
+  output logic        ch_rd_req,
+  output logic [2:0]  ch_rd_word,
+  input  logic        ch_rd_valid,
+  input  logic [63:0] ch_rd_data,
+
+  output logic        rec_open,
+  input  logic        rec_opened,
+  output logic        rec_wr_req,
+  output logic [3:0]  rec_wr_word,
+  output logic [63:0] rec_wr_data,
+  input  logic        rec_wr_gnt,
+  output logic        rec_commit,
+  output logic [4:0]  rec_user
+);
+
+  localparam logic signed [19:0] THRESHOLD = 20'sd27146;
+
+  typedef enum logic [3:0] {
+    SEARCH_IDLE,
+    SEARCH_SCAN,
+    SEARCH_STRONGEST,
+    SEARCH_QUANTIZE_SECOND,
+    SEARCH_RECOMPUTE_FIRST,
+    SEARCH_QUANTIZE_FIRST,
+    SEARCH_WRITE,
+    SEARCH_COMMIT
+  } search_state_t;
+
+  search_state_t state;
+
+  logic       engine_on;
+  logic       engine_start;
+  logic [5:0] engine_items;
+  logic       drain_busy;
+  logic       select_busy;
+  logic       quantize_on;
+  logic       quantize_start;
+  logic       quantize_finish;
+  logic [3:0] write_word;
+  logic       opened;
+  logic       write_last;
+
+  assign write_last = rec_wr_req & rec_wr_gnt & (write_word == 4'd10);
+
+  // search sequence
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state <= SEARCH_IDLE;
+      search_busy <= 1'b0;
+      search_done <= 1'b0;
+      rec_commit <= 1'b0;
+      rec_open <= 1'b0;
+      opened <= 1'b0;
+      engine_start <= 1'b0;
+      engine_items <= '0;
+      quantize_start <= 1'b0;
+      write_word <= '0;
+    end else begin
+      engine_start <= 1'b0;
+      quantize_start <= 1'b0;
+      search_done <= 1'b0;
+      rec_commit <= 1'b0;
+      if (rec_opened) begin
+        rec_open <= 1'b0;
+        opened <= 1'b1;
+      end
+      case (state)
+        SEARCH_IDLE: begin
+          if (search_start) begin
+            state <= SEARCH_SCAN;
+            search_busy <= 1'b1;
+            rec_open <= 1'b1;
+            opened <= 1'b0;
+            engine_start <= 1'b1;
+            engine_items <= 6'd32;
+          end
+        end
+        SEARCH_SCAN: begin
+          if (!engine_start && !engine_on && !drain_busy && !select_busy) begin
+            state <= SEARCH_STRONGEST;
+            engine_start <= 1'b1;
+            engine_items <= 6'd2;
+          end
+        end
+        SEARCH_STRONGEST: begin
+          if (!engine_start && !engine_on && !drain_busy) begin
+            state <= SEARCH_QUANTIZE_SECOND;
+            quantize_start <= 1'b1;
+          end
+        end
+        SEARCH_QUANTIZE_SECOND: begin
+          if (quantize_finish) begin
+            state <= SEARCH_RECOMPUTE_FIRST;
+            engine_start <= 1'b1;
+            engine_items <= 6'd1;
+          end
+        end
+        SEARCH_RECOMPUTE_FIRST: begin
+          if (!engine_start && !engine_on) begin
+            state <= SEARCH_QUANTIZE_FIRST;
+            quantize_start <= 1'b1;
+          end
+        end
+        SEARCH_QUANTIZE_FIRST: begin
+          if (quantize_finish) begin
+            state <= SEARCH_WRITE;
+            write_word <= '0;
+          end
+        end
+        SEARCH_WRITE: begin
+          if (rec_wr_req && rec_wr_gnt)
+            write_word <= write_word + 4'd1;
+          if (write_last) begin
+            state <= SEARCH_COMMIT;
+            search_done <= 1'b1;
+            rec_commit <= 1'b1;
+          end
+        end
+        default: begin
+          state <= SEARCH_IDLE;
+          search_busy <= 1'b0;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == SEARCH_IDLE && search_start)
+      rec_user <= search_user;
+  end
+
+  // engine counters
+  logic [10:0] engine_count;
+  logic [10:0] engine_limit;
+  logic [10:0] engine_next;
+  logic        engine_on_next;
+
+  assign engine_limit = {engine_items, 5'd0};
+  assign engine_next = engine_start ? 11'd0 : engine_count + 11'd1;
+  assign engine_on_next = engine_start | (engine_on & (engine_count != engine_limit + 11'd14));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      engine_on <= 1'b0;
+      engine_count <= '0;
+    end else begin
+      engine_on <= engine_on_next;
+      if (engine_on_next)
+        engine_count <= engine_next;
+    end
+  end
+
+  // stage times: issue, product sum, port values, beam update
+  logic [10:0] issue_time;
+  logic [10:0] sum_time;
+  logic [10:0] port_time;
+  logic [10:0] port_time_next;
+  logic [10:0] update_time;
+  logic [10:0] update_time_next;
+  logic        issue_active;
+  logic        pair_enable;
+  logic        port_enable;
+  logic        update_enable;
+  logic        capture_enable;
+  logic [3:0]  capture_pair;
+
+  assign issue_time = engine_count - 11'd4;
+  assign sum_time = engine_count - 11'd6;
+  assign port_time = engine_count - 11'd10;
+  assign update_time = engine_count - 11'd11;
+  assign port_time_next = engine_next - 11'd10;
+  assign update_time_next = engine_next - 11'd11;
+  assign issue_active = engine_on & (issue_time < engine_limit);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pair_enable <= 1'b0;
+      port_enable <= 1'b0;
+      update_enable <= 1'b0;
+      capture_enable <= 1'b0;
+      capture_pair <= '0;
+    end else begin
+      pair_enable <= engine_on_next & (engine_next < engine_limit) & (engine_next[2:0] == 3'd3);
+      port_enable <= engine_on_next & (port_time_next < engine_limit) & (port_time_next[1:0] == 2'd0);
+      update_enable <= engine_on_next & (update_time_next < engine_limit + 11'd4);
+      capture_enable <= engine_on_next & (update_time_next < engine_limit + 11'd4)
+                      & (update_time_next[4:2] == 3'd0) & (update_time_next >= 11'd32);
+      for (int k = 0; k < 4; k++)
+        capture_pair[k] <= engine_on_next & (update_time_next < engine_limit + 11'd4)
+                         & (update_time_next[4:2] == 3'd0) & (update_time_next >= 11'd32)
+                         & (update_time_next[1:0] == 2'(k));
+    end
+  end
+
+  // channel words are read again for every item, two ports per word, two
+  // cycles ahead of the first port of the pair
+  logic [63:0] port_pair;
+  logic [31:0] port_head;
+  logic [31:0] port_hold;
+  logic        pair_clk;
+  logic        hold_clk;
+  logic        hold_enable;
+
+  assign ch_rd_req = engine_on & (engine_count < engine_limit) & (engine_count[2:0] == 3'd1);
+  assign ch_rd_word = engine_count[5:3];
+  assign port_head = issue_time[2] ? port_pair[63:32] : port_pair[31:0];
+  assign hold_enable = issue_active & (issue_time[1:0] == 2'd3);
+
+  prc_clock_gate u_pair_gate (
+    .clk       (clk),
+    .enable    (pair_enable),
+    .scan_en   (scan_en),
+    .gated_clk (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    port_pair <= ch_rd_data;
+  end
+
+  prc_clock_gate u_hold_gate (
+    .clk       (clk),
+    .enable    (hold_enable),
+    .scan_en   (scan_en),
+    .gated_clk (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    port_hold <= port_head;
+  end
+
+  // group of an item and the base phase of a port in it
+  logic [3:0] best_group;
+
+  function automatic logic [3:0] port_phase(input logic [3:0] group, input logic [2:0] port);
+    logic [3:0] phase;
+    phase = (port[0] ? {2'd0, group[1:0]} : 4'd0)
+          + (port[1] ? {1'd0, group[1:0], 1'd0} : 4'd0)
+          + (port[2] ? {1'd0, group[3:2], 1'd0} : 4'd0);
+    return phase;
+  endfunction
+
+  logic [3:0] issue_group;
+  logic [3:0] issue_phase;
+  logic [3:0] port_group;
+  logic [3:0] port_phase_now;
+
+  assign issue_group = (engine_items == 6'd32) ? issue_time[9:6] : best_group;
+  assign issue_phase = port_phase(issue_group, issue_time[4:2]);
+  assign port_group = (engine_items == 6'd32) ? port_time[9:6] : best_group;
+  assign port_phase_now = port_phase(port_group, port_time[4:2]);
+
+  // one multiplier: hI*vI, hQ*vQ, hI*vQ, hQ*vI with v = COS/SIN of the phase mod 4
+  logic               engine_clk;
+  logic signed [15:0] table_cosine;
+  logic signed [15:0] table_sine;
+  logic signed [15:0] multiplicand;
+  logic signed [15:0] multiplier;
+  logic signed [31:0] product;
+  logic signed [32:0] sum_re;
+  logic signed [32:0] sum_im;
+
+  prc_clock_gate u_engine_gate (
+    .clk       (clk),
+    .enable    (engine_on),
+    .scan_en   (scan_en),
+    .gated_clk (engine_clk)
+  );
+
+  prc_trig_table u_port_table (
+    .phase  ({2'd0, issue_phase[1:0]}),
+    .cosine (table_cosine),
+    .sine   (table_sine)
+  );
+
+  // the conjugate is summed directly: re = hI*vI - hQ*vQ,
+  // im = -hI*vQ - hQ*vI, the negation as an inverted product and a carry in
+  logic signed [32:0] sum_next;
+  logic               sum_negate;
+
+  assign sum_negate = (sum_time[1:0] != 2'd0);
+  assign sum_next = (sum_time[0] ? (sum_time[1] ? sum_im : sum_re) : 33'sd0)
+                  + (33'(product) ^ {33{sum_negate}}) + 33'(sum_negate);
+
+  always_ff @(posedge engine_clk) begin
+    multiplicand <= issue_time[0] ? $signed(port_head[31:16]) : $signed(port_head[15:0]);
+    multiplier <= (issue_time[1] ^ issue_time[0]) ? table_sine : table_cosine;
+    product <= multiplicand * multiplier;
+    if (sum_time[1])
+      sum_im <= sum_next;
+    else
+      sum_re <= sum_next;
+  end
+
+  // port values, held for the four update cycles of the port: the conjugate
+  // product, and for phases 0 mod 4 the conjugate times 32768 (port_wide)
+  // beside the multiplier's conjugate times 32767 (port_narrow)
+  logic               port_clk;
+  logic signed [32:0] port_wide_re;
+  logic signed [32:0] port_wide_im;
+  logic signed [32:0] port_narrow_re;
+  logic signed [32:0] port_narrow_im;
+  logic               port_axis;
+  logic [1:0]         port_quarter;
+  logic [1:0]         port_n1;
+  logic               port_n2;
+
+  prc_clock_gate u_port_gate (
+    .clk       (clk),
+    .enable    (port_enable),
+    .scan_en   (scan_en),
+    .gated_clk (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_axis <= (port_phase_now[1:0] == 2'd0);
+    port_quarter <= port_phase_now[3:2];
+    port_n1 <= port_time[3:2];
+    port_n2 <= port_time[4];
+    port_narrow_re <= sum_re;
+    port_narrow_im <= sum_im;
+    if (port_phase_now[1:0] == 2'd0) begin
+      port_wide_re <= 33'($signed(port_hold[15:0])) <<< 15;
+      port_wide_im <= -(33'($signed(port_hold[31:16])) <<< 15);
+    end else begin
+      port_wide_re <= sum_re;
+      port_wide_im <= sum_im;
+    end
+  end
+
+  // beam ring: eight accumulators, two updated per cycle at the head
+  logic signed [35:0] beam_re [8];
+  logic signed [35:0] beam_im [8];
+  logic signed [35:0] beam_new_re [2];
+  logic signed [35:0] beam_new_im [2];
+  logic               update_first;
+  logic               beam_clk;
+
+  assign update_first = (update_time[4:2] == 3'd0);
+
+  // x * j^-turn: swap for odd turns, negate re for turns 2, 3 and im for
+  // turns 1, 2, each as an inverted operand and a carry in
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      logic [2:0]         beam;
+      logic [1:0]         turn;
+      logic signed [35:0] value_re;
+      logic signed [35:0] value_im;
+      logic signed [35:0] swapped_re;
+      logic signed [35:0] swapped_im;
+      logic               negate_re;
+      logic               negate_im;
+
+      beam = {update_time[1:0], 1'(k)};
+      turn = port_quarter
+           + (port_n1[0] ? beam[1:0] : 2'd0)
+           + (port_n1[1] ? {beam[0], 1'b0} : 2'd0)
+           + (port_n2 ? {beam[2], 1'b0} : 2'd0);
+      if (port_axis && !turn[1]) begin
+        value_re = 36'(port_narrow_re);
+        value_im = 36'(port_narrow_im);
+      end else begin
+        value_re = 36'(port_wide_re);
+        value_im = 36'(port_wide_im);
+      end
+      swapped_re = turn[0] ? value_im : value_re;
+      swapped_im = turn[0] ? value_re : value_im;
+      negate_re = turn[1];
+      negate_im = turn[1] ^ turn[0];
+      beam_new_re[k] = (update_first ? 36'sd0 : beam_re[k]) + (swapped_re ^ {36{negate_re}}) + 36'(negate_re);
+      beam_new_im[k] = (update_first ? 36'sd0 : beam_im[k]) + (swapped_im ^ {36{negate_im}}) + 36'(negate_im);
+    end
+  end
+
+  prc_clock_gate u_beam_gate (
+    .clk       (clk),
+    .enable    (update_enable),
+    .scan_en   (scan_en),
+    .gated_clk (beam_clk)
+  );
+
+  always_ff @(posedge beam_clk) begin
+    for (int k = 0; k < 6; k++) begin
+      beam_re[k] <= beam_re[k + 2];
+      beam_im[k] <= beam_im[k + 2];
+    end
+    beam_re[6] <= beam_new_re[0];
+    beam_im[6] <= beam_new_im[0];
+    beam_re[7] <= beam_new_re[1];
+    beam_im[7] <= beam_new_im[1];
+  end
+
+  // coefficients cI, cQ = sum >>> 16 of the finished item, written by beam
+  // pair, so that the drain can read a beam until the next item overwrites it
+  logic [39:0] coefficient [8];
+
+  for (genvar k = 0; k < 4; k++) begin : g_coefficient
+    logic        coefficient_clk;
+    logic [79:0] pair_value;
+
+    prc_clock_gate u_coefficient_gate (
+      .clk       (clk),
+      .enable    (capture_pair[k]),
+      .scan_en   (scan_en),
+      .gated_clk (coefficient_clk)
+    );
+
+    always_ff @(posedge coefficient_clk) begin
+      pair_value <= {beam_im[1][35:16], beam_re[1][35:16], beam_im[0][35:16], beam_re[0][35:16]};
+    end
+
+    assign coefficient[2 * k] = pair_value[39:0];
+    assign coefficient[2 * k + 1] = pair_value[79:40];
+  end
+
+  // drain: power of each captured coefficient, one every four cycles
+  logic [5:0]  finished_item;
+  logic        drain_begin;
+  logic        drain_second;
+  logic [3:0]  drain_group;
+  logic        drain_on;
+  logic [4:0]  drain_count;
+  logic [39:0] candidate;
+  logic [3:0]  drain_tag_valid;
+  logic [3:0]  drain_tag_second;
+  logic [2:0]  drain_tag_beam [4];
+
+  assign finished_item = update_time[10:5] - 6'd1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drain_begin <= 1'b0;
+      drain_on <= 1'b0;
+      drain_count <= '0;
+      drain_tag_valid <= '0;
+    end else begin
+      drain_begin <= capture_enable & (update_time[1:0] == 2'd3) & (state != SEARCH_RECOMPUTE_FIRST);
+      if (drain_begin) begin
+        drain_on <= 1'b1;
+        drain_count <= '0;
+      end else if (drain_on) begin
+        drain_count <= drain_count + 5'd1;
+        if (drain_count == 5'd28)
+          drain_on <= 1'b0;
+      end
+      drain_tag_valid <= {drain_tag_valid[2:0], drain_on & (drain_count[1:0] == 2'd0)};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture_enable & (update_time[1:0] == 2'd3)) begin
+      drain_second <= finished_item[0];
+      drain_group <= (engine_items == 6'd32) ? finished_item[4:1] : best_group;
+    end
+    drain_tag_beam[0] <= drain_count[4:2];
+    drain_tag_second <= {drain_tag_second[2:0], drain_second};
+    for (int k = 1; k < 4; k++)
+      drain_tag_beam[k] <= drain_tag_beam[k - 1];
+  end
+
+  assign drain_busy = drain_begin | drain_on | (|drain_tag_valid);
+
+  // one read port on the coefficients, for the drain and the quantizer
+  logic [2:0]  select_beam;
+  logic [39:0] selected;
+  logic        candidate_clk;
+
+  assign select_beam = quantize_on ? chosen[quantize_slot[1:0]]
+                     : (drain_tag_valid[0] ? drain_tag_beam[0] : drain_count[4:2]);
+  assign selected = coefficient[select_beam];
+
+  prc_clock_gate u_candidate_gate (
+    .clk       (clk),
+    .enable    (drain_tag_valid[0]),
+    .scan_en   (scan_en),
+    .gated_clk (candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk) begin
+    candidate <= selected;
+  end
+
+  // squarer and its accumulator, shared by the drain and the quantizer
+  logic               square_on;
+  logic               square_clk;
+  logic signed [19:0] square_operand;
+  logic signed [19:0] operand_next;
+  logic [38:0]        square;
+  logic signed [41:0] accumulator;
+  logic [1:0]         accumulate_action;
+
+  localparam logic [1:0] ACTION_HOLD = 2'd0;
+  localparam logic [1:0] ACTION_LOAD = 2'd1;
+  localparam logic [1:0] ACTION_ADD = 2'd2;
+  localparam logic [1:0] ACTION_SUBTRACT = 2'd3;
+
+  assign square_on = drain_busy | quantize_on;
+
+  prc_clock_gate u_square_gate (
+    .clk       (clk),
+    .enable    (square_on),
+    .scan_en   (scan_en),
+    .gated_clk (square_clk)
+  );
+
+  logic signed [39:0] square_full;
+
+  assign square_full = square_operand * square_operand;
+
+  always_ff @(posedge square_clk) begin
+    square_operand <= operand_next;
+    square <= square_full[38:0];
+    if (accumulate_action != ACTION_HOLD)
+      accumulator <= accumulate_next;
+  end
+
+  logic signed [41:0] accumulate_next;
+  logic               accumulate_negate;
+
+  assign accumulate_negate = (accumulate_action == ACTION_SUBTRACT);
+  assign accumulate_next = ((accumulate_action == ACTION_LOAD) ? 42'sd0 : accumulator)
+                         + (42'(square) ^ {42{accumulate_negate}}) + 42'(accumulate_negate);
+
+  logic [37:0] power_value;
+
+  assign power_value = accumulator[37:0];
+
+  // strongest coefficient of the chosen beams
+  logic [37:0] strongest_power;
+  logic [39:0] strongest;
+  logic [7:0]  best_mask;
+  logic        strongest_take;
+
+  assign strongest_take = drain_tag_valid[3] & (state == SEARCH_STRONGEST)
+                        & best_mask[drain_tag_beam[3]] & (power_value > strongest_power);
+
+  always_ff @(posedge clk) begin
+    if (state == SEARCH_SCAN) begin
+      strongest_power <= '0;
+      strongest <= '0;
+    end else if (strongest_take) begin
+      strongest_power <= power_value;
+      strongest <= candidate;
+    end
+  end
+
+  // first polarization powers, oldest at index 0
+  logic [37:0] first_power [8];
+  logic        first_clk;
+  logic        first_shift;
+
+  assign first_shift = drain_tag_valid[3] & (state == SEARCH_SCAN);
+
+  prc_clock_gate u_first_gate (
+    .clk       (clk),
+    .enable    (first_shift),
+    .scan_en   (scan_en),
+    .gated_clk (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    for (int k = 0; k < 7; k++)
+      first_power[k] <= first_power[k + 1];
+    first_power[7] <= power_value;
+  end
+
+  // four strongest beams of the group, kept sorted by a ring pass per beam
+  logic [38:0] rank_power [4];
+  logic [2:0]  rank_beam  [4];
+  logic [3:0]  rank_valid;
+  logic [38:0] carry_power;
+  logic [2:0]  carry_beam;
+  logic        carry_valid;
+  logic        insert_on;
+  logic [1:0]  insert_step;
+  logic        insert_last;
+  logic        total_on;
+  logic [1:0]  total_step;
+  logic        best_check;
+  logic        best_found;
+  logic [40:0] total_power;
+  logic [7:0]  total_mask;
+  logic [40:0] best_power;
+  logic        beam_arrive;
+  logic        rank_take;
+  logic        rank_clk;
+  logic [3:0]  select_group;
+
+  assign beam_arrive = drain_tag_valid[3] & (state == SEARCH_SCAN) & drain_tag_second[3];
+  assign rank_take = carry_valid & (~rank_valid[0] | ({carry_power, ~carry_beam} > {rank_power[0], ~rank_beam[0]}));
+  assign select_busy = insert_on | total_on | best_check;
+
+  prc_clock_gate u_rank_gate (
+    .clk       (clk),
+    .enable    (insert_on | total_on),
+    .scan_en   (scan_en),
+    .gated_clk (rank_clk)
+  );
+
+  always_ff @(posedge rank_clk) begin
+    for (int k = 0; k < 3; k++) begin
+      rank_power[k] <= rank_power[k + 1];
+      rank_beam[k] <= rank_beam[k + 1];
+    end
+    if (insert_on && rank_take) begin
+      rank_power[3] <= carry_power;
+      rank_beam[3] <= carry_beam;
+    end else begin
+      rank_power[3] <= rank_power[0];
+      rank_beam[3] <= rank_beam[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      insert_on <= 1'b0;
+      insert_step <= '0;
+      total_on <= 1'b0;
+      total_step <= '0;
+      best_check <= 1'b0;
+      rank_valid <= '0;
+      best_found <= 1'b0;
+    end else begin
+      if (beam_arrive) begin
+        insert_on <= 1'b1;
+        insert_step <= '0;
+      end else if (insert_on) begin
+        insert_step <= insert_step + 2'd1;
+        if (insert_step == 2'd3) begin
+          insert_on <= 1'b0;
+          total_on <= insert_last;
+          total_step <= '0;
+        end
+      end
+      if (insert_on)
+        rank_valid <= {rank_valid[0] | rank_take, rank_valid[3:1]};
+      if (total_on) begin
+        total_step <= total_step + 2'd1;
+        if (total_step == 2'd3)
+          total_on <= 1'b0;
+      end
+      best_check <= total_on & (total_step == 2'd3);
+      if (best_check) begin
+        rank_valid <= '0;
+        best_found <= 1'b1;
+      end
+      if (state == SEARCH_IDLE)
+        best_found <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beam_arrive) begin
+      carry_power <= {1'b0, first_power[0]} + {1'b0, power_value};
+      carry_beam <= drain_tag_beam[3];
+      carry_valid <= 1'b1;
+      insert_last <= (drain_tag_beam[3] == 3'd7);
+    end else if (insert_on && rank_take) begin
+      carry_power <= rank_power[0];
+      carry_beam <= rank_beam[0];
+      carry_valid <= rank_valid[0];
+    end
+    if (total_on) begin
+      total_power <= ((total_step == 2'd0) ? 41'd0 : total_power) + 41'(rank_power[0]);
+      total_mask <= ((total_step == 2'd0) ? 8'd0 : total_mask) | (8'd1 << rank_beam[0]);
+    end
+    if (beam_arrive && drain_tag_beam[3] == 3'd0)
+      select_group <= drain_group;
+    if (best_check && (!best_found || total_power > best_power)) begin
+      best_power <= total_power;
+      best_group <= select_group;
+      best_mask <= total_mask;
+    end
+  end
+
+  // chosen beams in ascending order
+  logic [2:0] chosen [4];
+
+  always_comb begin
+    logic [2:0] count;
+    count = '0;
+    for (int b = 0; b < 4; b++)
+      chosen[b] = '0;
+    for (int j = 0; j < 8; j++) begin
+      if (best_mask[j]) begin
+        chosen[count[1:0]] = 3'(j);
+        count = count + 3'd1;
+      end
+    end
+  end
+
+  // quantizer: per chosen coefficient c, power, z = c * conj(c*) and the sector
+  logic        quantize_second;
+  logic [2:0]  quantize_slot;
+  logic [4:0]  quantize_step;
+  logic        slot_active;
+  logic        tail_active;
+  logic        quantize_clk;
+
+  assign slot_active = quantize_on & ~quantize_slot[2];
+  assign tail_active = quantize_on & (quantize_slot != 3'd0);
+  assign quantize_finish = quantize_on & quantize_slot[2] & (quantize_step == 5'd4);
+
+  logic       quantize_on_next;
+  logic [2:0] slot_next;
+  logic [4:0] step_next;
+  logic       power_enable;
+  logic       major_enable;
+  logic       minor_enable;
+  logic       high_enable;
+  logic       bound_enable;
+
+  assign quantize_on_next = quantize_start | (quantize_on & ~quantize_finish);
+  assign slot_next = quantize_start ? 3'd0 : ((quantize_step == 5'd19) ? quantize_slot + 3'd1 : quantize_slot);
+  assign step_next = (quantize_start || quantize_step == 5'd19) ? 5'd0 : quantize_step + 5'd1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      quantize_on <= 1'b0;
+      quantize_slot <= '0;
+      quantize_step <= '0;
+      power_enable <= 1'b0;
+      major_enable <= 1'b0;
+      minor_enable <= 1'b0;
+      high_enable <= 1'b0;
+      bound_enable <= 1'b0;
+    end else begin
+      quantize_on <= quantize_on_next;
+      if (quantize_on_next) begin
+        quantize_slot <= slot_next;
+        quantize_step <= step_next;
+      end
+      power_enable <= quantize_on_next & ~slot_next[2] & (step_next >= 5'd5) & (step_next <= 5'd12);
+      major_enable <= quantize_on_next & ~slot_next[2] & ((step_next == 5'd9) | (step_next == 5'd10) | (step_next == 5'd15));
+      minor_enable <= quantize_on_next & ~slot_next[2] & ((step_next == 5'd13) | (step_next == 5'd14) | (step_next == 5'd15));
+      high_enable <= quantize_on_next & (slot_next != 3'd0) & (step_next == 5'd0);
+      bound_enable <= quantize_on_next & (slot_next != 3'd0) & (step_next == 5'd2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (quantize_start)
+      quantize_second <= (state == SEARCH_QUANTIZE_SECOND);
+  end
+
+  prc_clock_gate u_quantize_gate (
+    .clk       (clk),
+    .enable    (quantize_on),
+    .scan_en   (scan_en),
+    .gated_clk (quantize_clk)
+  );
+
+  logic power_clk;
+  logic major_clk;
+  logic minor_clk;
+  logic high_clk;
+  logic bound_clk;
+
+  prc_clock_gate u_power_gate (
+    .clk       (clk),
+    .enable    (power_enable),
+    .scan_en   (scan_en),
+    .gated_clk (power_clk)
+  );
+
+  prc_clock_gate u_major_gate (
+    .clk       (clk),
+    .enable    (major_enable),
+    .scan_en   (scan_en),
+    .gated_clk (major_clk)
+  );
+
+  prc_clock_gate u_minor_gate (
+    .clk       (clk),
+    .enable    (minor_enable),
+    .scan_en   (scan_en),
+    .gated_clk (minor_clk)
+  );
+
+  prc_clock_gate u_high_gate (
+    .clk       (clk),
+    .enable    (high_enable),
+    .scan_en   (scan_en),
+    .gated_clk (high_clk)
+  );
+
+  prc_clock_gate u_bound_gate (
+    .clk       (clk),
+    .enable    (bound_enable),
+    .scan_en   (scan_en),
+    .gated_clk (bound_clk)
+  );
+
+  logic signed [19:0] value_i;
+  logic signed [19:0] value_q;
+  logic signed [19:0] strongest_i;
+  logic signed [19:0] strongest_q;
+  logic [44:0]        scaled_power;
+  logic [2:0]         exponent;
+  logic signed [41:0] z_major;
+  logic signed [41:0] z_minor;
+  logic               z_re_negative;
+  logic               z_im_negative;
+  logic               z_axis_re;
+  logic [37:0]        threshold_high;
+  logic [37:0]        threshold_bound;
+  logic               near_axis;
+
+  assign value_i = selected[19:0];
+  assign value_q = selected[39:20];
+  assign strongest_i = strongest[19:0];
+  assign strongest_q = strongest[39:20];
+
+  // z_major and z_minor hold 4 zI and 4 zQ, then |zI| and |zQ| through one
+  // shared negation, then the larger and the smaller of the two
+  logic signed [41:0] absolute_in;
+  logic signed [41:0] absolute_out;
+  logic               major_smaller;
+
+  assign absolute_in = (quantize_step == 5'd10) ? z_major : z_minor;
+  assign absolute_out = absolute_in[41] ? -(absolute_in >>> 2) : (absolute_in >>> 2);
+  assign major_smaller = (z_major < z_minor);
+
+  always_ff @(posedge power_clk) begin
+    if (quantize_step == 5'd5) begin
+      scaled_power <= {7'd0, accumulator[37:0]} << 1;
+      exponent <= '0;
+    end else begin
+      if (scaled_power <= {7'd0, strongest_power})
+        exponent <= exponent + 3'd1;
+      scaled_power <= scaled_power << 1;
+    end
+  end
+
+  always_ff @(posedge major_clk) begin
+    case (quantize_step)
+      5'd9:    z_major <= accumulator;
+      5'd10:   z_major <= absolute_out;
+      default: z_major <= major_smaller ? z_minor : z_major;
+    endcase
+    if (quantize_step == 5'd10)
+      z_re_negative <= z_major[41];
+    if (quantize_step == 5'd15)
+      z_axis_re <= ~major_smaller;
+  end
+
+  always_ff @(posedge minor_clk) begin
+    case (quantize_step)
+      5'd13:   z_minor <= accumulator;
+      5'd14:   z_minor <= absolute_out;
+      default: z_minor <= major_smaller ? z_major : z_minor;
+    endcase
+    if (quantize_step == 5'd14)
+      z_im_negative <= z_minor[41];
+  end
+
+  always_ff @(posedge high_clk) begin
+    threshold_high <= accumulator[37:0];
+  end
+
+  always_ff @(posedge bound_clk) begin
+    threshold_bound <= threshold_high + 38'(accumulator[34:18]) + 38'(|accumulator[17:0]);
+  end
+
+  always_ff @(posedge quantize_clk) begin
+    if (tail_active && quantize_step == 5'd3)
+      near_axis <= (38'(z_minor[35:0]) < threshold_bound);
+  end
+
+  // quantizer operands: left +/- right
+  logic signed [19:0] quantize_left;
+  logic signed [19:0] quantize_right;
+  logic               quantize_subtract;
+
+  always_comb begin
+    case (quantize_step)
+      5'd1, 5'd3, 5'd4, 5'd9, 5'd10: quantize_left = value_i;
+      5'd2, 5'd5, 5'd6, 5'd7, 5'd8:  quantize_left = value_q;
+      5'd16, 5'd17:                  quantize_left = $signed({2'd0, z_major[35:18]});
+      default:                       quantize_left = $signed({2'd0, z_major[17:0]});
+    endcase
+    case (quantize_step)
+      5'd3, 5'd4, 5'd7, 5'd8: quantize_right = strongest_i;
+      5'd5, 5'd6, 5'd9, 5'd10: quantize_right = strongest_q;
+      5'd16, 5'd17, 5'd18, 5'd19: quantize_right = THRESHOLD;
+      default:                quantize_right = 20'sd0;
+    endcase
+    quantize_subtract = ~quantize_step[0] ^ (quantize_step >= 5'd16);
+  end
+
+  // squarer operand and accumulator schedule
+  always_comb begin
+    operand_next = '0;
+    accumulate_action = ACTION_HOLD;
+    if (drain_on && drain_count[1:0] == 2'd0)
+      operand_next = value_i;
+    if (drain_tag_valid[0])
+      operand_next = value_q;
+    if (drain_tag_valid[1])
+      accumulate_action = ACTION_LOAD;
+    if (drain_tag_valid[2])
+      accumulate_action = ACTION_ADD;
+    if (slot_active) begin
+      operand_next = quantize_left + (quantize_subtract ? -quantize_right : quantize_right);
+      case (quantize_step)
+        5'd3, 5'd5, 5'd9, 5'd18:        accumulate_action = ACTION_LOAD;
+        5'd4, 5'd7, 5'd12:              accumulate_action = ACTION_ADD;
+        5'd6, 5'd8, 5'd10, 5'd11, 5'd19: accumulate_action = ACTION_SUBTRACT;
+        default:                        accumulate_action = ACTION_HOLD;
+      endcase
+    end
+    if (tail_active && quantize_step == 5'd0)
+      accumulate_action = ACTION_LOAD;
+    if (tail_active && quantize_step == 5'd1)
+      accumulate_action = ACTION_SUBTRACT;
+  end
+
+  // amplitude and phase code per coefficient
+  logic [2:0] amplitude [8];
+  logic [2:0] phase     [8];
+  logic       decide;
+  logic [2:0] decide_index;
+  logic [2:0] decide_amplitude;
+  logic [2:0] decide_phase;
+
+  assign decide = tail_active & (quantize_step == 5'd4);
+  assign decide_index = {quantize_second, quantize_slot[1:0] - 2'd1};
+  assign decide_amplitude = 3'd7 - exponent;
+
+  always_comb begin
+    if (decide_amplitude == 3'd0)
+      decide_phase = 3'd0;
+    else if (near_axis)
+      decide_phase = z_axis_re ? {z_re_negative, 2'd0} : {z_im_negative, 2'd2};
+    else if (!z_re_negative)
+      decide_phase = z_im_negative ? 3'd7 : 3'd1;
+    else
+      decide_phase = z_im_negative ? 3'd5 : 3'd3;
+  end
+
+  always_ff @(posedge quantize_clk) begin
+    if (decide) begin
+      amplitude[decide_index] <= decide_amplitude;
+      phase[decide_index] <= decide_phase;
+    end
+  end
+
+  // record words 0..10
+  logic [23:0] amplitude_field;
+  logic [23:0] phase_field_first;
+  logic [23:0] phase_field_second;
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      amplitude_field[3 * c +: 3] = amplitude[c];
+      phase_field_first[3 * c +: 3] = phase[c];
+      phase_field_second[3 * c +: 3] = (c >= 4) ? {~phase[c][2], phase[c][1:0]} : phase[c];
+    end
+    case (write_word)
+      4'd0:    rec_wr_data = {46'd0, 2'b11, chosen[3], chosen[2], chosen[1], chosen[0], best_group};
+      4'd1:    rec_wr_data = {8'd0, amplitude_field, 8'd0, amplitude_field};
+      default: rec_wr_data = {phase_field_second, 8'hff, phase_field_first, 8'hff};
+    endcase
+  end
+
+  assign rec_wr_req = (state == SEARCH_WRITE) & opened;
+  assign rec_wr_word = write_word;
+
+  channel_read_latency : assert property (@(posedge clk) disable iff (reset)
+    $past(ch_rd_req, 2) |-> ch_rd_valid);
+  record_grant_needs_request : assert property (@(posedge clk) disable iff (reset)
+    rec_wr_gnt |-> rec_wr_req);
+
+endmodule
