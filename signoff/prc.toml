@@ -1,0 +1,65 @@
+include = "signoff/prc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/prc/synth.v"
+def = "build/prc/final.def"
+gds = "build/prc/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/prc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/prc_shift.sdc"]
+
+# In shift the reset synchronizers are bypassed and the tester drives both resets as data.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode passes the raw reset inputs to the logic, and the tester drives them in step with the shift clocks"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.config_req_q", "u_control.fetch_seen_q", "u_control.status_ack_q"]
+reason = "ring-side request and acknowledge levels of the configuration, fetch and status handshakes, each into a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.config_ack_q", "u_control.fetch_req_q", "u_control.status_req_q"]
+reason = "compute-side acknowledge and request levels of the same handshakes, each into a two-flop synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.held_n_prb_q", "u_control.held_out_shift_q", "u_control.held_source_q"]
+reason = "the held configuration changes only while the handshake is idle, and the shadow registers load it under a clock gate enabled by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.status_hold_q"]
+reason = "the held status counts change only between transfers, and the ring-side copy loads them under a clock gate enabled by the synchronized request"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in during layout; the RTL ties scan_out low and leaves scan_in unread"
+
+[power]
+workload = "case=sustained"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
