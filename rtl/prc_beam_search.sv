@@ -25,7 +25,7 @@ module prc_beam_search (
 
   localparam logic signed [19:0] THRESHOLD = 20'sd27146;
 
-  typedef enum logic [3:0] {
+  typedef enum logic [2:0] {
     SEARCH_IDLE,
     SEARCH_SCAN,
     SEARCH_STRONGEST,
@@ -40,6 +40,8 @@ module prc_beam_search (
 
   logic       engine_on;
   logic       engine_start;
+  logic [2:0] chosen [4];
+  logic [2:0] quantize_slot;
   logic [5:0] engine_items;
   logic       drain_busy;
   logic       select_busy;
@@ -126,7 +128,7 @@ module prc_beam_search (
             rec_commit <= 1'b1;
           end
         end
-        default: begin
+        SEARCH_COMMIT: begin
           state <= SEARCH_IDLE;
           search_busy <= 1'b0;
         end
@@ -161,36 +163,43 @@ module prc_beam_search (
   end
 
   // stage times: issue, product sum, port values, beam update
-  logic [10:0] issue_time;
-  logic [10:0] sum_time;
-  logic [10:0] port_time;
+  logic [2:0]  issue_scan_group;
+  logic [4:0]  issue_time;
+  logic [1:0]  sum_time;
+  logic [3:0]  port_scan_group;
+  logic [2:0]  port_index;
   logic [10:0] port_time_next;
-  logic [10:0] update_time;
+  logic [1:0]  update_time;
   logic [10:0] update_time_next;
-  logic        issue_active;
+  logic [10:0] issue_time_next;
   logic        pair_enable;
+  logic        hold_enable;
   logic        port_enable;
   logic        update_enable;
   logic        capture_enable;
   logic [3:0]  capture_pair;
 
-  assign issue_time = engine_count - 11'd4;
-  assign sum_time = engine_count - 11'd6;
-  assign port_time = engine_count - 11'd10;
-  assign update_time = engine_count - 11'd11;
+  assign issue_scan_group = 3'((engine_count - 11'd4) >> 6);
+  assign issue_time = 5'(engine_count - 11'd4);
+  assign sum_time = engine_count[1:0] - 2'd2;
+  assign port_scan_group = 4'((engine_count - 11'd10) >> 6);
+  assign port_index = 3'((engine_count - 11'd10) >> 2);
+  assign update_time = 2'(engine_count - 11'd11);
   assign port_time_next = engine_next - 11'd10;
   assign update_time_next = engine_next - 11'd11;
-  assign issue_active = engine_on & (issue_time < engine_limit);
+  assign issue_time_next = engine_next - 11'd4;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       pair_enable <= 1'b0;
+      hold_enable <= 1'b0;
       port_enable <= 1'b0;
       update_enable <= 1'b0;
       capture_enable <= 1'b0;
       capture_pair <= '0;
     end else begin
       pair_enable <= engine_on_next & (engine_next < engine_limit) & (engine_next[2:0] == 3'd3);
+      hold_enable <= engine_on_next & (issue_time_next < engine_limit) & (issue_time_next[1:0] == 2'd3);
       port_enable <= engine_on_next & (port_time_next < engine_limit) & (port_time_next[1:0] == 2'd0);
       update_enable <= engine_on_next & (update_time_next < engine_limit + 11'd4);
       capture_enable <= engine_on_next & (update_time_next < engine_limit + 11'd4)
@@ -209,12 +218,15 @@ module prc_beam_search (
   logic [31:0] port_hold;
   logic        pair_clk;
   logic        hold_clk;
-  logic        hold_enable;
 
-  assign ch_rd_req = engine_on & (engine_count < engine_limit) & (engine_count[2:0] == 3'd1);
-  assign ch_rd_word = engine_count[5:3];
+  always_ff @(posedge clk) begin
+    if (reset)
+      ch_rd_req <= 1'b0;
+    else
+      ch_rd_req <= engine_on_next & (engine_next < engine_limit) & (engine_next[2:0] == 3'd1);
+    ch_rd_word <= engine_next[5:3];
+  end
   assign port_head = issue_time[2] ? port_pair[63:32] : port_pair[31:0];
-  assign hold_enable = issue_active & (issue_time[1:0] == 2'd3);
 
   prc_clock_gate u_pair_gate (
     .clk       (clk),
@@ -249,15 +261,23 @@ module prc_beam_search (
     return phase;
   endfunction
 
-  logic [3:0] issue_group;
-  logic [3:0] issue_phase;
+  function automatic logic [1:0] port_offset(input logic [2:0] group, input logic [2:0] port);
+    logic [1:0] offset;
+    offset = (port[0] ? group[1:0] : 2'd0)
+           + (port[1] ? {group[0], 1'd0} : 2'd0)
+           + (port[2] ? {group[2], 1'd0} : 2'd0);
+    return offset;
+  endfunction
+
+  logic [2:0] issue_group;
+  logic [1:0] issue_offset;
   logic [3:0] port_group;
   logic [3:0] port_phase_now;
 
-  assign issue_group = (engine_items == 6'd32) ? issue_time[9:6] : best_group;
-  assign issue_phase = port_phase(issue_group, issue_time[4:2]);
-  assign port_group = (engine_items == 6'd32) ? port_time[9:6] : best_group;
-  assign port_phase_now = port_phase(port_group, port_time[4:2]);
+  assign issue_group = (engine_items == 6'd32) ? issue_scan_group : best_group[2:0];
+  assign issue_offset = port_offset(issue_group, issue_time[4:2]);
+  assign port_group = (engine_items == 6'd32) ? port_scan_group : best_group;
+  assign port_phase_now = port_phase(port_group, port_index);
 
   // one multiplier: hI*vI, hQ*vQ, hI*vQ, hQ*vI with v = COS/SIN of the phase mod 4
   logic               engine_clk;
@@ -277,7 +297,7 @@ module prc_beam_search (
   );
 
   prc_trig_table u_port_table (
-    .phase  ({2'd0, issue_phase[1:0]}),
+    .phase  ({2'd0, issue_offset}),
     .cosine (table_cosine),
     .sine   (table_sine)
   );
@@ -287,7 +307,7 @@ module prc_beam_search (
   logic signed [32:0] sum_next;
   logic               sum_negate;
 
-  assign sum_negate = (sum_time[1:0] != 2'd0);
+  assign sum_negate = (sum_time != 2'd0);
   assign sum_next = (sum_time[0] ? (sum_time[1] ? sum_im : sum_re) : 33'sd0)
                   + (33'(product) ^ {33{sum_negate}}) + 33'(sum_negate);
 
@@ -302,13 +322,13 @@ module prc_beam_search (
   end
 
   // port values, held for the four update cycles of the port: the conjugate
-  // product, and for phases 0 mod 4 the conjugate times 32768 (port_wide)
-  // beside the multiplier's conjugate times 32767 (port_narrow)
+  // product and the conjugate channel value; at phases 0 mod 4 the product
+  // is conj(h) * 32767, and conj(h) << 15 serves the turns that need 32768
   logic               port_clk;
-  logic signed [32:0] port_wide_re;
-  logic signed [32:0] port_wide_im;
-  logic signed [32:0] port_narrow_re;
-  logic signed [32:0] port_narrow_im;
+  logic signed [32:0] port_product_re;
+  logic signed [32:0] port_product_im;
+  logic signed [15:0] port_conjugate_re;
+  logic signed [16:0] port_conjugate_im;
   logic               port_axis;
   logic [1:0]         port_quarter;
   logic [1:0]         port_n1;
@@ -324,17 +344,12 @@ module prc_beam_search (
   always_ff @(posedge port_clk) begin
     port_axis <= (port_phase_now[1:0] == 2'd0);
     port_quarter <= port_phase_now[3:2];
-    port_n1 <= port_time[3:2];
-    port_n2 <= port_time[4];
-    port_narrow_re <= sum_re;
-    port_narrow_im <= sum_im;
-    if (port_phase_now[1:0] == 2'd0) begin
-      port_wide_re <= 33'($signed(port_hold[15:0])) <<< 15;
-      port_wide_im <= -(33'($signed(port_hold[31:16])) <<< 15);
-    end else begin
-      port_wide_re <= sum_re;
-      port_wide_im <= sum_im;
-    end
+    port_n1 <= port_index[1:0];
+    port_n2 <= port_index[2];
+    port_product_re <= sum_re;
+    port_product_im <= sum_im;
+    port_conjugate_re <= $signed(port_hold[15:0]);
+    port_conjugate_im <= -17'($signed(port_hold[31:16]));
   end
 
   // beam ring: eight accumulators, two updated per cycle at the head
@@ -343,9 +358,13 @@ module prc_beam_search (
   logic signed [35:0] beam_new_re [2];
   logic signed [35:0] beam_new_im [2];
   logic               update_first;
+  logic [1:0]         update_pair;
   logic               beam_clk;
 
-  assign update_first = (update_time[4:2] == 3'd0);
+  always_ff @(posedge clk) begin
+    update_first <= (update_time_next[4:2] == 3'd0);
+    update_pair <= update_time_next[1:0];
+  end
 
   // x * j^-turn: swap for odd turns, negate re for turns 2, 3 and im for
   // turns 1, 2, each as an inverted operand and a carry in
@@ -360,17 +379,17 @@ module prc_beam_search (
       logic               negate_re;
       logic               negate_im;
 
-      beam = {update_time[1:0], 1'(k)};
+      beam = {update_pair, 1'(k)};
       turn = port_quarter
            + (port_n1[0] ? beam[1:0] : 2'd0)
            + (port_n1[1] ? {beam[0], 1'b0} : 2'd0)
            + (port_n2 ? {beam[2], 1'b0} : 2'd0);
-      if (port_axis && !turn[1]) begin
-        value_re = 36'(port_narrow_re);
-        value_im = 36'(port_narrow_im);
+      if (port_axis && turn[1]) begin
+        value_re = 36'(port_conjugate_re) <<< 15;
+        value_im = 36'(port_conjugate_im) <<< 15;
       end else begin
-        value_re = 36'(port_wide_re);
-        value_im = 36'(port_wide_im);
+        value_re = 36'(port_product_re);
+        value_im = 36'(port_product_im);
       end
       swapped_re = turn[0] ? value_im : value_re;
       swapped_im = turn[0] ? value_re : value_im;
@@ -423,7 +442,7 @@ module prc_beam_search (
   end
 
   // drain: power of each captured coefficient, one every four cycles
-  logic [5:0]  finished_item;
+  logic [4:0]  finished_item;
   logic        drain_begin;
   logic        drain_second;
   logic [3:0]  drain_group;
@@ -434,7 +453,7 @@ module prc_beam_search (
   logic [3:0]  drain_tag_second;
   logic [2:0]  drain_tag_beam [4];
 
-  assign finished_item = update_time[10:5] - 6'd1;
+  assign finished_item = 5'((engine_count - 11'd11) >> 5) - 5'd1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -443,7 +462,7 @@ module prc_beam_search (
       drain_count <= '0;
       drain_tag_valid <= '0;
     end else begin
-      drain_begin <= capture_enable & (update_time[1:0] == 2'd3) & (state != SEARCH_RECOMPUTE_FIRST);
+      drain_begin <= capture_enable & (update_time == 2'd3) & (state != SEARCH_RECOMPUTE_FIRST);
       if (drain_begin) begin
         drain_on <= 1'b1;
         drain_count <= '0;
@@ -457,7 +476,7 @@ module prc_beam_search (
   end
 
   always_ff @(posedge clk) begin
-    if (capture_enable & (update_time[1:0] == 2'd3)) begin
+    if (capture_enable & (update_time == 2'd3)) begin
       drain_second <= finished_item[0];
       drain_group <= (engine_items == 6'd32) ? finished_item[4:1] : best_group;
     end
@@ -497,6 +516,7 @@ module prc_beam_search (
   logic [38:0]        square;
   logic signed [41:0] accumulator;
   logic [1:0]         accumulate_action;
+  logic signed [41:0] accumulate_next;
 
   localparam logic [1:0] ACTION_HOLD = 2'd0;
   localparam logic [1:0] ACTION_LOAD = 2'd1;
@@ -512,9 +532,9 @@ module prc_beam_search (
     .gated_clk (square_clk)
   );
 
-  logic signed [39:0] square_full;
+  logic [38:0] square_full;
 
-  assign square_full = square_operand * square_operand;
+  assign square_full = 39'(square_operand * square_operand);
 
   always_ff @(posedge square_clk) begin
     square_operand <= operand_next;
@@ -523,7 +543,6 @@ module prc_beam_search (
       accumulator <= accumulate_next;
   end
 
-  logic signed [41:0] accumulate_next;
   logic               accumulate_negate;
 
   assign accumulate_negate = (accumulate_action == ACTION_SUBTRACT);
@@ -683,8 +702,6 @@ module prc_beam_search (
   end
 
   // chosen beams in ascending order
-  logic [2:0] chosen [4];
-
   always_comb begin
     logic [2:0] count;
     count = '0;
@@ -700,7 +717,6 @@ module prc_beam_search (
 
   // quantizer: per chosen coefficient c, power, z = c * conj(c*) and the sector
   logic        quantize_second;
-  logic [2:0]  quantize_slot;
   logic [4:0]  quantize_step;
   logic        slot_active;
   logic        tail_active;

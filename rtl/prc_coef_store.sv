@@ -65,8 +65,8 @@ module prc_coef_store (
         lowest_free = 5'(slot);
   end
 
-  // The lowest free slot is registered. Only a reservation can make a free slot busy, so a
-  // take is followed by one cycle in which the registered choice is not used.
+  // the lowest free slot is registered, and since only a reservation can make a free slot
+  // busy, the choice is not used in the cycle after a take
   logic [4:0] free_slot_q;
   logic       free_slot_valid_q;
 

@@ -56,8 +56,8 @@ module prc_combiner (
         busy <= 1'b1;
       else if (last_written)
         busy <= 1'b0;
-      // The pipeline holds for one cycle after a finished word waits
-      // for its grant, because the next word is one bubble behind it.
+      // a finished word that is not granted holds the pipeline from the
+      // next cycle on, which the bubble after every word leaves room for
       run <= (busy | comb_start) & ~last_written & ~(word_full & ~ws_wr_gnt);
     end
   end
@@ -96,7 +96,6 @@ module prc_combiner (
   end
 
   // map entry of the layer
-  logic [7:0] map_entry;
   logic       entry_valid;
   logic       entry_layer;
   logic [4:0] entry_user;
@@ -107,17 +106,19 @@ module prc_combiner (
 
   assign map_padded = {224'd0, comb_map};
   assign user_valid_padded = {8'd0, coef_user_valid};
-  assign map_entry = map_padded[{setup_layer, 3'd0} +: 8];
 
   always_ff @(posedge clk) begin
     if (setup_begin) begin
-      entry_valid <= map_entry[7];
-      entry_layer <= map_entry[6];
-      entry_user <= map_entry[4:0];
+      entry_valid <= map_padded[{setup_layer, 3'd7}];
+      entry_layer <= map_padded[{setup_layer, 3'd6}];
+      entry_user <= map_padded[{setup_layer, 3'd0} +: 5];
     end
   end
 
-  assign entry_read = entry_valid & (entry_user <= 5'd23) & user_valid_padded[entry_user];
+  always_ff @(posedge clk) begin
+    if (setup_step[0])
+      entry_read <= entry_valid & (entry_user <= 5'd23) & user_valid_padded[entry_user];
+  end
 
   // record reads: words 0, 1 and 2 + subband
   assign coef_rd_req = entry_read & (setup_step[1] | setup_step[2] | setup_step[3]);
@@ -171,11 +172,10 @@ module prc_combiner (
   logic [2:0] code          [8];
   logic [3:0] beam_m1       [4];
   logic [2:0] beam_m2       [4];
+  logic [11:0] amplitude_power [8];
   logic [11:0] amplitude_sum;
 
   assign layer_present = entry_read & (entry_layer ? record_word0[17] : record_word0[16]);
-
-  logic [11:0] amplitude_power [8];
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
@@ -230,31 +230,31 @@ module prc_combiner (
 
   // normalization: N = NT(t mod 2, X >> t) >> (t div 2)
   logic [2:0]  scale_shift;
-  logic [7:0]  scale_mantissa;
+  logic [6:0]  scale_mantissa;
   logic [15:0] table_value;
 
   always_comb begin
     if (next_sum[11]) begin
       scale_shift = 3'd4;
-      scale_mantissa = next_sum[11:4];
+      scale_mantissa = next_sum[10:4];
     end else if (next_sum[10]) begin
       scale_shift = 3'd3;
-      scale_mantissa = next_sum[10:3];
+      scale_mantissa = next_sum[9:3];
     end else if (next_sum[9]) begin
       scale_shift = 3'd2;
-      scale_mantissa = next_sum[9:2];
+      scale_mantissa = next_sum[8:2];
     end else if (next_sum[8]) begin
       scale_shift = 3'd1;
-      scale_mantissa = next_sum[8:1];
+      scale_mantissa = next_sum[7:1];
     end else begin
       scale_shift = 3'd0;
-      scale_mantissa = next_sum[7:0];
+      scale_mantissa = next_sum[6:0];
     end
   end
 
   prc_norm_table u_norm_table (
     .parity   (scale_shift[0]),
-    .mantissa (scale_mantissa[6:0]),
+    .mantissa (scale_mantissa),
     .value    (table_value)
   );
 
@@ -468,19 +468,17 @@ module prc_combiner (
     address2 <= address1;
   end
 
-  // stage 3: RND(sum, 15) of the unscaled sum
+  // stage 3: RND(sum, 15), as RND by 18 bits of the eightfold sum
   logic signed [36:0] bias2;
-  logic signed [36:0] rounded2;
   logic signed [18:0] sum3;
   logic [15:0]        scale3;
   logic [3:0]         slot3;
   logic [6:0]         address3;
 
   assign bias2 = sum2[36] ? 37'sd131071 : 37'sd131072;
-  assign rounded2 = (sum2 + bias2) >>> 18;
 
   always_ff @(posedge pipe_clk) begin
-    sum3 <= rounded2[18:0];
+    sum3 <= 19'((sum2 + bias2) >>> 18);
     scale3 <= scale2;
     slot3 <= slot2;
     address3 <= address2;
@@ -510,7 +508,8 @@ module prc_combiner (
   assign weight4 = (rounded4 > 35'sd32767) ? 16'sh7fff : ((rounded4 < -35'sd32768) ? 16'sh8000 : rounded4[15:0]);
 
   for (genvar k = 0; k < 16; k++) begin : g_word
-    logic half_clk;
+    logic        half_clk;
+    logic [15:0] half_weight;
 
     prc_clock_gate u_half_gate (
       .clk       (clk),
@@ -520,8 +519,10 @@ module prc_combiner (
     );
 
     always_ff @(posedge half_clk) begin
-      ws_wr_data[16 * k +: 16] <= weight4;
+      half_weight <= weight4;
     end
+
+    assign ws_wr_data[16 * k +: 16] = half_weight;
   end
 
   logic word_complete;

@@ -154,7 +154,8 @@ module prc_control (
   assign apply_write = register_write && register_address == 12'h008;
   assign handshake_idle = !config_req_q && !config_ack_sync && !held_load_q;
   assign transfer_start = handshake_idle && (apply_write || apply_pending_q || fetch_pending_q);
-  assign apply_busy = apply_pending_q || fetch_pending_q || held_load_q || config_req_q || config_ack_sync;
+  assign apply_busy = apply_pending_q || fetch_pending_q || held_load_q || config_req_q
+                   || config_ack_sync;
 
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin

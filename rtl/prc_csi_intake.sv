@@ -176,8 +176,8 @@ module prc_csi_intake (
   assign slot_stale = issued_slot_valid && (slot_distance[7] || slot_distance == 8'd0);
 
   // header checks
-  // The checks are registered and repeated every cycle while a header waits, so a header is
-  // taken one cycle after it reaches the head of the buffer.
+  // the checks are registered and repeated every cycle while a header waits, so a header is
+  // taken one cycle after it reaches the head of the buffer
   logic       header_checked_q;
   logic       check_malformed_q;
   logic       check_source_q;
@@ -292,7 +292,7 @@ module prc_csi_intake (
         end
 
         OPEN: begin
-          if ((kind_q == TYPE_REPORT && dec_opened) || (kind_q == TYPE_SOUNDING && snd_opened)) begin
+          if ((dec_open && dec_opened) || (snd_open && snd_opened)) begin
             open_q <= 1'b0;
             state_q <= PAYLOAD;
           end
@@ -348,7 +348,6 @@ module prc_csi_intake (
   assign out_load = payload_take && !payload_drop;
 
   // every payload beat taken loads the output registers, so only out_valid_q waits for the checks
-
   always_ff @(posedge clk) begin
     if (reset) begin
       out_valid_q <= 1'b0;

@@ -7,6 +7,7 @@ module prc_report_decoder (
   output logic        index_bad
 );
 
+  // beams j0 < j1 < j2 < j3 at their colex rank
   function automatic logic [12*128-1:0] beam_table();
     logic [12*128-1:0] table_bits;
     int index;
