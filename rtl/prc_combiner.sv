@@ -492,10 +492,18 @@ module prc_combiner (
 
   always_ff @(posedge pipe_clk) begin
     product4 <= 35'(sum3) * $signed({19'd0, scale3});
-    for (int k = 0; k < 16; k++)
-      slot_enable4[k] <= stage_valid[3] & (slot3 == 4'(k));
     address4 <= address3;
     final4 <= (address3 == {LAST_LAYER, 1'b1});
+  end
+
+  // The slot enables pick the word that completes a write, so they need a reset.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_enable4 <= '0;
+    end else if (run) begin
+      for (int k = 0; k < 16; k++)
+        slot_enable4[k] <= stage_valid[3] & (slot3 == 4'(k));
+    end
   end
 
   // weight word: SAT16(RND(product, 16)) into the I or Q half of port slot

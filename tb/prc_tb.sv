@@ -233,7 +233,7 @@ module prc_tb;
 
   int ant_ready_percent = 100;
 
-  // Each driver draws from its own xorshift generator, so that a run repeats exactly in every
+  // each driver draws from its own xorshift generator, so that a run repeats exactly in every
   // simulator, whatever order the two drivers run in at a clock edge.
   longint unsigned layer_random = 64'h9e37_79b9_7f4a_7c15;
   longint unsigned ant_random = 64'hc2b2_ae3d_27d4_eb4f;
@@ -384,7 +384,7 @@ module prc_tb;
       layer_accept_cycle = cycle;
     end
 
-    // A hung block would otherwise run to the watchdog, so a wait on the block with no beat on
+    // a hung block would otherwise run to the watchdog, so a wait on the block with no beat on
     // any stream and no event done fails after stall_limit cycles.
     if (quiet_cycles == 0 || (layer_tvalid && layer_tready === 1'b1) || (csi_tvalid && csi_tready === 1'b1)
         || progress != progress_seen) begin
@@ -536,8 +536,8 @@ module prc_tb;
                    register, read_data, RING_WAIT_READS, value, mask, where_now()));
   endtask
 
-  // The first ring access after a ring reset goes out in the first ring_clk cycle after the
-  // station leaves reset. It is the next event when that is a ring access, else a read of ID.
+  // the first ring access after a ring reset goes out in the first ring_clk cycle after the
+  // station leaves reset. it is the next event when that is a ring access, else a read of ID.
   task automatic ring_reset_release(input bit probe);
     @(negedge ring_clk);
     ring_rst_n = 1'b1;

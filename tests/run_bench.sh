@@ -1,29 +1,20 @@
 #!/bin/bash
-# Builds the testbench once with Verilator and runs it once per run, from the project root.
-#
-#   tests/run_bench.sh [-o BUILD_DIR] [-f FILE_LIST]... [RUN]...
-#
-# RUN is a case name (sustained, taken as +case=sustained) or a quoted plusargs entry
-# ("+case=backpressure +seed=2"). Without RUN, the plusargs entries of design.json are run,
-# or every folder in tests/cases/ when there is no design.json. -f replaces the file lists of
-# design.json with Verilator file lists (RTL, testbench and any models).
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-cd "$root"
-
-build=build/bench
+build=$root/build/bench
 file_lists=()
 while getopts "o:f:h" option; do
   case $option in
     o) build=$OPTARG ;;
     f) file_lists+=("$(realpath "$OPTARG")") ;;
-    *) sed -n '3,10p' "$0" | sed 's/^# \{0,1\}//'; exit 2 ;;
+    *) echo "usage: tests/run_bench.sh [-o BUILD_DIR] [-f FILE_LIST]... [RUN | \"+PLUSARGS\"]..." >&2; exit 2 ;;
   esac
 done
 shift $((OPTIND - 1))
 mkdir -p "$build"
 build=$(realpath "$build")
+cd "$root"
 
 # design description
 bench_top=prc_tb

@@ -108,13 +108,11 @@ class Case:
         if self.last_planned is not None:
             number = (self.last_planned + 1) & 0xFF
             while number != slot:
-                self.plan_zero(number, n_prb)
+                self.place(number, n_prb)
                 number = (number + 1) & 0xFF
-        self.starts[slot] = self.planned
-        self.planned += model.slot_beats(n_prb)
-        self.last_planned = slot
+        self.place(slot, n_prb)
 
-    def plan_zero(self, slot, n_prb):
+    def place(self, slot, n_prb):
         self.starts[slot] = self.planned
         self.planned += model.slot_beats(n_prb)
         self.last_planned = slot
