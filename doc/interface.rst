@@ -298,8 +298,9 @@ At every later allocated RE of the slot, a head beat marked as a slot's
 first beat means that beats were lost: the rest of the slot is output as
 zeros and the beat is kept. At the last allocated RE of each symbol the
 popped beat must carry ``layer_tlast``, and ``layer_tlast`` must be low on
-the beats of every other RE. On a mismatch the rest of the slot is output as
-zeros and beats are dropped up to the next first beat of a slot. Each of
+the beats of every other RE. On a mismatch the rest of the slot, starting
+with the RE that popped the beat, is output as zeros and beats are dropped up
+to the next first beat of a slot. Each of
 these events adds one to ``LAYER_SYNC_ERRORS``. A slot output as zeros keeps
 its walk: every remaining RE leaves as a zero RE.
 
@@ -381,12 +382,16 @@ counts in ``SOURCE_DROPS``. The bit is checked again when a record would be
 published (see `Records`_).
 
 An allocation for a slot that is not after the slot being output, or the
-last slot output, is dropped and counts in ``ALLOCATION_DROPS``. At an
-allocation header ``csi_tready`` stays low while the waiting half still
-holds an allocation that has not been swapped in, so a second early
-allocation waits and never overwrites the first. ``csi_tready`` is also low
-during a compute reset, and while a writer waits for a free record slot or
-for its store.
+last slot output, is dropped and counts in ``ALLOCATION_DROPS``. This check
+is made once the header may proceed. An allocation header waits while the
+waiting half still holds an allocation that has not been swapped in, so a
+second early allocation never overwrites the first. The intake takes beats
+into a two-beat buffer, so the header and at most one more beat are accepted
+before ``csi_tready`` falls. ``csi_tready`` is also low during a compute
+reset, and while a writer waits for a free record slot or for its store.
+After a compute reset no header is processed until the configuration copy
+has arrived, since the source bits are unknown until then. Beats are still
+taken into the buffer from the first cycle.
 
 Report
 ~~~~~~
@@ -555,8 +560,8 @@ Configuration
 Ring packets are ``{valid, write, done, addr[15:0], data[31:0]}`` and pass
 the block with one ``ring_clk`` of latency. A valid packet whose
 ``addr[15:12]`` equals ``ring_station_id`` is taken: a write updates the
-register at ``addr[11:0]``, a read replaces ``data`` with its value, and both
-leave with ``done`` set. A write to a read-only or unused address changes
+register at ``addr[11:0]`` and keeps its data, a read replaces ``data`` with
+the register's value, and both leave with ``done`` set. A write to a read-only or unused address changes
 nothing, and a read of an unused address returns zero. Other packets pass
 unchanged.
 
@@ -592,7 +597,7 @@ unchanged.
      - ``APPLY``
      - RW
      - 0
-     - a write requests an apply; a read gives bit 0 high while an apply is pending or in flight
+     - a write requests an apply; a read gives bit 0 high while an apply, or the copy that follows a compute reset, is pending or in flight
    * - 0x010
      - ``LAYER_SYNC_ERRORS``
      - RO
