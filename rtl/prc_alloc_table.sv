@@ -174,7 +174,7 @@ module prc_alloc_table (
   // active half, copied whole at a swap
 
   logic        active_clk;
-  logic [63:0] active_prb [WORDS];
+  logic [63:0] active_prb [32];
 
   prc_clock_gate u_active_gate (
     .clk       (clk),
@@ -203,14 +203,14 @@ module prc_alloc_table (
     end
   end
 
+  for (genvar w = WORDS; w < 32; w++) begin : g_active_unused
+    assign active_prb[w] = '0;
+  end
+
   // word port for the sequencer
 
   always_ff @(posedge clk) begin
-    if (word_index < 5'(WORDS)) begin
-      word_data <= active_prb[word_index];
-    end else begin
-      word_data <= '0;
-    end
+    word_data <= active_prb[word_index];
   end
 
 endmodule

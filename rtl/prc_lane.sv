@@ -17,7 +17,8 @@ module prc_lane #(
   output logic [PORTS*72-1:0]   acc_out
 );
 
-  localparam int KW = (PORTS > 1) ? $clog2(PORTS) : 1;
+  localparam int KW    = (PORTS > 1) ? $clog2(PORTS) : 1;
+  localparam int SLOTS = 2 ** KW;
 
   function automatic logic port_exists(int k);
     return (k * LANES + LANE) < 16;
@@ -25,7 +26,7 @@ module prc_lane #(
 
   // weight registers, gated per source word
 
-  logic [31:0] weight [4][PORTS];
+  logic [31:0] weight [4][SLOTS];
 
   for (genvar n = 0; n < 4; n++) begin : g_weight_layer
     logic [1:0] weight_clk;
@@ -46,10 +47,10 @@ module prc_lane #(
       end
     end
 
-    for (genvar k = 0; k < PORTS; k++) begin : g_weight_port
+    for (genvar k = 0; k < SLOTS; k++) begin : g_weight_port
       localparam int PORT = k * LANES + LANE;
 
-      if (PORT < 16) begin : g_used
+      if (k < PORTS && PORT < 16) begin : g_used
         logic [31:0] value;
 
         always_ff @(posedge weight_clk[PORT / 8]) begin
@@ -271,8 +272,8 @@ module prc_lane #(
     acc_port <= sum_port;
   end
 
-  logic signed [35:0] acc_i [PORTS];
-  logic signed [35:0] acc_q [PORTS];
+  logic signed [35:0] acc_i [SLOTS];
+  logic signed [35:0] acc_q [SLOTS];
   logic signed [35:0] base_i;
   logic signed [35:0] base_q;
   logic signed [35:0] term_i;
@@ -315,6 +316,11 @@ module prc_lane #(
     end
 
     assign acc_out[72 * k +: 72] = {acc_q[k], acc_i[k]};
+  end
+
+  for (genvar k = PORTS; k < SLOTS; k++) begin : g_acc_unused
+    assign acc_i[k] = '0;
+    assign acc_q[k] = '0;
   end
 
 endmodule

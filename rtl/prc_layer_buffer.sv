@@ -114,16 +114,31 @@ module prc_layer_buffer (
 
   // pointers and occupancy
 
-  logic [10:0] count_next;
+  // Both outcomes of a write are prepared ahead, so that layer_tvalid, which
+  // arrives late from the port, only selects between them.
+
+  logic [10:0] count_kept;
+  logic [10:0] count_grown;
   logic [5:0]  marker_count;
-  logic [5:0]  marker_count_next;
+  logic [5:0]  marker_kept;
+  logic [5:0]  marker_grown;
   logic        marker_push;
   logic        marker_pop;
+  logic        room_kept;
+  logic        room_grown;
+  logic        marker_room_kept;
+  logic        marker_room_grown;
 
-  assign count_next = count + 11'(write_go) - 11'(pop);
   assign marker_push = write_go && (write_first || write_last);
   assign marker_pop = pop && (head_first || head_last);
-  assign marker_count_next = marker_count + 6'(marker_push) - 6'(marker_pop);
+  assign count_kept = count - 11'(pop);
+  assign count_grown = count_kept + 11'd1;
+  assign marker_kept = marker_count - 6'(marker_pop);
+  assign marker_grown = marker_kept + 6'd1;
+  assign room_kept = count_kept < 11'(DEPTH);
+  assign room_grown = count_grown < 11'(DEPTH);
+  assign marker_room_kept = marker_kept < 6'(MARKERS);
+  assign marker_room_grown = marker_grown < 6'(MARKERS);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -134,12 +149,26 @@ module prc_layer_buffer (
       input_held <= 1'b0;
       ready <= 1'b1;
     end else begin
-      write_pointer <= write_pointer + 10'(write_go);
-      read_pointer <= read_pointer + 10'(pop);
-      count <= count_next;
-      marker_count <= marker_count_next;
+      if (write_go) begin
+        write_pointer <= write_pointer + 10'd1;
+        count <= count_grown;
+      end else begin
+        count <= count_kept;
+      end
+
+      if (marker_push) begin
+        marker_count <= marker_grown;
+      end else begin
+        marker_count <= marker_kept;
+      end
+
+      if (pop) begin
+        read_pointer <= read_pointer + 10'd1;
+      end
+
       input_held <= write_pending && !write_go;
-      ready <= !(write_pending && !write_go) && (count_next < 11'(DEPTH)) && (marker_count_next < 6'(MARKERS));
+      ready <= !(write_pending && !write_go) && (write_go ? room_grown : room_kept)
+               && (marker_push ? marker_room_grown : marker_room_kept);
     end
   end
 
@@ -169,8 +198,12 @@ module prc_layer_buffer (
       stage_valid <= 1'b0;
       fresh_write <= 1'b0;
     end else begin
-      marker_write <= marker_write + 5'(marker_push);
-      marker_read <= marker_read + 5'(marker_pop);
+      if (marker_push) begin
+        marker_write <= marker_write + 5'd1;
+      end
+      if (marker_pop) begin
+        marker_read <= marker_read + 5'd1;
+      end
       for (int m = 0; m < MARKERS; m++) begin
         marker_enable[m] <= marker_push && (marker_write == 5'(m));
       end

@@ -122,11 +122,15 @@ module prc_output_stage #(
 
   // beat data store: three computed REs, zero beats take no entry
 
+  function automatic logic [2:0] next_beat_index(logic [2:0] index);
+    return (index == 3'(BEATS - 1)) ? 3'd0 : index + 3'd1;
+  endfunction
+
   logic [BEATS-1:0] beat_strobe;
   logic [2:0]       beat_write;
   logic [2:0]       beat_read;
   logic [2:0]       beat_count;
-  logic [255:0]     beat_data [BEATS];
+  logic [255:0]     beat_data [8];
   logic [1:0]       reserved;
 
   always_ff @(posedge clk) begin
@@ -159,38 +163,60 @@ module prc_output_stage #(
     assign beat_data[e] = value;
   end
 
+  for (genvar e = BEATS; e < 8; e++) begin : g_beat_unused
+    assign beat_data[e] = '0;
+  end
+
   // output register: the antenna ports come straight from flops
 
-  logic         head_present;
+  // A load is folded into the pointers and counts one cycle later, from the
+  // registered took flags, so ant_tready reaches no adder. Until then the
+  // effective values below stand for them.
+
+  logic       beat;
+  logic       took;
+  logic       took_beat;
+  logic       took_zero;
+  logic       release_entry;
+  logic       release_data;
+  logic       consume_data;
+  logic [3:0] head_read;
+  logic [4:0] head_count;
+  logic       head_beat;
+  logic [2:0] data_read;
+  logic [2:0] data_count;
+  logic [1:0] reserved_now;
+
+  assign release_entry = took && took_beat;
+  assign release_data = release_entry && !took_zero;
+  assign consume_data = took && !took_zero;
+  assign head_read = entry_read + 4'(release_entry);
+  assign head_count = entry_count - 5'(release_entry);
+  assign head_beat = beat ^ took;
+  assign data_read = consume_data ? next_beat_index(beat_read) : beat_read;
+  assign data_count = beat_count - 3'(consume_data);
+  assign reserved_now = reserved - 2'(release_data);
+
   logic         head_zero;
   logic         head_first;
   logic [7:0]   head_slot;
   logic         head_last;
-  logic         beat;
-  logic         data_ready;
+  logic         can_load;
   logic         load;
-  logic         consume_data;
-  logic         release_entry;
-  logic         release_data;
   logic [255:0] next_data;
   logic         out_valid;
   logic         out_zero;
   logic         out_clk;
 
-  assign head_present = entry_count != '0;
-  assign head_zero = entry_zero[entry_read];
-  assign head_first = entry_first[entry_read];
-  assign head_slot = entry_slot[entry_read];
-  assign head_last = entry_last[entry_read];
+  assign head_zero = entry_zero[head_read];
+  assign head_first = entry_first[head_read];
+  assign head_slot = entry_slot[head_read];
+  assign head_last = entry_last[head_read];
 
   // the beat being written into the store this cycle may be taken at once
-  assign data_ready = head_zero || (beat_count != '0) || scaled_valid;
-  assign next_data = (beat_count != '0) ? beat_data[beat_read] : rounded;
-
-  assign load = head_present && data_ready && (!out_valid || ant_tready);
-  assign consume_data = load && !head_zero;
-  assign release_entry = load && beat;
-  assign release_data = release_entry && !head_zero;
+  assign can_load = (head_count != '0) && (head_zero || (data_count != '0) || scaled_valid);
+  assign next_data = (data_count != '0) ? beat_data[data_read] : rounded;
+  assign load = can_load && (!out_valid || ant_tready);
 
   assign ant_tvalid = out_valid && !reset;
 
@@ -207,15 +233,13 @@ module prc_output_stage #(
     ant_tdata <= head_zero ? '0 : next_data;
   end
 
-  function automatic logic [2:0] next_beat_index(logic [2:0] index);
-    return (index == 3'(BEATS - 1)) ? 3'd0 : index + 3'd1;
-  endfunction
+  // counts and room; a load of this cycle frees its room one cycle later
 
-  logic [4:0] entry_count_next;
+  logic [4:0] entry_next;
   logic [1:0] reserved_next;
 
-  assign entry_count_next = entry_count + 5'(issue) - 5'(release_entry);
-  assign reserved_next = reserved + 2'(issue && !issue_zero) - 2'(release_data);
+  assign entry_next = head_count + 5'(issue);
+  assign reserved_next = reserved_now + 2'(issue && !issue_zero);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -229,33 +253,40 @@ module prc_output_stage #(
       reserved <= '0;
       room_zero <= 1'b1;
       room_compute <= 1'b1;
+      took <= 1'b0;
+      took_beat <= 1'b0;
+      took_zero <= 1'b0;
       out_valid <= 1'b0;
       out_zero <= 1'b0;
       ant_tuser <= '0;
       ant_tlast <= 1'b0;
     end else begin
-      entry_write <= entry_write + 4'(issue);
-      entry_read <= entry_read + 4'(release_entry);
-      entry_count <= entry_count_next;
-      reserved <= reserved_next;
-      room_zero <= entry_count_next < 5'(ENTRIES);
-      room_compute <= (entry_count_next < 5'(ENTRIES)) && (reserved_next < 2'(BEATS / 2));
-      beat_count <= beat_count + 3'(scaled_valid) - 3'(consume_data);
+      if (issue) begin
+        entry_write <= entry_write + 4'd1;
+      end
 
       if (take) begin
         beat_write <= next_beat_index(beat_write);
       end
 
-      if (consume_data) begin
-        beat_read <= next_beat_index(beat_read);
-      end
+      entry_read <= head_read;
+      entry_count <= entry_next;
+      beat <= head_beat;
+      beat_read <= data_read;
+      beat_count <= data_count + 3'(scaled_valid);
+      reserved <= reserved_next;
+      room_zero <= entry_next < 5'(ENTRIES);
+      room_compute <= (entry_next < 5'(ENTRIES)) && (reserved_next < 2'(BEATS / 2));
+
+      took <= load;
+      took_beat <= head_beat;
+      took_zero <= head_zero;
 
       if (load) begin
-        beat <= !beat;
         out_valid <= 1'b1;
         out_zero <= head_zero;
-        ant_tuser <= (!beat && head_first) ? {head_slot, 1'b1} : 9'd0;
-        ant_tlast <= beat && head_last;
+        ant_tuser <= (!head_beat && head_first) ? {head_slot, 1'b1} : 9'd0;
+        ant_tlast <= head_beat && head_last;
       end else if (ant_tready) begin
         out_valid <= 1'b0;
       end

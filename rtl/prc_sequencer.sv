@@ -83,10 +83,13 @@ module prc_sequencer #(
   logic       scan_done;
   logic [8:0] allocated_last;
 
+  logic [15:0] symbol_bits;
+
   assign position_fresh = since_advance == 2'd2;
+  assign symbol_bits = {2'b00, active_symbols};
 
   always_ff @(posedge clk) begin
-    at_symbol <= active_symbols[symbol];
+    at_symbol <= symbol_bits[symbol];
     at_symbol_end <= (prb == last_prb_index) && (subcarrier == 4'd11);
     at_last_allocated <= (prb == allocated_last) && (subcarrier == 4'd11);
     last_known <= scan_done || (subcarrier != 4'd11);
