@@ -46,14 +46,17 @@ module prc_report_decoder (
   end
 
   // forcing of the strongest coefficient
+  // Static part selects only: a variable-index write here was read differently by synthesis.
   always_comb begin
     wideband_word = {8'd0, beat_data[55:32], 8'd0, beat_data[23:0]};
     subband_word = beat_data;
     for (int layer = 0; layer < 2; layer++) begin
-      if (present_q[layer]) begin
-        wideband_word[32*layer + 3*32'(strongest_q[layer]) +: 3] = 3'd7;
-        subband_word[32*layer + 32'(strongest_q[layer])] = 1'b1;
-        subband_word[32*layer + 8 + 3*32'(strongest_q[layer]) +: 3] = 3'd0;
+      for (int c = 0; c < 8; c++) begin
+        if (present_q[layer] && (strongest_q[layer] == 3'(c))) begin
+          wideband_word[32*layer + 3*c +: 3] = 3'd7;
+          subband_word[32*layer + c] = 1'b1;
+          subband_word[32*layer + 8 + 3*c +: 3] = 3'd0;
+        end
       end
     end
   end
