@@ -158,6 +158,7 @@ module prc #(
   ) u_precoder (
     .clk               (clk),
     .reset             (reset),
+    .port_reset        (port_reset),
     .scan_en           (scan_en),
     .layer_tdata       (layer_tdata),
     .layer_tvalid      (layer_tvalid),

@@ -29,7 +29,7 @@ module prc_alloc_table (
   localparam int BEATS = 24;
   localparam int WORDS = 18;
 
-  // incoming beat, registered so that every half register loads from a flop enable
+  // incoming beat
 
   logic [BEATS-1:0] beat_enable;
   logic             data_clk;

@@ -64,7 +64,7 @@ module prc_lane #(
     end
   end
 
-  // term sequence: layer n outer, port k inner
+  // term sequence, layers outer and ports inner
 
   logic          select_valid;
   logic [1:0]    select_layer;
@@ -158,7 +158,7 @@ module prc_lane #(
     weight_operand <= weight[select_layer][select_port];
   end
 
-  // multiply, first stage: partial products
+  // multiply, first stage
 
   logic          product_valid;
   logic          product_use;
@@ -180,8 +180,8 @@ module prc_lane #(
     product_port <= select_port;
   end
 
-  // Each real product is split at the sample's low byte, which is unsigned, so the
-  // first stage holds two 16x8 partial products and the second adds all of them.
+  // each real product is split at the sample's low byte, which is unsigned, so
+  // the first stage holds two 16x8 partial products and the second adds them
 
   logic               product_clk;
   logic signed [24:0] product_ii_low;
@@ -211,7 +211,7 @@ module prc_lane #(
     product_qi_high <= $signed(weight_operand[31:16]) * $signed(sample_operand[15:8]);
   end
 
-  // multiply, second stage: products and complex sum
+  // multiply, second stage
 
   logic          sum_valid;
   logic          sum_use;
@@ -249,7 +249,10 @@ module prc_lane #(
     sum_q <= (33'(product_iq_high) <<< 8) + 33'(product_iq_low) + (33'(product_qi_high) <<< 8) + 33'(product_qi_low);
   end
 
-  // accumulate: each port's first term clears it, masked layers add zero
+  // accumulate
+
+  // each port's first term clears it whatever the mask, and masked layers add
+  // zero
 
   logic [PORTS-1:0] acc_enable;
   logic             acc_use;

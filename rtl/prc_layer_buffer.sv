@@ -1,6 +1,7 @@
 module prc_layer_buffer (
   input  logic         clk,
   input  logic         reset,
+  input  logic         port_reset,
   input  logic         scan_en,
 
   input  logic [127:0] layer_tdata,
@@ -36,11 +37,11 @@ module prc_layer_buffer (
   logic [7:0]   input_slot;
   logic         input_held;
 
-  assign layer_tready = ready && !reset;
+  assign layer_tready = ready && !port_reset;
   assign accept = layer_tvalid && layer_tready;
 
-  // The enable takes layer_tvalid from the port, so that a beat is caught in the
-  // cycle it is accepted.
+  // the enable takes layer_tvalid from the port, so that a beat is caught in the
+  // cycle it is accepted
   prc_clock_gate u_input_gate (
     .clk       (clk),
     .enable    (accept),
@@ -55,7 +56,7 @@ module prc_layer_buffer (
     input_slot <= layer_tuser[8:1];
   end
 
-  // bank scheduling: a read wins its bank and the write waits a cycle
+  // bank scheduling, reads first
 
   logic [9:0]  write_pointer;
   logic [9:0]  read_pointer;
@@ -114,31 +115,25 @@ module prc_layer_buffer (
 
   // pointers and occupancy
 
-  // Both outcomes of a write are prepared ahead, so that layer_tvalid, which
-  // arrives late from the port, only selects between them.
+  // counts take a write one cycle late, from fresh_write and stage_valid, so
+  // layer_tvalid reaches no adder. The ready flag counts a write that may come
+  // this cycle whenever the port or the input register could supply one, so it
+  // can drop for a cycle when the buffer is one entry short of full.
 
-  logic [10:0] count_kept;
-  logic [10:0] count_grown;
+  logic        fresh_write;
+  logic        stage_valid;
+  logic [10:0] count_bound;
   logic [5:0]  marker_count;
-  logic [5:0]  marker_kept;
-  logic [5:0]  marker_grown;
+  logic [5:0]  marker_bound;
   logic        marker_push;
   logic        marker_pop;
-  logic        room_kept;
-  logic        room_grown;
-  logic        marker_room_kept;
-  logic        marker_room_grown;
+  logic        may_write;
 
   assign marker_push = write_go && (write_first || write_last);
   assign marker_pop = pop && (head_first || head_last);
-  assign count_kept = count - 11'(pop);
-  assign count_grown = count_kept + 11'd1;
-  assign marker_kept = marker_count - 6'(marker_pop);
-  assign marker_grown = marker_kept + 6'd1;
-  assign room_kept = count_kept < 11'(DEPTH);
-  assign room_grown = count_grown < 11'(DEPTH);
-  assign marker_room_kept = marker_kept < 6'(MARKERS);
-  assign marker_room_grown = marker_grown < 6'(MARKERS);
+  assign may_write = ready || input_held;
+  assign count_bound = count + 11'(fresh_write) + 11'(may_write) - 11'(pop);
+  assign marker_bound = marker_count + 6'(stage_valid) + 6'(may_write) - 6'(marker_pop);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -148,39 +143,33 @@ module prc_layer_buffer (
       marker_count <= '0;
       input_held <= 1'b0;
       ready <= 1'b1;
+      fresh_write <= 1'b0;
     end else begin
       if (write_go) begin
         write_pointer <= write_pointer + 10'd1;
-        count <= count_grown;
-      end else begin
-        count <= count_kept;
-      end
-
-      if (marker_push) begin
-        marker_count <= marker_grown;
-      end else begin
-        marker_count <= marker_kept;
       end
 
       if (pop) begin
         read_pointer <= read_pointer + 10'd1;
       end
 
+      count <= count + 11'(fresh_write) - 11'(pop);
+      marker_count <= marker_count + 6'(stage_valid) - 6'(marker_pop);
+      fresh_write <= write_go;
       input_held <= write_pending && !write_go;
-      ready <= !(write_pending && !write_go) && (write_go ? room_grown : room_kept)
-               && (marker_push ? marker_room_grown : marker_room_kept);
+      ready <= !(write_pending && !write_go) && (count_bound < 11'(DEPTH)) && (marker_bound < 6'(MARKERS));
     end
   end
 
-  // markers: position and flags of every beat that carries tuser[0] or tlast,
-  // written into their entry one cycle after the beat
+  // markers
 
-  logic       stage_valid;
+  // beats that carry tuser[0] or tlast leave their position and flags here,
+  // because the banks hold only the samples. An entry is written one cycle late
+
   logic [9:0] stage_index;
   logic       stage_first;
   logic       stage_last;
   logic [7:0] stage_slot;
-  logic       fresh_write;
 
   logic [MARKERS-1:0] marker_enable;
   logic [4:0]         marker_write;
@@ -196,7 +185,6 @@ module prc_layer_buffer (
       marker_read <= '0;
       marker_enable <= '0;
       stage_valid <= 1'b0;
-      fresh_write <= 1'b0;
     end else begin
       if (marker_push) begin
         marker_write <= marker_write + 5'd1;
@@ -208,7 +196,6 @@ module prc_layer_buffer (
         marker_enable[m] <= marker_push && (marker_write == 5'(m));
       end
       stage_valid <= marker_push;
-      fresh_write <= write_go;
     end
   end
 
@@ -246,19 +233,22 @@ module prc_layer_buffer (
     assign marker_slot[m] = slot;
   end
 
-  // head flags, registered; the newest entry and the cycle after a pop are not shown
+  // head flags
+
+  // the flags are registered, so the newest entry is not shown yet and the
+  // cycle after a pop shows no head
 
   logic       marked;
   logic [7:0] slot_difference;
 
-  assign marked = (marker_count != 6'(stage_valid)) && (marker_index[marker_read] == read_pointer);
+  assign marked = (marker_count != '0) && (marker_index[marker_read] == read_pointer);
   assign slot_difference = marker_slot[marker_read] - current_slot;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       head_valid <= 1'b0;
     end else begin
-      head_valid <= (count != 11'(fresh_write)) && !pop;
+      head_valid <= (count != '0) && !pop;
     end
   end
 

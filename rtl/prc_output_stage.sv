@@ -4,6 +4,7 @@ module prc_output_stage #(
 ) (
   input  logic                      clk,
   input  logic                      reset,
+  input  logic                      port_reset,
   input  logic                      scan_en,
 
   input  logic                      issue,
@@ -50,8 +51,10 @@ module prc_output_stage #(
     end
   end
 
-  // shift, round and saturate: y = x >>> (14 + shift) in the first stage,
-  // then (y + 1 - d) >>> 1 with d set for a negative x whose dropped bits are zero
+  // shift, round and saturate
+
+  // the first stage forms y = x >>> (14 + shift), the second (y + 1 - d) >>> 1,
+  // where d is set for a negative x whose dropped bits are all zero
 
   logic                take_clk;
   logic signed [21:0]  scaled [8][2];
@@ -120,7 +123,7 @@ module prc_output_stage #(
     end
   end
 
-  // beat data store: three computed REs, zero beats take no entry
+  // beat store for three computed REs
 
   function automatic logic [2:0] next_beat_index(logic [2:0] index);
     return (index == 3'(BEATS - 1)) ? 3'd0 : index + 3'd1;
@@ -167,11 +170,11 @@ module prc_output_stage #(
     assign beat_data[e] = '0;
   end
 
-  // output register: the antenna ports come straight from flops
+  // output register
 
-  // A load is folded into the pointers and counts one cycle later, from the
+  // a load is folded into the pointers and counts one cycle later, from the
   // registered took flags, so ant_tready reaches no adder. Until then the
-  // effective values below stand for them.
+  // values below stand for them
 
   logic       beat;
   logic       took;
@@ -218,10 +221,10 @@ module prc_output_stage #(
   assign next_data = (data_count != '0) ? beat_data[data_read] : rounded;
   assign load = can_load && (!out_valid || ant_tready);
 
-  assign ant_tvalid = out_valid && !reset;
+  assign ant_tvalid = out_valid && !port_reset;
 
-  // The enable takes ant_tready from the port, because the beat register must
-  // change in the cycle after a transfer. A run of zero beats clocks it once.
+  // the enable takes ant_tready from the port, because the beat register must
+  // change in the cycle after a transfer. A run of zero beats clocks it once
   prc_clock_gate u_out_gate (
     .clk       (clk),
     .enable    (load && !(head_zero && out_zero)),
@@ -233,7 +236,7 @@ module prc_output_stage #(
     ant_tdata <= head_zero ? '0 : next_data;
   end
 
-  // counts and room; a load of this cycle frees its room one cycle later
+  // counts and room
 
   logic [4:0] entry_next;
   logic [1:0] reserved_next;

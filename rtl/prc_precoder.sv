@@ -3,6 +3,7 @@ module prc_precoder #(
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         port_reset,
   input  logic         scan_en,
 
   input  logic [127:0] layer_tdata,
@@ -62,6 +63,7 @@ module prc_precoder #(
   prc_layer_buffer u_layer_buffer (
     .clk          (clk),
     .reset        (reset),
+    .port_reset   (port_reset),
     .scan_en      (scan_en),
     .layer_tdata  (layer_tdata),
     .layer_tvalid (layer_tvalid),
@@ -195,8 +197,10 @@ module prc_precoder #(
     .weight_load   (weight_load)
   );
 
-  // issue tracking: lanes start two cycles after issue, when the layer read lands,
-  // and the output stage takes beat 0 and beat 1 after the last two terms
+  // issue tracking
+
+  // lanes start two cycles after an issue, when the layer read lands, and the
+  // output stage takes its two beats after the last two terms
 
   localparam int TRACK = LANE_TIME + 5;
 
@@ -223,7 +227,7 @@ module prc_precoder #(
     lane_mask <= mask_issued;
   end
 
-  // output shift of the computed REs in flight, at most two
+  // output shift of REs in flight
 
   logic [2:0] shift_store [2];
   logic       shift_write;
@@ -273,6 +277,7 @@ module prc_precoder #(
   ) u_output_stage (
     .clk          (clk),
     .reset        (reset),
+    .port_reset   (port_reset),
     .scan_en      (scan_en),
     .issue        (issue),
     .issue_zero   (issue_zero),

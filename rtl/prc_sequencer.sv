@@ -70,7 +70,10 @@ module prc_sequencer #(
 
   assign current_slot = slot;
 
-  // position flags, registered; every issue leaves one cycle for them to follow
+  // position flags
+
+  // the flags are registered, and every issue leaves them one cycle to follow
+  // the walk
 
   logic [1:0] since_advance;
   logic [4:0] since_compute;
@@ -95,7 +98,7 @@ module prc_sequencer #(
     last_known <= scan_done || (subcarrier != 4'd11);
   end
 
-  // PRB masks: the current PRB and the one after it, looked up ahead
+  // PRB masks, current and next
 
   logic       current_valid;
   logic [3:0] current_mask;
@@ -117,7 +120,7 @@ module prc_sequencer #(
   assign lookup_prb = lookup_current ? prb : next_prb;
   assign lookup_request = (state == RUN) && !table_swap && !lookup_pending && (!current_valid || !next_valid);
 
-  // last allocated PRB of the slot, scanned sixteen PRBs a word after each swap
+  // last allocated PRB, scanned after each swap
 
   logic       scan_active;
   logic [4:0] scan_word;
@@ -246,8 +249,8 @@ module prc_sequencer #(
   assign boundary_slot = slot + 8'd1;
   assign boundary_distance = waiting_slot - boundary_slot;
 
-  // The slot comparisons are registered. Both slot numbers settle long before they
-  // are used, because the weights of a new allocation take far longer than a cycle.
+  // the slot comparisons are registered, because both slot numbers settle long
+  // before a boundary uses them
   always_ff @(posedge clk) begin
     waiting_next <= boundary_distance == 8'd0;
     waiting_later <= (boundary_distance != 8'd0) && !boundary_distance[7];

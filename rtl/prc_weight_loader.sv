@@ -23,9 +23,9 @@ module prc_weight_loader #(
 
   localparam int PORTS = (16 + LANES - 1) / LANES;
 
-  // Word i = 2n + h is last used by term n*PORTS + (8h+7)/LANES of an RE. Each
+  // word i = 2n + h is last used by term n*PORTS + (8h+7)/LANES of an RE. Each
   // word is written one cycle after that term of the previous RE and never
-  // before the first term of the next RE that reads it.
+  // after the first term of the next RE that reads it.
 
   function automatic int last_term(int word);
     return (word / 2) * PORTS + (8 * (word % 2) + 7) / LANES;
@@ -142,8 +142,10 @@ module prc_weight_loader #(
     end
   end
 
-  // store port: a load read wins, a combiner write waits; a granted write
-  // blocks the next cycle because the combiner presents its next word only then
+  // store port, load reads first
+
+  // a granted write blocks the next cycle, because the combiner presents its
+  // next word only then
 
   logic       command_enable;
   logic       command_write;
