@@ -25,6 +25,13 @@ module prc_beam_search (
 
   localparam logic signed [19:0] THRESHOLD = 20'sd27146;
 
+  // engine delays from the item counter: issue of the products, their sum,
+  // the port values and the beam update
+  localparam logic [10:0] ISSUE_DELAY = 11'd4;
+  localparam logic [1:0]  SUM_DELAY = 2'd3;
+  localparam logic [10:0] PORT_DELAY = 11'd11;
+  localparam logic [10:0] UPDATE_DELAY = 11'd12;
+
   typedef enum logic [2:0] {
     SEARCH_IDLE,
     SEARCH_SCAN,
@@ -149,16 +156,26 @@ module prc_beam_search (
 
   assign engine_limit = {engine_items, 5'd0};
   assign engine_next = engine_start ? 11'd0 : engine_count + 11'd1;
-  assign engine_on_next = engine_start | (engine_on & (engine_count != engine_limit + 11'd14));
+  assign engine_on_next = engine_start | (engine_on & (engine_count != engine_limit + UPDATE_DELAY + 11'd3));
+
+  logic       sum_im_next;
+  logic       sum_re_enable;
+  logic       sum_im_enable;
+
+  assign sum_im_next = 1'((engine_next[1:0] - SUM_DELAY) >> 1);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       engine_on <= 1'b0;
       engine_count <= '0;
+      sum_re_enable <= 1'b0;
+      sum_im_enable <= 1'b0;
     end else begin
       engine_on <= engine_on_next;
       if (engine_on_next)
         engine_count <= engine_next;
+      sum_re_enable <= engine_on_next & ~sum_im_next;
+      sum_im_enable <= engine_on_next & sum_im_next;
     end
   end
 
@@ -179,15 +196,15 @@ module prc_beam_search (
   logic        capture_enable;
   logic [3:0]  capture_pair;
 
-  assign issue_scan_group = 3'((engine_count - 11'd4) >> 6);
-  assign issue_time = 5'(engine_count - 11'd4);
-  assign sum_time = engine_count[1:0] - 2'd2;
-  assign port_scan_group = 4'((engine_count - 11'd10) >> 6);
-  assign port_index = 3'((engine_count - 11'd10) >> 2);
-  assign update_time = 2'(engine_count - 11'd11);
-  assign port_time_next = engine_next - 11'd10;
-  assign update_time_next = engine_next - 11'd11;
-  assign issue_time_next = engine_next - 11'd4;
+  assign issue_scan_group = 3'((engine_count - ISSUE_DELAY) >> 6);
+  assign issue_time = 5'(engine_count - ISSUE_DELAY);
+  assign sum_time = engine_count[1:0] - SUM_DELAY;
+  assign port_scan_group = 4'((engine_count - PORT_DELAY) >> 6);
+  assign port_index = 3'((engine_count - PORT_DELAY) >> 2);
+  assign update_time = 2'(engine_count - UPDATE_DELAY);
+  assign port_time_next = engine_next - PORT_DELAY;
+  assign update_time_next = engine_next - UPDATE_DELAY;
+  assign issue_time_next = engine_next - ISSUE_DELAY;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -279,15 +296,18 @@ module prc_beam_search (
   assign port_group = (engine_items == 6'd32) ? port_scan_group : best_group;
   assign port_phase_now = port_phase(port_group, port_index);
 
-  // one multiplier: hI*vI, hQ*vQ, hI*vQ, hQ*vI with v = COS/SIN of the phase mod 4
+  // one multiplier over two stages: hI*vI, hQ*vQ, hI*vQ, hQ*vI with
+  // v = COS/SIN of the phase mod 4, never negative, so v keeps 15 bits
   logic               engine_clk;
-  logic signed [15:0] table_cosine;
-  logic signed [15:0] table_sine;
+  logic [14:0]        table_cosine;
+  logic [14:0]        table_sine;
   logic signed [15:0] multiplicand;
-  logic signed [15:0] multiplier;
+  logic [14:0]        multiplier;
+  logic signed [24:0] product_high;
+  logic signed [24:0] product_low;
   logic signed [31:0] product;
-  logic signed [32:0] sum_re;
-  logic signed [32:0] sum_im;
+  logic signed [31:0] sum_re;
+  logic signed [31:0] sum_im;
 
   prc_clock_gate u_engine_gate (
     .clk       (clk),
@@ -296,7 +316,9 @@ module prc_beam_search (
     .gated_clk (engine_clk)
   );
 
-  prc_trig_table u_port_table (
+  prc_trig_table #(
+    .WIDTH (15)
+  ) u_port_table (
     .phase  ({2'd0, issue_offset}),
     .cosine (table_cosine),
     .sine   (table_sine)
@@ -304,29 +326,52 @@ module prc_beam_search (
 
   // the conjugate is summed directly: re = hI*vI - hQ*vQ,
   // im = -hI*vQ - hQ*vI, the negation as an inverted product and a carry in
-  logic signed [32:0] sum_next;
+  logic signed [31:0] sum_next;
   logic               sum_negate;
 
   assign sum_negate = (sum_time != 2'd0);
-  assign sum_next = (sum_time[0] ? (sum_time[1] ? sum_im : sum_re) : 33'sd0)
-                  + (33'(product) ^ {33{sum_negate}}) + 33'(sum_negate);
+  assign sum_next = (sum_time[0] ? (sum_time[1] ? sum_im : sum_re) : 32'sd0)
+                  + (product ^ {32{sum_negate}}) + 32'(sum_negate);
 
   always_ff @(posedge engine_clk) begin
     multiplicand <= issue_time[0] ? $signed(port_head[31:16]) : $signed(port_head[15:0]);
     multiplier <= (issue_time[1] ^ issue_time[0]) ? table_sine : table_cosine;
-    product <= multiplicand * multiplier;
-    if (sum_time[1])
-      sum_im <= sum_next;
-    else
-      sum_re <= sum_next;
+    product_high <= multiplicand * $signed({1'b0, multiplier[14:8]});
+    product_low <= multiplicand * $signed({1'b0, multiplier[7:0]});
+    product <= (32'(product_high) <<< 8) + 32'(product_low);
+  end
+
+  logic sum_re_clk;
+  logic sum_im_clk;
+
+  prc_clock_gate u_sum_re_gate (
+    .clk       (clk),
+    .enable    (sum_re_enable),
+    .scan_en   (scan_en),
+    .gated_clk (sum_re_clk)
+  );
+
+  prc_clock_gate u_sum_im_gate (
+    .clk       (clk),
+    .enable    (sum_im_enable),
+    .scan_en   (scan_en),
+    .gated_clk (sum_im_clk)
+  );
+
+  always_ff @(posedge sum_re_clk) begin
+    sum_re <= sum_next;
+  end
+
+  always_ff @(posedge sum_im_clk) begin
+    sum_im <= sum_next;
   end
 
   // port values, held for the four update cycles of the port: the conjugate
   // product and the conjugate channel value; at phases 0 mod 4 the product
   // is conj(h) * 32767, and conj(h) << 15 serves the turns that need 32768
   logic               port_clk;
-  logic signed [32:0] port_product_re;
-  logic signed [32:0] port_product_im;
+  logic signed [31:0] port_product_re;
+  logic signed [31:0] port_product_im;
   logic signed [15:0] port_conjugate_re;
   logic signed [16:0] port_conjugate_im;
   logic               port_axis;
@@ -353,10 +398,12 @@ module prc_beam_search (
   end
 
   // beam ring: eight accumulators, two updated per cycle at the head
-  logic signed [35:0] beam_re [8];
-  logic signed [35:0] beam_im [8];
-  logic signed [35:0] beam_new_re [2];
-  logic signed [35:0] beam_new_im [2];
+  // every port adds less than 2^31 in magnitude, so eight ports fit in 35
+  // bits and a coefficient in 19
+  logic signed [34:0] beam_re [8];
+  logic signed [34:0] beam_im [8];
+  logic signed [34:0] beam_new_re [2];
+  logic signed [34:0] beam_new_im [2];
   logic               update_first;
   logic [1:0]         update_pair;
   logic               beam_clk;
@@ -372,10 +419,10 @@ module prc_beam_search (
     for (int k = 0; k < 2; k++) begin
       logic [2:0]         beam;
       logic [1:0]         turn;
-      logic signed [35:0] value_re;
-      logic signed [35:0] value_im;
-      logic signed [35:0] swapped_re;
-      logic signed [35:0] swapped_im;
+      logic signed [34:0] value_re;
+      logic signed [34:0] value_im;
+      logic signed [34:0] swapped_re;
+      logic signed [34:0] swapped_im;
       logic               negate_re;
       logic               negate_im;
 
@@ -385,18 +432,18 @@ module prc_beam_search (
            + (port_n1[1] ? {beam[0], 1'b0} : 2'd0)
            + (port_n2 ? {beam[2], 1'b0} : 2'd0);
       if (port_axis && turn[1]) begin
-        value_re = 36'(port_conjugate_re) <<< 15;
-        value_im = 36'(port_conjugate_im) <<< 15;
+        value_re = 35'(port_conjugate_re) <<< 15;
+        value_im = 35'(port_conjugate_im) <<< 15;
       end else begin
-        value_re = 36'(port_product_re);
-        value_im = 36'(port_product_im);
+        value_re = 35'(port_product_re);
+        value_im = 35'(port_product_im);
       end
       swapped_re = turn[0] ? value_im : value_re;
       swapped_im = turn[0] ? value_re : value_im;
       negate_re = turn[1];
       negate_im = turn[1] ^ turn[0];
-      beam_new_re[k] = (update_first ? 36'sd0 : beam_re[k]) + (swapped_re ^ {36{negate_re}}) + 36'(negate_re);
-      beam_new_im[k] = (update_first ? 36'sd0 : beam_im[k]) + (swapped_im ^ {36{negate_im}}) + 36'(negate_im);
+      beam_new_re[k] = (update_first ? 35'sd0 : beam_re[k]) + (swapped_re ^ {35{negate_re}}) + 35'(negate_re);
+      beam_new_im[k] = (update_first ? 35'sd0 : beam_im[k]) + (swapped_im ^ {35{negate_im}}) + 35'(negate_im);
     end
   end
 
@@ -420,11 +467,11 @@ module prc_beam_search (
 
   // coefficients cI, cQ = sum >>> 16 of the finished item, written by beam
   // pair, so that the drain can read a beam until the next item overwrites it
-  logic [39:0] coefficient [8];
+  logic [37:0] coefficient [8];
 
   for (genvar k = 0; k < 4; k++) begin : g_coefficient
     logic        coefficient_clk;
-    logic [79:0] pair_value;
+    logic [75:0] pair_value;
 
     prc_clock_gate u_coefficient_gate (
       .clk       (clk),
@@ -434,11 +481,11 @@ module prc_beam_search (
     );
 
     always_ff @(posedge coefficient_clk) begin
-      pair_value <= {beam_im[1][35:16], beam_re[1][35:16], beam_im[0][35:16], beam_re[0][35:16]};
+      pair_value <= {beam_im[1][34:16], beam_re[1][34:16], beam_im[0][34:16], beam_re[0][34:16]};
     end
 
-    assign coefficient[2 * k] = pair_value[39:0];
-    assign coefficient[2 * k + 1] = pair_value[79:40];
+    assign coefficient[2 * k] = pair_value[37:0];
+    assign coefficient[2 * k + 1] = pair_value[75:38];
   end
 
   // drain: power of each captured coefficient, one every four cycles
@@ -448,12 +495,12 @@ module prc_beam_search (
   logic [3:0]  drain_group;
   logic        drain_on;
   logic [4:0]  drain_count;
-  logic [39:0] candidate;
-  logic [3:0]  drain_tag_valid;
-  logic [3:0]  drain_tag_second;
-  logic [2:0]  drain_tag_beam [4];
+  logic [37:0] candidate;
+  logic [4:0]  drain_tag_valid;
+  logic [4:0]  drain_tag_second;
+  logic [2:0]  drain_tag_beam [5];
 
-  assign finished_item = 5'((engine_count - 11'd11) >> 5) - 5'd1;
+  assign finished_item = 5'((engine_count - UPDATE_DELAY) >> 5) - 5'd1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -471,7 +518,7 @@ module prc_beam_search (
         if (drain_count == 5'd28)
           drain_on <= 1'b0;
       end
-      drain_tag_valid <= {drain_tag_valid[2:0], drain_on & (drain_count[1:0] == 2'd0)};
+      drain_tag_valid <= {drain_tag_valid[3:0], drain_on & (drain_count[1:0] == 2'd0)};
     end
   end
 
@@ -481,8 +528,8 @@ module prc_beam_search (
       drain_group <= (engine_items == 6'd32) ? finished_item[4:1] : best_group;
     end
     drain_tag_beam[0] <= drain_count[4:2];
-    drain_tag_second <= {drain_tag_second[2:0], drain_second};
-    for (int k = 1; k < 4; k++)
+    drain_tag_second <= {drain_tag_second[3:0], drain_second};
+    for (int k = 1; k < 5; k++)
       drain_tag_beam[k] <= drain_tag_beam[k - 1];
   end
 
@@ -490,16 +537,20 @@ module prc_beam_search (
 
   // one read port on the coefficients, for the drain and the quantizer
   logic [2:0]  select_beam;
-  logic [39:0] selected;
+  logic [37:0] selected;
   logic        candidate_clk;
 
   assign select_beam = quantize_on ? chosen[quantize_slot[1:0]]
                      : (drain_tag_valid[0] ? drain_tag_beam[0] : drain_count[4:2]);
   assign selected = coefficient[select_beam];
 
+  // the candidate register also holds the quantizer's coefficient, loaded at
+  // step 0 of each slot, while the drain is idle
+  logic candidate_enable;
+
   prc_clock_gate u_candidate_gate (
     .clk       (clk),
-    .enable    (drain_tag_valid[0]),
+    .enable    (candidate_enable),
     .scan_en   (scan_en),
     .gated_clk (candidate_clk)
   );
@@ -532,15 +583,35 @@ module prc_beam_search (
     .gated_clk (square_clk)
   );
 
-  logic [38:0] square_full;
+  logic signed [9:0]  operand_high;
+  logic [9:0]         operand_low;
+  logic [18:0]        square_high;
+  logic signed [19:0] square_cross;
+  logic [19:0]        square_low;
 
-  assign square_full = 39'(square_operand * square_operand);
+  assign operand_high = square_operand[19:10];
+  assign operand_low = square_operand[9:0];
 
   always_ff @(posedge square_clk) begin
     square_operand <= operand_next;
-    square <= square_full[38:0];
-    if (accumulate_action != ACTION_HOLD)
-      accumulator <= accumulate_next;
+    square_high <= 19'(operand_high * operand_high);
+    square_cross <= operand_high * $signed({1'b0, operand_low});
+    square_low <= operand_low * operand_low;
+    square <= 39'({20'd0, square_high} << 20) + 39'(39'(square_cross) <<< 11) + 39'(square_low);
+  end
+
+  logic accumulate_enable;
+  logic accumulate_clk;
+
+  prc_clock_gate u_accumulate_gate (
+    .clk       (clk),
+    .enable    (accumulate_enable),
+    .scan_en   (scan_en),
+    .gated_clk (accumulate_clk)
+  );
+
+  always_ff @(posedge accumulate_clk) begin
+    accumulator <= accumulate_next;
   end
 
   logic               accumulate_negate;
@@ -555,18 +626,27 @@ module prc_beam_search (
 
   // strongest coefficient of the chosen beams
   logic [37:0] strongest_power;
-  logic [39:0] strongest;
+  logic [37:0] strongest;
   logic [7:0]  best_mask;
+  logic        strongest_found;
   logic        strongest_take;
 
-  assign strongest_take = drain_tag_valid[3] & (state == SEARCH_STRONGEST)
-                        & best_mask[drain_tag_beam[3]] & (power_value > strongest_power);
+  // the first chosen beam is always taken, and when every power is zero its
+  // coefficient is zero, so the registers need no clear
+  assign strongest_take = drain_tag_valid[4] & (state == SEARCH_STRONGEST) & best_mask[drain_tag_beam[4]]
+                        & (~strongest_found | (power_value > strongest_power));
 
   always_ff @(posedge clk) begin
-    if (state == SEARCH_SCAN) begin
-      strongest_power <= '0;
-      strongest <= '0;
-    end else if (strongest_take) begin
+    if (reset)
+      strongest_found <= 1'b0;
+    else if (state == SEARCH_SCAN)
+      strongest_found <= 1'b0;
+    else if (strongest_take)
+      strongest_found <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (strongest_take) begin
       strongest_power <= power_value;
       strongest <= candidate;
     end
@@ -577,7 +657,7 @@ module prc_beam_search (
   logic        first_clk;
   logic        first_shift;
 
-  assign first_shift = drain_tag_valid[3] & (state == SEARCH_SCAN);
+  assign first_shift = drain_tag_valid[4] & (state == SEARCH_SCAN);
 
   prc_clock_gate u_first_gate (
     .clk       (clk),
@@ -614,7 +694,7 @@ module prc_beam_search (
   logic        rank_clk;
   logic [3:0]  select_group;
 
-  assign beam_arrive = drain_tag_valid[3] & (state == SEARCH_SCAN) & drain_tag_second[3];
+  assign beam_arrive = drain_tag_valid[4] & (state == SEARCH_SCAN) & drain_tag_second[4];
   assign rank_take = carry_valid & (~rank_valid[0] | ({carry_power, ~carry_beam} > {rank_power[0], ~rank_beam[0]}));
   assign select_busy = insert_on | total_on | best_check;
 
@@ -680,19 +760,15 @@ module prc_beam_search (
   always_ff @(posedge clk) begin
     if (beam_arrive) begin
       carry_power <= {1'b0, first_power[0]} + {1'b0, power_value};
-      carry_beam <= drain_tag_beam[3];
+      carry_beam <= drain_tag_beam[4];
       carry_valid <= 1'b1;
-      insert_last <= (drain_tag_beam[3] == 3'd7);
+      insert_last <= (drain_tag_beam[4] == 3'd7);
     end else if (insert_on && rank_take) begin
       carry_power <= rank_power[0];
       carry_beam <= rank_beam[0];
       carry_valid <= rank_valid[0];
     end
-    if (total_on) begin
-      total_power <= ((total_step == 2'd0) ? 41'd0 : total_power) + 41'(rank_power[0]);
-      total_mask <= ((total_step == 2'd0) ? 8'd0 : total_mask) | (8'd1 << rank_beam[0]);
-    end
-    if (beam_arrive && drain_tag_beam[3] == 3'd0)
+    if (beam_arrive && drain_tag_beam[4] == 3'd0)
       select_group <= drain_group;
     if (best_check && (!best_found || total_power > best_power)) begin
       best_power <= total_power;
@@ -701,18 +777,38 @@ module prc_beam_search (
     end
   end
 
-  // chosen beams in ascending order
+  logic total_clk;
+
+  prc_clock_gate u_total_gate (
+    .clk       (clk),
+    .enable    (total_on),
+    .scan_en   (scan_en),
+    .gated_clk (total_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
+    total_power <= ((total_step == 2'd0) ? 41'd0 : total_power) + 41'(rank_power[0]);
+    total_mask <= ((total_step == 2'd0) ? 8'd0 : total_mask) | (8'd1 << rank_beam[0]);
+  end
+
+  // chosen beams in ascending order, registered a cycle after the mask
+  logic [2:0] chosen_next [4];
+
   always_comb begin
     logic [2:0] count;
     count = '0;
     for (int b = 0; b < 4; b++)
-      chosen[b] = '0;
+      chosen_next[b] = '0;
     for (int j = 0; j < 8; j++) begin
       if (best_mask[j]) begin
-        chosen[count[1:0]] = 3'(j);
+        chosen_next[count[1:0]] = 3'(j);
         count = count + 3'd1;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    chosen <= chosen_next;
   end
 
   // quantizer: per chosen coefficient c, power, z = c * conj(c*) and the sector
@@ -724,7 +820,7 @@ module prc_beam_search (
 
   assign slot_active = quantize_on & ~quantize_slot[2];
   assign tail_active = quantize_on & (quantize_slot != 3'd0);
-  assign quantize_finish = quantize_on & quantize_slot[2] & (quantize_step == 5'd4);
+  assign quantize_finish = quantize_on & quantize_slot[2] & (quantize_step == 5'd5);
 
   logic       quantize_on_next;
   logic [2:0] slot_next;
@@ -732,12 +828,17 @@ module prc_beam_search (
   logic       power_enable;
   logic       major_enable;
   logic       minor_enable;
-  logic       high_enable;
-  logic       bound_enable;
+  logic       power_load;
+  logic       bound_load;
+  logic       bound_add;
+  logic       major_load;
+  logic       major_absolute;
+  logic       minor_load;
+  logic       minor_absolute;
 
   assign quantize_on_next = quantize_start | (quantize_on & ~quantize_finish);
-  assign slot_next = quantize_start ? 3'd0 : ((quantize_step == 5'd19) ? quantize_slot + 3'd1 : quantize_slot);
-  assign step_next = (quantize_start || quantize_step == 5'd19) ? 5'd0 : quantize_step + 5'd1;
+  assign slot_next = quantize_start ? 3'd0 : ((quantize_step == 5'd20) ? quantize_slot + 3'd1 : quantize_slot);
+  assign step_next = (quantize_start || quantize_step == 5'd20) ? 5'd0 : quantize_step + 5'd1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -747,19 +848,33 @@ module prc_beam_search (
       power_enable <= 1'b0;
       major_enable <= 1'b0;
       minor_enable <= 1'b0;
-      high_enable <= 1'b0;
-      bound_enable <= 1'b0;
+      power_load <= 1'b0;
+      bound_load <= 1'b0;
+      bound_add <= 1'b0;
+      candidate_enable <= 1'b0;
+      major_load <= 1'b0;
+      major_absolute <= 1'b0;
+      minor_load <= 1'b0;
+      minor_absolute <= 1'b0;
     end else begin
       quantize_on <= quantize_on_next;
       if (quantize_on_next) begin
         quantize_slot <= slot_next;
         quantize_step <= step_next;
       end
-      power_enable <= quantize_on_next & ~slot_next[2] & (step_next >= 5'd5) & (step_next <= 5'd12);
-      major_enable <= quantize_on_next & ~slot_next[2] & ((step_next == 5'd9) | (step_next == 5'd10) | (step_next == 5'd15));
-      minor_enable <= quantize_on_next & ~slot_next[2] & ((step_next == 5'd13) | (step_next == 5'd14) | (step_next == 5'd15));
-      high_enable <= quantize_on_next & (slot_next != 3'd0) & (step_next == 5'd0);
-      bound_enable <= quantize_on_next & (slot_next != 3'd0) & (step_next == 5'd2);
+      power_enable <= quantize_on_next & ((~slot_next[2] & (step_next >= 5'd6) & (step_next <= 5'd13))
+                                        | ((slot_next != 3'd0) & ((step_next == 5'd1) | (step_next == 5'd3))));
+      major_enable <= quantize_on_next & ~slot_next[2] & ((step_next == 5'd10) | (step_next == 5'd11) | (step_next == 5'd16));
+      minor_enable <= quantize_on_next & ~slot_next[2] & ((step_next == 5'd14) | (step_next == 5'd15) | (step_next == 5'd16));
+      power_load <= (step_next == 5'd6);
+      bound_load <= (step_next == 5'd1);
+      bound_add <= (step_next == 5'd3);
+      candidate_enable <= (drain_on & (drain_count[1:0] == 2'd0))
+                        | (quantize_on_next & ~slot_next[2] & (step_next == 5'd0));
+      major_load <= (step_next == 5'd10);
+      major_absolute <= (step_next == 5'd11);
+      minor_load <= (step_next == 5'd14);
+      minor_absolute <= (step_next == 5'd15);
     end
   end
 
@@ -778,8 +893,6 @@ module prc_beam_search (
   logic power_clk;
   logic major_clk;
   logic minor_clk;
-  logic high_clk;
-  logic bound_clk;
 
   prc_clock_gate u_power_gate (
     .clk       (clk),
@@ -802,20 +915,6 @@ module prc_beam_search (
     .gated_clk (minor_clk)
   );
 
-  prc_clock_gate u_high_gate (
-    .clk       (clk),
-    .enable    (high_enable),
-    .scan_en   (scan_en),
-    .gated_clk (high_clk)
-  );
-
-  prc_clock_gate u_bound_gate (
-    .clk       (clk),
-    .enable    (bound_enable),
-    .scan_en   (scan_en),
-    .gated_clk (bound_clk)
-  );
-
   logic signed [19:0] value_i;
   logic signed [19:0] value_q;
   logic signed [19:0] strongest_i;
@@ -827,14 +926,12 @@ module prc_beam_search (
   logic               z_re_negative;
   logic               z_im_negative;
   logic               z_axis_re;
-  logic [37:0]        threshold_high;
-  logic [37:0]        threshold_bound;
   logic               near_axis;
 
-  assign value_i = selected[19:0];
-  assign value_q = selected[39:20];
-  assign strongest_i = strongest[19:0];
-  assign strongest_q = strongest[39:20];
+  assign value_i = 20'($signed(candidate[18:0]));
+  assign value_q = 20'($signed(candidate[37:19]));
+  assign strongest_i = 20'($signed(strongest[18:0]));
+  assign strongest_q = 20'($signed(strongest[37:19]));
 
   // z_major and z_minor hold 4 zI and 4 zQ, then |zI| and |zQ| through one
   // shared negation, then the larger and the smaller of the two
@@ -842,12 +939,18 @@ module prc_beam_search (
   logic signed [41:0] absolute_out;
   logic               major_smaller;
 
-  assign absolute_in = (quantize_step == 5'd10) ? z_major : z_minor;
+  assign absolute_in = major_absolute ? z_major : z_minor;
   assign absolute_out = absolute_in[41] ? -(absolute_in >>> 2) : (absolute_in >>> 2);
   assign major_smaller = (z_major < z_minor);
 
+  // scaled_power also holds the phase threshold of the previous slot at
+  // steps 1 to 4, before the power of this slot is loaded at step 6
   always_ff @(posedge power_clk) begin
-    if (quantize_step == 5'd5) begin
+    if (bound_load) begin
+      scaled_power <= {7'd0, accumulator[37:0]};
+    end else if (bound_add) begin
+      scaled_power <= {7'd0, scaled_power[37:0] + 38'(accumulator[34:18]) + 38'(|accumulator[17:0])};
+    end else if (power_load) begin
       scaled_power <= {7'd0, accumulator[37:0]} << 1;
       exponent <= '0;
     end else begin
@@ -858,38 +961,32 @@ module prc_beam_search (
   end
 
   always_ff @(posedge major_clk) begin
-    case (quantize_step)
-      5'd9:    z_major <= accumulator;
-      5'd10:   z_major <= absolute_out;
-      default: z_major <= major_smaller ? z_minor : z_major;
-    endcase
-    if (quantize_step == 5'd10)
+    if (major_load)
+      z_major <= accumulator;
+    else if (major_absolute)
+      z_major <= absolute_out;
+    else
+      z_major <= major_smaller ? z_minor : z_major;
+    if (major_absolute)
       z_re_negative <= z_major[41];
-    if (quantize_step == 5'd15)
+    if (quantize_step == 5'd16)
       z_axis_re <= ~major_smaller;
   end
 
   always_ff @(posedge minor_clk) begin
-    case (quantize_step)
-      5'd13:   z_minor <= accumulator;
-      5'd14:   z_minor <= absolute_out;
-      default: z_minor <= major_smaller ? z_major : z_minor;
-    endcase
-    if (quantize_step == 5'd14)
+    if (minor_load)
+      z_minor <= accumulator;
+    else if (minor_absolute)
+      z_minor <= absolute_out;
+    else
+      z_minor <= major_smaller ? z_major : z_minor;
+    if (minor_absolute)
       z_im_negative <= z_minor[41];
   end
 
-  always_ff @(posedge high_clk) begin
-    threshold_high <= accumulator[37:0];
-  end
-
-  always_ff @(posedge bound_clk) begin
-    threshold_bound <= threshold_high + 38'(accumulator[34:18]) + 38'(|accumulator[17:0]);
-  end
-
   always_ff @(posedge quantize_clk) begin
-    if (tail_active && quantize_step == 5'd3)
-      near_axis <= (38'(z_minor[35:0]) < threshold_bound);
+    if (tail_active && quantize_step == 5'd4)
+      near_axis <= (38'(z_minor[35:0]) < scaled_power[37:0]);
   end
 
   // quantizer operands: left +/- right
@@ -901,43 +998,67 @@ module prc_beam_search (
     case (quantize_step)
       5'd1, 5'd3, 5'd4, 5'd9, 5'd10: quantize_left = value_i;
       5'd2, 5'd5, 5'd6, 5'd7, 5'd8:  quantize_left = value_q;
-      5'd16, 5'd17:                  quantize_left = $signed({2'd0, z_major[35:18]});
+      5'd17, 5'd18:                  quantize_left = $signed({2'd0, z_major[35:18]});
       default:                       quantize_left = $signed({2'd0, z_major[17:0]});
     endcase
     case (quantize_step)
       5'd3, 5'd4, 5'd7, 5'd8: quantize_right = strongest_i;
       5'd5, 5'd6, 5'd9, 5'd10: quantize_right = strongest_q;
-      5'd16, 5'd17, 5'd18, 5'd19: quantize_right = THRESHOLD;
+      5'd17, 5'd18, 5'd19, 5'd20: quantize_right = THRESHOLD;
       default:                quantize_right = 20'sd0;
     endcase
-    quantize_subtract = ~quantize_step[0] ^ (quantize_step >= 5'd16);
+    quantize_subtract = ~quantize_step[0];
   end
 
-  // squarer operand and accumulator schedule
+  // squarer operand
   always_comb begin
     operand_next = '0;
-    accumulate_action = ACTION_HOLD;
     if (drain_on && drain_count[1:0] == 2'd0)
-      operand_next = value_i;
+      operand_next = 20'($signed(selected[18:0]));
     if (drain_tag_valid[0])
-      operand_next = value_q;
-    if (drain_tag_valid[1])
-      accumulate_action = ACTION_LOAD;
-    if (drain_tag_valid[2])
-      accumulate_action = ACTION_ADD;
-    if (slot_active) begin
+      operand_next = 20'($signed(selected[37:19]));
+    if (slot_active)
       operand_next = quantize_left + (quantize_subtract ? -quantize_right : quantize_right);
-      case (quantize_step)
-        5'd3, 5'd5, 5'd9, 5'd18:        accumulate_action = ACTION_LOAD;
-        5'd4, 5'd7, 5'd12:              accumulate_action = ACTION_ADD;
-        5'd6, 5'd8, 5'd10, 5'd11, 5'd19: accumulate_action = ACTION_SUBTRACT;
-        default:                        accumulate_action = ACTION_HOLD;
+  end
+
+  // accumulator schedule, decoded a cycle ahead from the next step
+  logic [1:0] action_next;
+  logic       slot_active_next;
+  logic       tail_active_next;
+
+  assign slot_active_next = quantize_on_next & ~slot_next[2];
+  assign tail_active_next = quantize_on_next & (slot_next != 3'd0);
+
+  always_comb begin
+    action_next = ACTION_HOLD;
+    if (drain_tag_valid[1])
+      action_next = ACTION_LOAD;
+    if (drain_tag_valid[2])
+      action_next = ACTION_ADD;
+    if (slot_active_next) begin
+      case (step_next)
+        5'd4, 5'd6, 5'd10, 5'd20: action_next = ACTION_LOAD;
+        5'd5, 5'd8, 5'd13:        action_next = ACTION_ADD;
+        5'd7, 5'd9, 5'd11, 5'd12: action_next = ACTION_SUBTRACT;
+        default:                  action_next = ACTION_HOLD;
       endcase
     end
-    if (tail_active && quantize_step == 5'd0)
-      accumulate_action = ACTION_LOAD;
-    if (tail_active && quantize_step == 5'd1)
-      accumulate_action = ACTION_SUBTRACT;
+    if (tail_active_next && step_next == 5'd0)
+      action_next = ACTION_SUBTRACT;
+    if (tail_active_next && step_next == 5'd1)
+      action_next = ACTION_LOAD;
+    if (tail_active_next && step_next == 5'd2)
+      action_next = ACTION_SUBTRACT;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      accumulate_action <= ACTION_HOLD;
+      accumulate_enable <= 1'b0;
+    end else begin
+      accumulate_action <= action_next;
+      accumulate_enable <= (action_next != ACTION_HOLD);
+    end
   end
 
   // amplitude and phase code per coefficient
@@ -948,7 +1069,7 @@ module prc_beam_search (
   logic [2:0] decide_amplitude;
   logic [2:0] decide_phase;
 
-  assign decide = tail_active & (quantize_step == 5'd4);
+  assign decide = tail_active & (quantize_step == 5'd5);
   assign decide_index = {quantize_second, quantize_slot[1:0] - 2'd1};
   assign decide_amplitude = 3'd7 - exponent;
 

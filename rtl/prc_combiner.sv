@@ -63,7 +63,7 @@ module prc_combiner (
   end
 
   // layer setup sequence
-  logic [7:0] setup_step;
+  logic [8:0] setup_step;
   logic [5:0] setup_layer;
   logic       setup_finished;
   logic       next_full;
@@ -79,16 +79,16 @@ module prc_combiner (
       setup_finished <= 1'b0;
       next_full <= 1'b0;
     end else begin
-      setup_step <= {setup_step[6:0], setup_begin};
+      setup_step <= {setup_step[7:0], setup_begin};
       if (coef_latch) begin
         setup_layer <= '0;
         setup_finished <= 1'b0;
-      end else if (setup_step[7]) begin
+      end else if (setup_step[8]) begin
         if (setup_layer == LAST_LAYER)
           setup_finished <= 1'b1;
         setup_layer <= (setup_layer[1:0] == 2'd3) ? {setup_layer[5:2] + 4'd1, 2'd0} : setup_layer + 6'd1;
       end
-      if (setup_step[7])
+      if (setup_step[8])
         next_full <= 1'b1;
       else if (take_next)
         next_full <= 1'b0;
@@ -172,8 +172,6 @@ module prc_combiner (
   logic [2:0] code          [8];
   logic [3:0] beam_m1       [4];
   logic [2:0] beam_m2       [4];
-  logic [11:0] amplitude_power [8];
-  logic [11:0] amplitude_sum;
 
   assign layer_present = entry_read & (entry_layer ? record_word0[17] : record_word0[16]);
 
@@ -182,10 +180,7 @@ module prc_combiner (
       exponent[c] = 4'd8 - 4'(record_amplitudes[3 * c +: 3]) - 4'(record_subband[c]);
       term_valid[c] = layer_present & (record_amplitudes[3 * c +: 3] != 3'd0);
       code[c] = record_subband[8 + 3 * c +: 3];
-      amplitude_power[c] = term_valid[c] ? (12'd1 << (4'(record_amplitudes[3 * c +: 3]) + 4'(record_subband[c]))) : 12'd0;
     end
-    amplitude_sum = amplitude_power[0] + amplitude_power[1] + amplitude_power[2] + amplitude_power[3]
-                  + amplitude_power[4] + amplitude_power[5] + amplitude_power[6] + amplitude_power[7];
     for (int b = 0; b < 4; b++) begin
       beam_m1[b] = {record_word0[4 + 3 * b +: 2], record_word0[1:0]};
       beam_m2[b] = {record_word0[6 + 3 * b], record_word0[3:2]};
@@ -213,7 +208,7 @@ module prc_combiner (
 
   prc_clock_gate u_next_scale_gate (
     .clk       (clk),
-    .enable    (setup_step[7]),
+    .enable    (setup_step[8]),
     .scan_en   (scan_en),
     .gated_clk (next_scale_clk)
   );
@@ -224,8 +219,21 @@ module prc_combiner (
     next_code <= code;
     next_m1 <= beam_m1;
     next_m2 <= beam_m2;
-    next_sum <= amplitude_sum;
     next_layer <= setup_layer;
+  end
+
+  // normalization sum of 2^(8 - e) over the present terms
+  logic [11:0] amplitude_power [8];
+
+  always_comb begin
+    for (int c = 0; c < 8; c++)
+      amplitude_power[c] = next_valid[c] ? (12'd256 >> next_exponent[c]) : 12'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (setup_step[7])
+      next_sum <= amplitude_power[0] + amplitude_power[1] + amplitude_power[2] + amplitude_power[3]
+                + amplitude_power[4] + amplitude_power[5] + amplitude_power[6] + amplitude_power[7];
   end
 
   // normalization: N = NT(t mod 2, X >> t) >> (t div 2)
@@ -364,13 +372,13 @@ module prc_combiner (
     .gated_clk (pipe_clk)
   );
 
-  logic [3:0] stage_valid;
+  logic [5:0] stage_valid;
 
   always_ff @(posedge clk) begin
     if (reset)
       stage_valid <= '0;
     else if (run)
-      stage_valid <= {stage_valid[2:0], (issue_state == ISSUE_RUN) & ~issue_bubble};
+      stage_valid <= {stage_valid[4:0], (issue_state == ISSUE_RUN) & ~issue_bubble};
   end
 
   // stage 0: phases and exponents
@@ -455,65 +463,95 @@ module prc_combiner (
     address1 <= address0;
   end
 
-  // stage 2: four-term sum
-  logic signed [36:0] sum2;
+  // stage 2: pair sums
+  logic signed [35:0] pair2 [2];
   logic [15:0]        scale2;
   logic [3:0]         slot2;
   logic [6:0]         address2;
 
   always_ff @(posedge pipe_clk) begin
-    sum2 <= 37'(term1[0]) + 37'(term1[1]) + 37'(term1[2]) + 37'(term1[3]);
+    pair2[0] <= 36'(term1[0]) + 36'(term1[1]);
+    pair2[1] <= 36'(term1[2]) + 36'(term1[3]);
     scale2 <= scale1;
     slot2 <= slot1;
     address2 <= address1;
   end
 
-  // stage 3: RND(sum, 15), as RND by 18 bits of the eightfold sum
-  logic signed [36:0] bias2;
-  logic signed [18:0] sum3;
+  // stage 3: four-term sum
+  logic signed [36:0] sum3;
   logic [15:0]        scale3;
   logic [3:0]         slot3;
   logic [6:0]         address3;
 
-  assign bias2 = sum2[36] ? 37'sd131071 : 37'sd131072;
-
   always_ff @(posedge pipe_clk) begin
-    sum3 <= 19'((sum2 + bias2) >>> 18);
+    sum3 <= 37'(pair2[0]) + 37'(pair2[1]);
     scale3 <= scale2;
     slot3 <= slot2;
     address3 <= address2;
   end
 
-  // stage 4: normalization product
-  logic signed [34:0] product4;
-  logic [15:0]        slot_enable4;
+  // stage 4: RND(sum, 15), as RND by 18 bits of the eightfold sum
+  logic signed [36:0] bias3;
+  logic signed [18:0] rounded4;
+  logic [15:0]        scale4;
+  logic [3:0]         slot4;
   logic [6:0]         address4;
-  logic               final4;
+
+  assign bias3 = sum3[36] ? 37'sd131071 : 37'sd131072;
 
   always_ff @(posedge pipe_clk) begin
-    product4 <= 35'(sum3) * $signed({19'd0, scale3});
+    rounded4 <= 19'((sum3 + bias3) >>> 18);
+    scale4 <= scale3;
+    slot4 <= slot3;
     address4 <= address3;
-    final4 <= (address3 == {LAST_LAYER, 1'b1});
+  end
+
+  // stage 5: normalization product in two halves of the scale
+  logic signed [27:0] product_high5;
+  logic signed [27:0] product_low5;
+  logic               negative5;
+  logic [3:0]         slot5;
+  logic [6:0]         address5;
+
+  always_ff @(posedge pipe_clk) begin
+    product_high5 <= rounded4 * $signed({1'b0, scale4[15:8]});
+    product_low5 <= rounded4 * $signed({1'b0, scale4[7:0]});
+    negative5 <= rounded4[18];
+    slot5 <= slot4;
+    address5 <= address4;
+  end
+
+  // stage 6: RND(product, 16)
+  // the bias follows the sign of the sum rather than of the product, which
+  // differs only for a zero product, and that rounds to zero with either bias
+  logic signed [34:0] bias5;
+  logic signed [18:0] rounded6;
+  logic [15:0]        slot_enable6;
+  logic [6:0]         address6;
+  logic               final6;
+
+  assign bias5 = negative5 ? 35'sd32767 : 35'sd32768;
+
+  always_ff @(posedge pipe_clk) begin
+    rounded6 <= 19'(((35'(product_high5) <<< 8) + 35'(product_low5) + bias5) >>> 16);
+    address6 <= address5;
+    final6 <= (address5 == {LAST_LAYER, 1'b1});
   end
 
   // The slot enables pick the word that completes a write, so they need a reset.
   always_ff @(posedge clk) begin
     if (reset) begin
-      slot_enable4 <= '0;
+      slot_enable6 <= '0;
     end else if (run) begin
       for (int k = 0; k < 16; k++)
-        slot_enable4[k] <= stage_valid[3] & (slot3 == 4'(k));
+        slot_enable6[k] <= stage_valid[5] & (slot5 == 4'(k));
     end
   end
 
-  // weight word: SAT16(RND(product, 16)) into the I or Q half of port slot
-  logic signed [34:0] bias4;
-  logic signed [34:0] rounded4;
-  logic signed [15:0] weight4;
+  // weight word: SAT16 into the I or Q half of port slot
+  logic signed [15:0] weight6;
 
-  assign bias4 = product4[34] ? 35'sd32767 : 35'sd32768;
-  assign rounded4 = (product4 + bias4) >>> 16;
-  assign weight4 = (rounded4 > 35'sd32767) ? 16'sh7fff : ((rounded4 < -35'sd32768) ? 16'sh8000 : rounded4[15:0]);
+  assign weight6 = (rounded6 > 19'sd32767) ? 16'sh7fff : ((rounded6 < -19'sd32768) ? 16'sh8000 : rounded6[15:0]);
 
   for (genvar k = 0; k < 16; k++) begin : g_word
     logic        half_clk;
@@ -521,13 +559,13 @@ module prc_combiner (
 
     prc_clock_gate u_half_gate (
       .clk       (clk),
-      .enable    (slot_enable4[k] & run),
+      .enable    (slot_enable6[k] & run),
       .scan_en   (scan_en),
       .gated_clk (half_clk)
     );
 
     always_ff @(posedge half_clk) begin
-      half_weight <= weight4;
+      half_weight <= weight6;
     end
 
     assign ws_wr_data[16 * k +: 16] = half_weight;
@@ -535,7 +573,7 @@ module prc_combiner (
 
   logic word_complete;
 
-  assign word_complete = slot_enable4[15] & run;
+  assign word_complete = slot_enable6[15] & run;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -549,8 +587,8 @@ module prc_combiner (
 
   always_ff @(posedge clk) begin
     if (word_complete) begin
-      ws_wr_addr <= {comb_half, address4};
-      word_last <= final4;
+      ws_wr_addr <= {comb_half, address6};
+      word_last <= final6;
     end
   end
 
