@@ -1,0 +1,96 @@
+include tools/tools.mk
+
+export BUILD THREADS PLATFORM_DIR SDC_FUNC SDC_SHIFT SYNTH_NETLIST
+
+STAMP = flow/stamp.sh
+STAMPS = $(BUILD)/stamps
+OPENROAD ?= openroad -no_init -no_splash -exit -threads $(THREADS)
+KLAYOUT ?= klayout
+
+SETUP = flow/setup.tcl flow/reports.tcl
+FLOORPLAN_SCRIPTS = $(SETUP) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
+PLACE_SCRIPTS = $(SETUP) flow/place.tcl flow/scan_stitch.tcl flow/regions.tcl
+CTS_SCRIPTS = $(SETUP) flow/cts.tcl flow/shift_hold.tcl
+ROUTE_SCRIPTS = $(SETUP) flow/route.tcl
+ECO_SCRIPTS = $(SETUP) flow/eco.tcl
+FINAL_SCRIPTS = $(SETUP) flow/final.tcl flow/shift_report.tcl flow/merge_gds.py
+
+PICTURE_STAGE ?= 2_place
+
+.PHONY: all synth floorplan place cts route eco final picture check signoff clean FORCE
+
+all: final
+
+synth: $(BUILD)/synth.done
+floorplan: $(BUILD)/1_floorplan.odb
+place: $(BUILD)/2_place.odb
+cts: $(BUILD)/3_cts.odb
+route: $(BUILD)/4_route.odb
+eco: $(BUILD)/5_eco.odb
+final: $(BUILD)/final.def $(BUILD)/final.gds
+picture: $(BUILD)/$(PICTURE_STAGE).png
+
+# synthesis
+$(STAMPS)/synth.sha: $(SYNTH_FILES) FORCE
+	@$(STAMP) $@ $(SYNTH_INPUTS) $(SYNTH_FILES)
+
+$(BUILD)/synth.done: $(STAMPS)/synth.sha
+	$(SYNTH_RUN) || (tail -20 $(BUILD)/synth.log; false)
+	cat $(BUILD)/synth_units.txt
+	touch $@
+
+# layout stages
+$(STAMPS)/floorplan.sha: $(BUILD)/synth.done FORCE
+	@$(STAMP) $@ $(SYNTH_NETLIST) $(SDC_FUNC) $(FLOORPLAN_SCRIPTS)
+
+$(BUILD)/1_floorplan.odb: $(STAMPS)/floorplan.sha
+	$(LAYOUT) -log $(BUILD)/floorplan.log flow/floorplan.tcl
+
+$(STAMPS)/place.sha: $(BUILD)/1_floorplan.odb FORCE
+	@$(STAMP) $@ $(BUILD)/1_floorplan.odb $(SDC_FUNC) $(PLACE_SCRIPTS)
+
+$(BUILD)/2_place.odb: $(STAMPS)/place.sha
+	$(LAYOUT) -log $(BUILD)/place.log flow/place.tcl
+
+$(STAMPS)/cts.sha: $(BUILD)/2_place.odb FORCE
+	@$(STAMP) $@ $(BUILD)/2_place.odb $(SDC_FUNC) $(SDC_SHIFT) $(CTS_SCRIPTS)
+
+$(BUILD)/3_cts.odb: $(STAMPS)/cts.sha
+	$(LAYOUT) -log $(BUILD)/cts.log flow/cts.tcl
+	STAGE=3_cts $(LAYOUT) -log $(BUILD)/cts_shift.log flow/shift_hold.tcl
+
+$(STAMPS)/route.sha: $(BUILD)/3_cts.odb FORCE
+	@$(STAMP) $@ $(BUILD)/3_cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(ROUTE_SCRIPTS)
+
+$(BUILD)/4_route.odb: $(STAMPS)/route.sha
+	$(LAYOUT) -log $(BUILD)/route.log flow/route.tcl
+
+$(STAMPS)/eco.sha: $(BUILD)/4_route.odb FORCE
+	@$(STAMP) $@ $(BUILD)/4_route.odb $(SDC_FUNC) $(ECO_SCRIPTS)
+
+$(BUILD)/5_eco.odb: $(STAMPS)/eco.sha
+	$(LAYOUT) -log $(BUILD)/eco.log flow/eco.tcl
+
+$(STAMPS)/final.sha: $(BUILD)/5_eco.odb FORCE
+	@$(STAMP) $@ $(BUILD)/5_eco.odb $(SDC_FUNC) $(FINAL_SCRIPTS)
+
+$(BUILD)/final.def: $(STAMPS)/final.sha
+	$(LAYOUT) -log $(BUILD)/final.log flow/final.tcl
+	$(LAYOUT) -log $(BUILD)/final_shift.log flow/shift_report.tcl
+
+$(BUILD)/final.gds: $(BUILD)/final.def
+	$(KLAYOUT) -zz -r flow/merge_gds.py \
+	  -rd def_file=$(BUILD)/final.def -rd platform=$(PLATFORM_DIR) -rd out_file=$@
+
+$(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+
+# floorplan and scan targets of the placed design
+check: $(BUILD)/2_place.odb
+	$(LAYOUT) -log $(BUILD)/check_floorplan.log tests/check_floorplan.tcl
+
+signoff: $(BUILD)/final.def $(BUILD)/final.gds
+	signoff run signoff/prc.toml
+
+clean:
+	rm -rf $(BUILD)

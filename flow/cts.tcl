@@ -1,0 +1,119 @@
+source [file dirname [info script]]/setup.tcl
+load_stage 2_place
+set block [ord::get_db_block]
+
+# the tree builder would give the SRAMs a tree of their own, clocked well before the flops, so
+# their clock pins leave the net until the register tree stands
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm clk]
+    lappend sram_clocks [list $inst [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -max_skew 25
+
+# each SRAM gets a buffer of its own near the leaf buffer nearest to it, driven one level above
+# that leaf, so its clock arrives one buffer before the flops' clock. that covers most of the
+# SRAM's input hold time, and its inputs come straight from flops with time to spare
+proc centre_of {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# leaf buffers of the ungated tree under each original clock net
+proc tree_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [driver_inst $net]
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+set leaves {}
+set seen [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {[dict exists $seen $net]} {
+    continue
+  }
+  dict set seen $net 1
+  set driver [driver_inst $net]
+  if {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+    lappend leaves [list [tree_root $net] $driver]
+  }
+}
+
+set db [ord::get_db]
+set count 0
+foreach entry $sram_clocks {
+  lassign $entry sram original
+  set pin [$sram findITerm clk]
+  lassign [centre_of [$pin getBBox]] x y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf root driver
+    if {$root ne $original} {
+      continue
+    }
+    lassign [centre_of [$driver getBBox]] leaf_x leaf_y
+    set gap [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $driver
+      set best_gap $gap
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no register leaf under [$original getName] for [$sram getName]"
+  }
+
+  set branch [[$best findITerm A] getNet]
+  set parent [driver_inst $branch]
+  if {$parent ne "" && [regexp {^BUF} [[$parent getMaster] getName]]} {
+    set branch [[$parent findITerm A] getNet]
+  }
+  set buffer [odb::dbInst_create $block [$best getMaster] "sram_clock_buffer_$count"]
+  set net [odb::dbNet_create $block "sram_clock_$count"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  lassign [centre_of [$best getBBox]] leaf_x leaf_y
+  $buffer setLocation [expr {($leaf_x + $x) / 2}] [expr {($leaf_y + $y) / 2}]
+  $buffer setPlacementStatus PLACED
+  puts "cts: [$sram getName] clocked from [$branch getName], beside [$best getName]"
+  incr count
+}
+global_connect
+
+# timing with the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -placement
+repair_clock_nets
+repair_timing -setup -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+
+source [file dirname [info script]]/reports.tcl
+write_reports 3_cts
+tee -append -file $build/3_cts.rpt {report_clock_skew}
+save_stage 3_cts

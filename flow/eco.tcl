@@ -1,0 +1,54 @@
+source [file dirname [info script]]/setup.tcl
+set ::clock_tree_built 1
+load_stage 4_route
+set block [ord::get_db_block]
+
+# timing from the routed wires
+source [file dirname [info script]]/reports.tcl
+read_extraction 4_route
+report_worst_slack -max
+report_worst_slack -min
+
+# every net's pins and their places before the repair
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+  }
+  lsort $pins
+}
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set before [$net getName] [net_pins $net]
+  }
+}
+
+global_route -start_incremental
+repair_timing -setup -hold -hold_margin 0
+detailed_placement
+check_placement -verbose
+
+# wires of nets whose pins changed or moved are removed, so the router rebuilds only those
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+puts "eco: $rerouted nets rerouted"
+global_route -end_incremental
+detailed_route -output_drc $build/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+save_stage 5_eco
+read_extraction 5_eco
+write_reports 5_eco extracted

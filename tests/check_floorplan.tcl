@@ -1,0 +1,484 @@
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$::env(BUILD)/2_place.odb"}]
+set chains_expected [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : 16}]
+set flow_dir [file join [file dirname [info script]] .. flow]
+
+read_db $database
+set block [ord::get_db_block]
+set passed 0
+set failed 0
+
+proc check {name condition detail} {
+  if {$condition} {
+    incr ::passed
+    puts "pass  $name: $detail"
+  } else {
+    incr ::failed
+    puts "FAIL  $name: $detail"
+  }
+}
+
+proc um {value} {
+  ord::dbu_to_microns $value
+}
+
+proc near {a b tolerance} {
+  expr {abs($a - $b) <= $tolerance}
+}
+
+# core and utilization
+set core [$block getCoreArea]
+set core_x [um [$core xMin]]
+set core_y [um [$core yMin]]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+check "core aspect" [near [expr {$core_width / $core_height}] 1.3 0.01] \
+  [format "%.3f x %.3f um, ratio %.3f" $core_width $core_height [expr {$core_width / $core_height}]]
+
+set macros {}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+check "utilization" [expr {$utilization >= 0.64 && $utilization <= 0.80}] \
+  [format "%.1f %% (cells %.0f um2, macros %.0f um2), sized at 66 %% of the synthesized area" \
+    [expr {100 * $utilization}] $cell_area $macro_area]
+
+# macros
+proc box_of {inst} {
+  set box [$inst getBBox]
+  list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}
+
+proc group_of {inst} {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {$master eq "fakeram_256x64" && [regexp {^u_coef_store[./]} $name]} {
+    return coef_store
+  } elseif {$master eq "fakeram_256x64" && [regexp {^u_channel_store[./]} $name]} {
+    return channel_store
+  } elseif {$master eq "fakeram_256x128" && [regexp {^u_precoder[./].*weight} $name]} {
+    return weight_store
+  } elseif {$master eq "fakeram_256x128" && [regexp {^u_precoder[./]} $name]} {
+    return layer_buffer
+  }
+  return unknown
+}
+
+set groups [dict create]
+set named [lsort -dictionary -index 0 [lmap inst $macros {list [$inst getName] $inst}]]
+foreach entry $named {
+  set inst [lindex $entry 1]
+  dict lappend groups [group_of $inst] $inst
+}
+set orientations {layer_buffer {MY R0 MY R0} weight_store {MY R0} coef_store {MY R0} channel_store {R0}}
+dict for {group expected} $orientations {
+  set found {}
+  if {[dict exists $groups $group]} {
+    set found [lmap inst [dict get $groups $group] {$inst getOrient}]
+  }
+  check "macros $group" [expr {$found eq $expected}] "orientations {$found}, expected {$expected}"
+}
+check "macros unknown" [expr {![dict exists $groups unknown]}] "every macro belongs to a store"
+
+set top_gap 2.16
+foreach inst $macros {
+  lassign [box_of $inst] x0 y0 x1 y1
+  set on_grid [expr {[near [expr {fmod($x0 - $core_x + 1e-6, 0.054)}] 0 2e-6] && [near [expr {fmod($y0 - $core_y + 1e-6, 0.27)}] 0 2e-6]}]
+  set flush [expr {[near $y0 $core_y 0.001] || ($core_y + $core_height - $y1 >= 0 && $core_y + $core_height - $y1 < $top_gap)}]
+  set inside [expr {$x0 >= $core_x - 1e-6 && $x1 <= $core_x + $core_width + 1e-6 && $y0 >= $core_y - 1e-6 && $y1 <= $core_y + $core_height + 1e-6}]
+  check "macro place [$inst getName]" [expr {$on_grid && $flush && $inside}] \
+    [format "(%.3f %.3f) %s, grid %d, flush %d, inside %d" [expr {$x0 - $core_x}] [expr {$y0 - $core_y}] [$inst getOrient] $on_grid $flush $inside]
+}
+
+foreach group {layer_buffer coef_store} {
+  if {[dict exists $groups $group]} {
+    lassign [box_of [lindex [dict get $groups $group] 0]] x0
+    check "$group at west edge" [near $x0 $core_x 0.001] [format "x %.3f" [expr {$x0 - $core_x}]]
+  }
+}
+
+# pins face each other across channels of at least 14 um
+foreach group {layer_buffer weight_store coef_store} {
+  if {![dict exists $groups $group]} {
+    continue
+  }
+  foreach {left right} [dict get $groups $group] {
+    lassign [box_of $left] -> -> left_edge
+    lassign [box_of $right] right_edge
+    set channel [expr {$right_edge - $left_edge}]
+    check "channel $group [$left getName]" [expr {$channel >= 14.0 && $channel < 15.0}] [format "%.3f um" $channel]
+  }
+}
+
+# at most one tall macro under any point along the width
+set tall [lmap inst $macros {expr {[um [[$inst getMaster] getHeight]] > 80 ? $inst : [continue]}}]
+set overlaps 0
+foreach a $tall {
+  foreach b $tall {
+    if {$a ne $b} {
+      lassign [box_of $a] ax0 - ax1
+      lassign [box_of $b] bx0 - bx1
+      if {$ax0 < $bx1 - 0.001 && $bx0 < $ax1 - 0.001 && [lindex [box_of $a] 1] != [lindex [box_of $b] 1]} {
+        incr overlaps
+      }
+    }
+  }
+}
+check "stacked tall macros" [expr {$overlaps == 0}] "$overlaps pairs of 84 um macros share a column"
+
+# side by side, macro obstructions keep the wide-metal spacing of M4
+set close {}
+foreach a $macros {
+  foreach b $macros {
+    lassign [box_of $a] ax0 ay0 ax1 ay1
+    lassign [box_of $b] bx0 by0 bx1 by1
+    set gap [expr {$bx0 - $ax1}]
+    if {$a ne $b && $ay0 < $by1 && $by0 < $ay1 && $gap >= 0 && $gap < 0.072 - 1e-6} {
+      lappend close [format "%s %.3f" [$b getName] $gap]
+    }
+  }
+}
+check "macro spacing" [expr {[llength $close] == 0}] "[llength $close] macros under 0.072 um from a neighbour [lrange $close 0 2]"
+
+# rows, halos and taps
+set narrow 0
+set tapless 0
+set halo_faults 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[um [$box dx]] < 14.0} {
+    incr narrow
+  }
+  foreach inst $macros {
+    set macro [$inst getBBox]
+    if {[$box xMin] < [$macro xMax] && [$macro xMin] < [$box xMax] \
+        && [$box yMin] < [$macro yMax] + [ord::microns_to_dbu 0.5] && [$macro yMin] - [ord::microns_to_dbu 0.5] < [$box yMax]} {
+      incr halo_faults
+    }
+  }
+}
+check "row widths" [expr {$narrow == 0}] "$narrow rows under 14 um"
+check "macro halos" [expr {$halo_faults == 0}] "$halo_faults rows inside a macro or its 0.5 um halo"
+
+set taps_by_row [dict create]
+foreach inst [$block getInsts] {
+  if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    dict lappend taps_by_row [$box yMin] [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+set far 0
+set placed 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$inst isPlaced] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  incr placed
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set best 1e12
+  if {[dict exists $taps_by_row [$box yMin]]} {
+    foreach tap [dict get $taps_by_row [$box yMin]] {
+      set best [expr {min($best, abs($tap - $x))}]
+    }
+  }
+  if {[um $best] > 30.0} {
+    incr far
+  }
+}
+check "tap distance" [expr {$placed > 0 && $far == 0}] "$far of $placed placed cells over 30 um from a tap in their row"
+
+# pin sides
+set die [$block getDieArea]
+proc side_of {bterm} {
+  set die [$::block getDieArea]
+  set box [$bterm getBBox]
+  set distances [list \
+    left [expr {[$box xMin] - [$die xMin]}] right [expr {[$die xMax] - [$box xMax]}] \
+    bottom [expr {[$box yMin] - [$die yMin]}] top [expr {[$die yMax] - [$box yMax]}]]
+  set side ""
+  set least ""
+  foreach {name distance} $distances {
+    if {$least eq "" || $distance < $least} {
+      set side $name
+      set least $distance
+    }
+  }
+  return $side
+}
+
+set sides {
+  {^(layer_|csi_)} left
+  {^ant_} right
+  {^(ring_|clk$|rst_n$|ring_rst_n$)} bottom
+  {^(scan_|test_mode$)} top
+}
+set misplaced {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set expected ""
+  foreach {pattern side} $sides {
+    if {[regexp $pattern $name]} {
+      set expected $side
+      break
+    }
+  }
+  if {$expected eq "" || [side_of $bterm] ne $expected} {
+    lappend misplaced "$name ([side_of $bterm], expected $expected)"
+  }
+}
+check "pin sides" [expr {[llength $misplaced] == 0}] "[llength $misplaced] misplaced [lrange $misplaced 0 4]"
+set clock_box [[$block findBTerm clk] getBBox]
+set clock_x [um [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]]
+set centre_x [um [expr {([$die xMin] + [$die xMax]) / 2}]]
+check "clk pin" [near $clock_x $centre_x 1.0] [format "x %.2f um, centre of the south edge %.2f um" $clock_x $centre_x]
+
+# routing and supply layers
+set top_layer [[[ord::get_db_tech] findLayer M7] getRoutingLevel]
+set high {}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_layer} {
+        lappend high [$bterm getName]
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_layer} {
+        lappend high [$net getName]
+      }
+    }
+  }
+}
+check "layers of pins and grid" [expr {[llength $high] == 0}] "[llength [lsort -unique $high]] pins or supply nets above M7"
+set settings {}
+foreach script [glob $flow_dir/*.tcl] {
+  set text [read [set handle [open $script]]]
+  close $handle
+  foreach {line layers} [regexp -all -inline {set_routing_layers[^\n]*-signal\s+(\S+)} $text] {
+    lappend settings $layers
+  }
+}
+set above [lsearch -all -inline -not -regexp $settings {-M[1-7]$}]
+check "routing layer settings" [expr {[llength $settings] > 0 && [llength $above] == 0}] "signal layers {$settings} in flow/"
+
+# scan chains, traced from each scan_in through buffers, inverters and scan flops
+proc loads_of {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc is_flop {inst} {
+  regexp {^SDF[HL]x} [[$inst getMaster] getName]
+}
+
+proc is_repeater {inst} {
+  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+# the flop behind a D input through buffers and inverters only
+proc flop_behind {net} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[is_flop $driver]} {
+      return $driver
+    }
+    if {![is_repeater $driver]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# pins, other than scan inputs, that this net reaches through buffers and inverters
+proc loads_ahead {net {depth 0}} {
+  set found {}
+  if {$net eq "NULL" || $depth > 16} {
+    return $found
+  }
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[is_repeater $inst]} {
+      lappend found {*}[loads_ahead [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+    } elseif {$pin ne "SI"} {
+      lappend found [list $inst $pin]
+    }
+  }
+  return $found
+}
+
+# scan inputs and output ports that a net reaches through buffers and inverters
+proc scan_reach {net {depth 0}} {
+  set flops {}
+  set ports {}
+  if {$net eq "NULL" || $depth > 16} {
+    return [list $flops $ports]
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend ports [$bterm getName]
+    }
+  }
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    if {[is_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend flops $inst
+    } elseif {[is_repeater $inst]} {
+      lassign [scan_reach [[$inst findITerm Y] getNet] [expr {$depth + 1}]] more_flops more_ports
+      lappend flops {*}$more_flops
+      lappend ports {*}$more_ports
+    }
+  }
+  return [list $flops $ports]
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[is_flop $inst]} {
+    incr scan_flops
+  }
+}
+
+set on_chain [dict create]
+set synchronizers 0
+set lengths {}
+set chain_faults {}
+for {set chain 0} {$chain < $chains_expected} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if {$port eq "NULL"} {
+    lappend chain_faults "chain $chain has no scan_in port"
+    continue
+  }
+  set net [$port getNet]
+  set flops {}
+  set ended ""
+  for {set step 0} {$step < 100000} {incr step} {
+    lassign [scan_reach $net] next_flops ports
+    if {[llength $next_flops] == 0} {
+      set ended [join $ports]
+      break
+    }
+    if {[llength $next_flops] > 1} {
+      set ended "a fork into [llength $next_flops] scan inputs"
+      break
+    }
+    set inst [lindex $next_flops 0]
+    if {[dict exists $on_chain $inst]} {
+      lappend chain_faults "[$inst getName] is on two chains"
+      break
+    }
+    dict set on_chain $inst $chain
+    lappend flops $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+  if {$ended ne "scan_out\[$chain\]"} {
+    lappend chain_faults "chain $chain ends at '$ended' after [llength $flops] flops"
+  }
+  lappend lengths [llength $flops]
+
+  set domain [expr {$chain == $chains_expected - 1 ? "ring_clk" : "clk"}]
+  set crossing 0
+  foreach inst $flops {
+    if {[clock_root [$inst findITerm CLK]] ne $domain} {
+      incr crossing
+    }
+  }
+  if {$crossing} {
+    lappend chain_faults "chain $chain has $crossing flops off $domain"
+  }
+
+  # a synchronizer's first stage, a flop that takes a foreign flop's output and feeds one flop
+  # only, is followed by its own second stage
+  foreach inst $flops follower [lrange $flops 1 end] {
+    set source [flop_behind [[$inst findITerm D] getNet]]
+    if {$source eq "" || [clock_root [$source findITerm CLK]] eq $domain} {
+      continue
+    }
+    set loads [loads_ahead [[$inst findITerm QN] getNet]]
+    if {[llength $loads] != 1 || [lindex $loads 0 1] ne "D" || ![is_flop [lindex $loads 0 0]]} {
+      continue
+    }
+    incr synchronizers
+    if {$follower ne [lindex $loads 0 0]} {
+      lappend chain_faults "chain $chain: synchronizer stage [$inst getName] is followed by '[expr {$follower eq "" ? "scan_out" : [$follower getName]}]'"
+    }
+  }
+}
+
+check "scan chain count" [expr {[llength $lengths] == 16}] "[llength $lengths] chains traced, 16 planned"
+check "scan chains whole" [expr {[llength $chain_faults] == 0}] \
+  "[llength $chain_faults] faults [lrange $chain_faults 0 3], $synchronizers synchronizer first stages"
+set compute_lengths [lrange $lengths 0 end-1]
+set spread [expr {[llength $compute_lengths] ? [tcl::mathfunc::max {*}$compute_lengths] - [tcl::mathfunc::min {*}$compute_lengths] : -1}]
+set shortest [expr {[llength $lengths] ? [tcl::mathfunc::min {*}$lengths] : 0}]
+check "scan chain lengths" [expr {$spread >= 0 && $spread <= 2 && $shortest > 0}] \
+  "clk chains {$compute_lengths}, ring_clk chain [lindex $lengths end]"
+check "scan flops stitched" [expr {$scan_flops > 0 && [dict size $on_chain] == $scan_flops}] \
+  "[dict size $on_chain] of $scan_flops scan flops on a chain"
+set plain [llength [lmap inst [$block getInsts] {expr {[regexp {^DFF[HL]Q} [[$inst getMaster] getName]] ? $inst : [continue]}}]]
+check "plain flops" [expr {$plain == 0}] "$plain flops without scan"
+
+puts "check_floorplan: $passed passed, $failed failed"
+if {$failed} {
+  exit 1
+}
