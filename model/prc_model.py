@@ -1082,8 +1082,8 @@ class Block:
         elif kind == "layer_rate":
             self.layer_rate = event[1]
             self._advance(1, 0)
-        elif kind in ("layer_hold", "layer_release"):
-            self.layer_held = kind == "layer_hold"
+        elif kind in ("layer_hold", "layer_hold_at", "layer_release"):
+            self.layer_held = kind != "layer_release"
             self._advance(1, 0)
         elif kind == "end":
             self.finish()
@@ -1121,7 +1121,8 @@ def run_block(events, layer_beats, lanes=8):
     ("ring_write", address, data), ("ring_read", address) whose value the
     model fills in, ("apply",), ("reset_compute", cycles),
     ("reset_ring", cycles), ("latency", cycles), ("ant_ready", percent),
-    ("layer_rate", percent), ("layer_hold",), ("layer_release",) and
+    ("layer_rate", percent), ("layer_hold",), ("layer_hold_at", beat),
+    ("layer_release",) and
     ("end",). The configuration before the first allocation is given by
     ring writes and an apply, as on the ring."""
     block = Block(layer_beats, lanes)

@@ -63,3 +63,18 @@ reason = "scan flops and chains are put in during layout; the RTL ties scan_out 
 workload = "case=sustained"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+[[coverage.exclude]]
+module = "prc_norm_table"
+text = ["8'd127: value"]
+reason = "X is 256 plus at most seven more terms of 2 to 256, so it is even and never 1020 or 1022, the only sums that select parity 0 with mantissa 255"
+
+[[coverage.exclude]]
+module = "prc_combiner"
+text = ["? 16'sh7fff : (("]
+reason = "no record gives a rounded weight above 23170 in magnitude, since the four amplitudes of a polarization add up to at most twice the root of their squares and the normalization divides by the root of eight times that sum, so SAT16 never limits a weight"
+
+[[coverage.exclude]]
+module = "prc_weight_loader"
+text = ["if (settle != '0) begin"]
+reason = "at eight lanes SETTLE is 1, so settle is loaded with zero and never counts down"

@@ -2,6 +2,7 @@
 """Writes the testbench's case folders from the reference model."""
 
 import argparse
+import itertools
 import math
 import os
 import random
@@ -376,7 +377,8 @@ def case_csi():
         case.report(user, report_payload(rng))
     case.report(19, report_payload(rng, index=69))
 
-    # malformed messages, each one CSI drop
+    # malformed messages, each one CSI drop, and then soundings that end
+    # early and late
     good = report_payload(rng)
     case.send(model.csi_message(0, 1, good))
     case.send(model.csi_message(4, 1, good))
@@ -394,6 +396,10 @@ def case_csi():
     case.send(model.csi_message(2, 21, model.sounding_payload(beam_channel(1, 1)) + [0], length=9))
     case.send(model.csi_message(3, 9, model.allocation_payload(0, [], [])[:23], length=23))
     case.send([(1, model.csi_header(1, 6))])
+    vector = model.sounding_payload(beam_channel(5, 2))
+    case.send(model.csi_message(2, 21, vector[:5], length=8))
+    long_sounding = model.csi_message(2, 22, vector + vector[:2])
+    case.send([(0, data) for _, data in long_sounding[:-1]] + [long_sounding[-1]])
 
     # source checks at the header
     case.report(20, report_payload(rng))
@@ -437,7 +443,150 @@ def case_csi():
     case.sounding(7, beam_channel(6, 5, 1))
     case.idle(model.SEARCH_CYCLES + 500)
     case.allocate(16, maps_13, CSI_MASKS, CSI_SYMBOLS)
+
+    # every entry of the normalization table that a record can select, with
+    # a second sounding of user 20 whose search ends while the second pass
+    # reads the store, so that its writes wait for the reads
+    channel = beam_channel(11, 5, 1, amplitude=5000)
+
+    def search_during_pass():
+        case.sounding(20, channel)
+        case.idle(600)
+
+    norm_sweep(case, [0, 1, 2, 3, 4, 5], second_pass=search_during_pass)
+    case.idle(model.SEARCH_CYCLES + 500)
+    case.allocate((case.last_planned + 1) & 0xFF, [model.map_word([(20, 0), (20, 1), (21, 0), (22, 1)])],
+                  [0xF], 1 << 3)
+
+    # ten searches in a row for one user must each free the record slot of
+    # the one before, or the report after them finds no slot. Each search
+    # meets a pass that starts a little later than the last, so that some
+    # of its writes wait for the reads of the pass
+    busy = [model.map_word([(0, 0), (1, 1), (2, 0), (3, 1)])] * 9
+    for k in range(10):
+        case.wait_beats(case.planned)
+        case.sounding(22, beam_channel(k, 7 - k % 8, k % 8, amplitude=4000))
+        case.idle(300 + 100 * k)
+        case.allocate((case.last_planned + 1) & 0xFF, busy, [0xF], 1 << k)
+    case.report(0, report_payload(rng))
     return case
+
+
+# normalization table
+
+def norm_index(x_sum):
+    """Entry of the normalization table that a sum X selects."""
+    t = x_sum.bit_length() - 8
+    return ((t & 1) << 7) | ((x_sum >> t) - 128)
+
+
+def amplitude_sets():
+    """For each set of seven wideband amplitudes beside the strongest, the
+    sums X that its subband bits can give, as index -> (X, bits)."""
+    sets = []
+    for amplitudes in itertools.combinations_with_replacement(range(8), 7):
+        sums = {0: 256}
+        for c, a in enumerate(amplitudes):
+            if a:
+                grown = {}
+                for bits, x_sum in sums.items():
+                    grown[bits] = x_sum + (1 << a)
+                    grown[bits | (1 << c)] = x_sum + (2 << a)
+                sums = grown
+        reach = {}
+        for bits in sorted(sums):
+            reach.setdefault(norm_index(sums[bits]), (sums[bits], bits))
+        sets.append((amplitudes, reach, frozenset(reach)))
+    return sets
+
+
+def norm_layers():
+    """Wideband amplitudes and up to nine subband choices per layer, so that
+    the layers together select every entry of the table that a record can
+    reach."""
+    sets = amplitude_sets()
+    wanted = set()
+    for _, _, indices in sets:
+        wanted |= indices
+    layers = []
+    while wanted:
+        amplitudes, reach, indices = max(sets, key=lambda item: len(wanted & item[2]))
+        chosen = sorted(wanted & indices)[:9]
+        wanted -= set(chosen)
+        layers.append((amplitudes, [reach[index] for index in chosen]))
+    return layers
+
+
+def norm_report(rng, layers):
+    """A report whose two layers carry the amplitudes and subband bits of
+    two entries of norm_layers."""
+    payload = report_payload(rng, present=(1, 1))
+    word1 = payload[1] & ~((0xFFFFFF << 32) | 0xFFFFFF)
+    strongest = []
+    for layer, (amplitudes, choices) in enumerate(layers):
+        top = rng.randrange(8)
+        strongest.append(top)
+        order = [c for c in range(8) if c != top]
+        rng.shuffle(order)
+        positions = dict(zip(order, range(7)))
+        wideband = [rng.randrange(8) if c == top else amplitudes[positions[c]] for c in range(8)]
+        for c in range(8):
+            word1 |= wideband[c] << (32 * layer + 3 * c)
+        for s in range(9):
+            if s < len(choices):
+                bits = choices[s][1]
+                mask = sum(((bits >> positions[c]) & 1) << c for c in order)
+            else:
+                mask = rng.getrandbits(8)
+            shift = 32 * layer
+            payload[2 + s] = (payload[2 + s] & ~(0xFF << shift)) | (mask << shift)
+    payload[0] = (payload[0] & ~((0x3F << 24) | (0x3 << 16))) | (0x3 << 16)
+    payload[0] |= (strongest[0] << 24) | (strongest[1] << 27)
+    payload[1] = word1
+    record = model.decode_report(payload)
+    for layer, (_, choices) in enumerate(layers):
+        for s, (x_sum, _) in enumerate(choices):
+            if record_sum(record, layer, s) != x_sum:
+                raise SystemExit("norm_report: layer %d subband %d misses X = %d" % (layer, s, x_sum))
+    return payload
+
+
+def record_sum(record, layer, subband):
+    """The sum X of one layer and subband of a record."""
+    _, _, present, wideband, bits, _ = model.parse_record(record)
+    if not present[layer]:
+        return 0
+    return sum(1 << (a + bits[layer][subband][c]) for c, a in enumerate(wideband[layer]) if a)
+
+
+def norm_sweep(case, users, second_pass=None):
+    """One slot of a single PRB for every four layers of norm_layers, with
+    the four in every subband map, so that each pass selects up to 36
+    entries of the table and subband 0 is seen at the ports. second_pass
+    runs before the records of the second pass are sent."""
+    rng = case.random
+    layers = norm_layers()
+    case.wait_beats(case.planned)
+    case.configure(n_prb=1)
+    case.n_prb = 1
+    slot = (case.last_planned + 1) & 0xFF
+    for start in range(0, len(layers), 4):
+        if start == 4 and second_pass is not None:
+            second_pass()
+        group = layers[start:start + 4]
+        pair = users[(start // 4) % (len(users) // 2) * 2:][:2]
+        entries = []
+        for k, user in enumerate(pair):
+            chunk = group[2 * k:2 * k + 2]
+            if not chunk:
+                continue
+            while len(chunk) < 2:
+                chunk.append((chunk[0][0], []))
+            case.report(user, norm_report(rng, chunk))
+            entries += [(user, 0), (user, 1)]
+        case.allocate(slot, [model.map_word(entries)] * 9, [0xF], 1 << (start // 4 % 14))
+        case.wait_beats(case.planned)
+        slot = (slot + 1) & 0xFF
 
 
 # beam search
@@ -569,10 +718,17 @@ def case_backpressure():
     case.do("layer_hold")
     case.do("latency", 20)
 
+    # the first RE of slot 31 arrives alone and with a new output shift, so
+    # that no later RE covers for the shift it was issued with
+    case.do("layer_hold_at", len(case.layer))
+    case.wait_beats(case.starts[30] + 4 * 12 * PRESSURE_PRB)
+    case.configure(out_shift=2)
     case.allocate(31, [model.map_word([(3, 0), (3, 1), (1, 1), (2, 0)])],
                   [0xF, 0x0, 0x3, 0xC, 0x0, 0xF, 0x1, 0x8, 0xF, 0xF, 0x0, 0x6, 0x9, 0xF, 0x2, 0x4],
                   (1 << 1) | (1 << 2) | (1 << 8) | (1 << 9) | (1 << 13))
-    case.wait_beats(case.starts[30] + 4 * 12 * PRESSURE_PRB)
+    case.wait_beats(case.symbol_beat(31, 1))
+    case.do("latency", 20)
+
     case.do("ant_ready", 60)
     case.do("layer_rate", 70)
     case.allocate(32, maps, [0xF if prb % 4 == 1 else 0x2 for prb in range(PRESSURE_PRB)],
@@ -685,6 +841,19 @@ def case_config():
         case.wait_beats(case.starts[slot - 1] + 200)
         case.configure(n_prb, shift)
         case.n_prb = n_prb
+
+    # an apply written during the handshake of another waits for it and then
+    # takes the registers of its own moment; a third adds nothing
+    case.allocate(55, maps, masks, symbols, n_prb=28, amplitude=32768)
+    case.wait_beats(case.starts[54] + 200)
+    case.do("ring_write", model.ADDRESS_N_PRB, 20)
+    case.do("ring_write", model.ADDRESS_APPLY, 0)
+    case.do("ring_write", model.ADDRESS_N_PRB, 28)
+    case.do("ring_write", model.ADDRESS_OUT_SHIFT, 2)
+    case.do("ring_write", model.ADDRESS_APPLY, 0)
+    case.do("ring_write", model.ADDRESS_APPLY, 0)
+    case.do("ring_wait", model.ADDRESS_APPLY, 1, 0)
+    case.n_prb = 28
     return case
 
 
@@ -741,6 +910,11 @@ def case_layer_sync():
     # stray beats ahead of slot 69's first beat
     beats = [(0, 0, rng.getrandbits(128)) for _ in range(3)] + case.stream(69, SYNC_MASKS, SYNC_SYMBOLS)
     allocate(69, beats)
+
+    # forty first beats of an old slot in a row ahead of slot 70, more than
+    # the buffer keeps flags for, so that its ready must drop in time
+    beats = [((60 << 1) | 1, 0, rng.getrandbits(128)) for _ in range(40)] + case.stream(70, SYNC_MASKS, SYNC_SYMBOLS)
+    allocate(70, beats)
     return case
 
 
