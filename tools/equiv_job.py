@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Prepare an equivalence job that proves a netlist of prc equal to its RTL."""
 
 import argparse
 import os
@@ -23,6 +22,11 @@ def netlist_without_scan_out(text):
     return text
 
 
+def netlist_without_physical_cells(text):
+    # Taps, fillers and decaps of a routed netlist have no logic and no signal pins.
+    return re.sub(r"^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(\s*\)\s*;\n", "", text, flags=re.M)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -38,7 +42,7 @@ def main():
     os.makedirs(inputs, exist_ok=True)
 
     with open(args.netlist) as source:
-        netlist = netlist_without_scan_out(source.read())
+        netlist = netlist_without_physical_cells(netlist_without_scan_out(source.read()))
     with open(os.path.join(inputs, "net.v"), "w") as target:
         target.write(netlist)
 

@@ -44,12 +44,19 @@ set_design_rules -same_polarity
 # still optimised across them.
 set_keep_hierarchy -all -across
 
+# layout estimate
 # SLVT cells must stay at most 25% of all cells, and synthesis has no hard cap. Counting an SLVT
 # cell as 30% larger than its LVT twin (4% by default) keeps it to the paths that need it: about
-# 6% of the cells, against 16% at the default.
-set_layout_estimate -figures {leak_price 0.3}
+# 5% of the cells, against 16% at the default. Paths between registers are also built 5% longer
+# than the SDC says, as room for what placement and the clock tree lose.
+set_layout_estimate -figures {leak_price 0.3 derate 0.05}
 
 read_sdc -read_dir /opt/signoff $sdc
+
+# Port budgets count from the mean clock arrival at the registers, and the tree will be balanced
+# over gated branches too. A latency of zero has synthesis time them that way, where it would
+# otherwise charge every port path with the estimated depth of the tree (151 ps).
+set_clock_latency 0 [all_clocks]
 
 synthesize -stages $build/synth_stages
 
