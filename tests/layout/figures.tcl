@@ -1,0 +1,60 @@
+source $::env(FLOW_SETUP)
+set ::clock_tree_built 1
+load_stage final
+read_spef $build/final.spef
+
+# cells by threshold, and the area they and the macros take of the core
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set cells 0
+set slvt_cells 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set type [$master getType]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
+  if {$type eq "CORE_SPACER"} {
+    continue
+  }
+  if {$type eq "BLOCK"} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {$type eq "CORE_WELLTAP"} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt_cells
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
+puts "FIGURE cells $cells"
+puts [format "FIGURE slvt_share_pct %.2f" [expr {100.0 * $slvt_cells / $cells}]]
+puts [format "FIGURE cell_area_um2 %.1f" $cell_area]
+puts [format "FIGURE macro_area_um2 %.1f" $macro_area]
+puts [format "FIGURE core_area_um2 %.1f" $core_area]
+puts [format "FIGURE utilization_pct %.2f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+
+# skew between launching and capturing registers for setup at SS and hold at FF, without
+# uncertainty, and the insertion delay at the register clock pins, derates included
+foreach {corner tag check} {slow ss -setup fast ff -hold} {
+  foreach clock {clk ring_clk} {
+    with_output_to_variable skew_report {report_clock_skew $check -clock $clock -corner $corner -digits 2}
+    if {![regexp {(-?[\d.]+) source latency.*?(-?[\d.]+) target latency.*?(-?[\d.]+) CRPR} $skew_report \
+          -> source target crpr]} {
+      error "no skew reported for $clock at $corner"
+    }
+    puts [format "FIGURE clock_skew_%s_%s_ps %.2f" $clock $tag [expr {$source + $target + $crpr}]]
+
+    with_output_to_variable latency_report {report_clock_latency -clock $clock -corner $corner -digits 2}
+    if {![regexp {(-?[\d.]+)\s+(-?[\d.]+) latency} $latency_report -> earliest latest]} {
+      error "no latency reported for $clock at $corner"
+    }
+    puts [format "FIGURE clock_insertion_min_%s_%s_ps %.2f" $clock $tag $earliest]
+    puts [format "FIGURE clock_insertion_max_%s_%s_ps %.2f" $clock $tag $latest]
+  }
+}
