@@ -686,8 +686,9 @@ Shared resources
 Scan and test
 -------------
 
-Scan is full, in 16 chains of equal length: chains 0 to 14 on ``clk`` and
-chain 15 on ``ring_clk``. The chains invert, since the kit's scan flops have
+Scan is full, in 16 chains: chains 0 to 14 on ``clk``, of equal length
+within one flop, and chain 15 on ``ring_clk``, which holds every register of
+that domain and is therefore shorter. No chain crosses a clock domain. The chains invert, since the kit's scan flops have
 only an inverted output. In shift mode ``scan_en`` and ``test_mode`` are
 high and both clocks run at 100 MHz. ``test_mode`` bypasses the reset
 synchronizers and must be low in functional operation; ``scan_en`` drives

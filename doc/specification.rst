@@ -178,9 +178,12 @@ Modes, test and power management
 --------------------------------
 
 The modes are ``func`` and ``shift``. In shift mode both clocks run at
-100 MHz with ``scan_en`` and ``test_mode`` high. Scan is full, in 16 chains
-of equal length, and no chain crosses a clock domain: 15 chains on ``clk``
-and one on ``ring_clk``. The ASAP7 scan flops have only an inverted output
+100 MHz with ``scan_en`` and ``test_mode`` high. Scan is full, in 16 chains,
+and no chain crosses a clock domain: 15 chains on ``clk`` and one on
+``ring_clk``. The ``clk`` chains are of equal length within one flop. The
+``ring_clk`` domain holds only about 220 registers, so its chain is shorter;
+equal lengths across the two domains would need a chain to cross them or
+registers added for the purpose, and the plan allows neither. The ASAP7 scan flops have only an inverted output
 and no asynchronous reset, so the chains invert, and ``test_mode`` bypasses
 the reset synchronizers. Every clock gate is an ICG cell behind a wrapper,
 with ``scan_en`` on its test enable.
