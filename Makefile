@@ -17,7 +17,7 @@ FINAL_SCRIPTS = $(SETUP) flow/final.tcl flow/shift_report.tcl flow/merge_gds.py
 
 PICTURE_STAGE ?= 2_place
 
-.PHONY: all synth floorplan place cts route eco final picture check signoff clean FORCE
+.PHONY: all synth floorplan place cts route eco final picture check signoff ci clean FORCE
 
 all: final
 
@@ -85,6 +85,10 @@ $(BUILD)/final.gds: $(BUILD)/final.def
 $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 
+# the README's picture of the final layout
+doc/prc_layout.png: $(BUILD)/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+
 # floorplan and scan targets of the placed design
 check: $(BUILD)/2_place.odb
 	$(LAYOUT) -log $(BUILD)/check_floorplan.log tests/check_floorplan.tcl
@@ -94,3 +98,13 @@ signoff: $(BUILD)/final.def $(BUILD)/final.gds
 
 clean:
 	rm -rf $(BUILD)
+
+# continuous integration: the README's test command
+SIGNOFF_CI = build/signoff
+ci:
+	signoff run signoff/prc.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/ci_function
+	$(MAKE) final
+	signoff run signoff/prc.toml --early $(BUILD)/2_place.def --out $(SIGNOFF_CI)/ci_early
+	$(MAKE) check
+	tests/check_route.sh $(BUILD)
+	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final.v

@@ -24,4 +24,9 @@ foreach {control value} {
 } {
   lappend options -display_option [list $control $value]
 }
-save_image -resolution 0.1 {*}$options $::env(PICTURE_PNG)
+# um per pixel
+set resolution 0.1
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution {*}$options $::env(PICTURE_PNG)

@@ -1,0 +1,50 @@
+Runs
+====
+
+Each row is one run of the flow on the full block. WNS and TNS are setup at
+SS and hold is at FF, in functional mode. Area is the placed standard-cell
+area. A run that decided something has a record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - netlist
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - 1
+     - RTL of the trial
+     - synthesis
+     - -121.8 (estimate)
+     - -74,445 (estimate)
+     -
+     -
+     -
+     - 11,067
+     - ``01-trial-synthesis.rst``
+   * - 2
+     - run 1
+     - GDS
+     - -28.2
+     - -790
+     - +6.8
+     - 0
+     - 0
+     - 14,111
+     - ``02-first-layout.rst``
+   * - 3
+     - RTL of commit ad5c453
+     - sign-off
+     - +24.7
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 13,879
+     - ``03-timing-closed.rst``
