@@ -43,7 +43,12 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 
 # clk ports
 # rst_n is timed as a plain input for the same reason.
-set compute_inputs {layer_tdata[*] layer_tvalid layer_tlast layer_tuser[*] ant_tready csi_tdata[*] csi_tvalid csi_tlast rst_n scan_en test_mode}
+set compute_inputs {
+  layer_tdata[*] layer_tvalid layer_tlast layer_tuser[*]
+  ant_tready
+  csi_tdata[*] csi_tvalid csi_tlast
+  rst_n scan_en test_mode
+}
 set compute_outputs {layer_tready ant_tdata[*] ant_tvalid ant_tlast ant_tuser[*] csi_tready}
 for {set chain 0} {$chain < 15} {incr chain} {
   lappend compute_inputs "scan_in\[$chain\]"

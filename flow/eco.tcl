@@ -24,10 +24,28 @@ foreach net [$block getNets] {
     dict set before [$net getName] [net_pins $net]
   }
 }
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
 global_route -start_incremental
 repair_timing -setup -hold -hold_margin 0
+
+# cells that kept their size are locked while the new and resized ones are legalized
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] \
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # wires of nets whose pins changed or moved are removed, so the router rebuilds only those

@@ -98,8 +98,8 @@ proc report_density {file bin} {
       }
       continue
     }
-    set column [expr {min($columns - 1, ([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $step}]
-    set row [expr {min($rows - 1, ([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $step}]
+    set column [expr {min($columns - 1, (([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $step)}]
+    set row [expr {min($rows - 1, (([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $step)}]
     dict incr cells "$row,$column" [expr {wide([$master getWidth]) * [$master getHeight]}]
   }
 
