@@ -35,7 +35,25 @@ module prc_alloc_table (
   logic             data_clk;
   logic [63:0]      beat_data;
 
+  // the beat enables change only in a write cycle and the cycle after it
+  logic beat_written;
+  logic beat_clk;
+
   always_ff @(posedge clk) begin
+    if (reset)
+      beat_written <= 1'b0;
+    else
+      beat_written <= alloc_wr_en;
+  end
+
+  prc_clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (reset | alloc_wr_en | beat_written),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     if (reset) begin
       beat_enable <= '0;
     end else begin
@@ -62,10 +80,17 @@ module prc_alloc_table (
   logic [287:0] waiting_map;
   logic [63:0]  waiting_prb [WORDS];
 
-  always_ff @(posedge clk) begin
-    if (beat_enable[0]) begin
-      waiting_symbols <= beat_data[13:0];
-    end
+  logic symbols_clk;
+
+  prc_clock_gate u_symbols_gate (
+    .clk       (clk),
+    .enable    (beat_enable[0]),
+    .scan_en   (scan_en),
+    .gated_clk (symbols_clk)
+  );
+
+  always_ff @(posedge symbols_clk) begin
+    waiting_symbols <= beat_data[13:0];
   end
 
   for (genvar i = 1; i <= 5; i++) begin : g_map

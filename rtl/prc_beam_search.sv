@@ -23,6 +23,16 @@ module prc_beam_search (
   output logic [4:0]  rec_user
 );
 
+  // unit clock, running from the start of a search until its end
+  logic search_clk;
+
+  prc_clock_gate u_search_gate (
+    .clk       (clk),
+    .enable    (reset | search_start | search_busy),
+    .scan_en   (scan_en),
+    .gated_clk (search_clk)
+  );
+
   localparam logic signed [19:0] THRESHOLD = 20'sd27146;
 
   // engine delays from the item counter: issue of the products, their sum,
@@ -62,7 +72,7 @@ module prc_beam_search (
   assign write_last = rec_wr_req & rec_wr_gnt & (write_word == 4'd10);
 
   // search sequence
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     if (reset) begin
       state <= SEARCH_IDLE;
       search_busy <= 1'b0;
@@ -143,7 +153,7 @@ module prc_beam_search (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     if (state == SEARCH_IDLE && search_start)
       rec_user <= search_user;
   end
@@ -164,7 +174,7 @@ module prc_beam_search (
 
   assign sum_im_next = 1'((engine_next[1:0] - SUM_DELAY) >> 1);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     if (reset) begin
       engine_on <= 1'b0;
       engine_count <= '0;
@@ -206,7 +216,7 @@ module prc_beam_search (
   assign update_time_next = engine_next - UPDATE_DELAY;
   assign issue_time_next = engine_next - ISSUE_DELAY;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     if (reset) begin
       pair_enable <= 1'b0;
       hold_enable <= 1'b0;
@@ -236,7 +246,7 @@ module prc_beam_search (
   logic        pair_clk;
   logic        hold_clk;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     if (reset)
       ch_rd_req <= 1'b0;
     else
@@ -246,7 +256,7 @@ module prc_beam_search (
   assign port_head = issue_time[2] ? port_pair[63:32] : port_pair[31:0];
 
   prc_clock_gate u_pair_gate (
-    .clk       (clk),
+    .clk       (search_clk),
     .enable    (pair_enable),
     .scan_en   (scan_en),
     .gated_clk (pair_clk)
@@ -257,7 +267,7 @@ module prc_beam_search (
   end
 
   prc_clock_gate u_hold_gate (
-    .clk       (clk),
+    .clk       (search_clk),
     .enable    (hold_enable),
     .scan_en   (scan_en),
     .gated_clk (hold_clk)
@@ -310,7 +320,7 @@ module prc_beam_search (
   logic signed [31:0] sum_im;
 
   prc_clock_gate u_engine_gate (
-    .clk       (clk),
+    .clk       (search_clk),
     .enable    (engine_on),
     .scan_en   (scan_en),
     .gated_clk (engine_clk)
@@ -345,14 +355,14 @@ module prc_beam_search (
   logic sum_im_clk;
 
   prc_clock_gate u_sum_re_gate (
-    .clk       (clk),
+    .clk       (search_clk),
     .enable    (sum_re_enable),
     .scan_en   (scan_en),
     .gated_clk (sum_re_clk)
   );
 
   prc_clock_gate u_sum_im_gate (
-    .clk       (clk),
+    .clk       (search_clk),
     .enable    (sum_im_enable),
     .scan_en   (scan_en),
     .gated_clk (sum_im_clk)
@@ -380,7 +390,7 @@ module prc_beam_search (
   logic               port_n2;
 
   prc_clock_gate u_port_gate (
-    .clk       (clk),
+    .clk       (search_clk),
     .enable    (port_enable),
     .scan_en   (scan_en),
     .gated_clk (port_clk)
@@ -408,7 +418,7 @@ module prc_beam_search (
   logic [1:0]         update_pair;
   logic               beam_clk;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     update_first <= (update_time_next[4:2] == 3'd0);
     update_pair <= update_time_next[1:0];
   end
@@ -448,7 +458,7 @@ module prc_beam_search (
   end
 
   prc_clock_gate u_beam_gate (
-    .clk       (clk),
+    .clk       (search_clk),
     .enable    (update_enable),
     .scan_en   (scan_en),
     .gated_clk (beam_clk)
@@ -474,7 +484,7 @@ module prc_beam_search (
     logic [75:0] pair_value;
 
     prc_clock_gate u_coefficient_gate (
-      .clk       (clk),
+      .clk       (search_clk),
       .enable    (capture_pair[k]),
       .scan_en   (scan_en),
       .gated_clk (coefficient_clk)
@@ -502,7 +512,7 @@ module prc_beam_search (
 
   assign finished_item = 5'((engine_count - UPDATE_DELAY) >> 5) - 5'd1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     if (reset) begin
       drain_begin <= 1'b0;
       drain_on <= 1'b0;
@@ -522,7 +532,7 @@ module prc_beam_search (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     if (capture_enable & (update_time == 2'd3)) begin
       drain_second <= finished_item[0];
       drain_group <= (engine_items == 6'd32) ? finished_item[4:1] : best_group;
@@ -549,7 +559,7 @@ module prc_beam_search (
   logic candidate_enable;
 
   prc_clock_gate u_candidate_gate (
-    .clk       (clk),
+    .clk       (search_clk),
     .enable    (candidate_enable),
     .scan_en   (scan_en),
     .gated_clk (candidate_clk)
@@ -577,7 +587,7 @@ module prc_beam_search (
   assign square_on = drain_busy | quantize_on;
 
   prc_clock_gate u_square_gate (
-    .clk       (clk),
+    .clk       (search_clk),
     .enable    (square_on),
     .scan_en   (scan_en),
     .gated_clk (square_clk)
@@ -604,7 +614,7 @@ module prc_beam_search (
   logic accumulate_clk;
 
   prc_clock_gate u_accumulate_gate (
-    .clk       (clk),
+    .clk       (search_clk),
     .enable    (accumulate_enable),
     .scan_en   (scan_en),
     .gated_clk (accumulate_clk)
@@ -636,7 +646,7 @@ module prc_beam_search (
   assign strongest_take = drain_tag_valid[4] & (state == SEARCH_STRONGEST) & best_mask[drain_tag_beam[4]]
                         & (~strongest_found | (power_value > strongest_power));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     if (reset)
       strongest_found <= 1'b0;
     else if (state == SEARCH_SCAN)
@@ -645,7 +655,7 @@ module prc_beam_search (
       strongest_found <= 1'b1;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     if (strongest_take) begin
       strongest_power <= power_value;
       strongest <= candidate;
@@ -660,7 +670,7 @@ module prc_beam_search (
   assign first_shift = drain_tag_valid[4] & (state == SEARCH_SCAN);
 
   prc_clock_gate u_first_gate (
-    .clk       (clk),
+    .clk       (search_clk),
     .enable    (first_shift),
     .scan_en   (scan_en),
     .gated_clk (first_clk)
@@ -699,7 +709,7 @@ module prc_beam_search (
   assign select_busy = insert_on | total_on | best_check;
 
   prc_clock_gate u_rank_gate (
-    .clk       (clk),
+    .clk       (search_clk),
     .enable    (insert_on | total_on),
     .scan_en   (scan_en),
     .gated_clk (rank_clk)
@@ -719,7 +729,7 @@ module prc_beam_search (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     if (reset) begin
       insert_on <= 1'b0;
       insert_step <= '0;
@@ -757,7 +767,7 @@ module prc_beam_search (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     if (beam_arrive) begin
       carry_power <= {1'b0, first_power[0]} + {1'b0, power_value};
       carry_beam <= drain_tag_beam[4];
@@ -780,7 +790,7 @@ module prc_beam_search (
   logic total_clk;
 
   prc_clock_gate u_total_gate (
-    .clk       (clk),
+    .clk       (search_clk),
     .enable    (total_on),
     .scan_en   (scan_en),
     .gated_clk (total_clk)
@@ -807,7 +817,7 @@ module prc_beam_search (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     chosen <= chosen_next;
   end
 
@@ -840,7 +850,7 @@ module prc_beam_search (
   assign slot_next = quantize_start ? 3'd0 : ((quantize_step == 5'd20) ? quantize_slot + 3'd1 : quantize_slot);
   assign step_next = (quantize_start || quantize_step == 5'd20) ? 5'd0 : quantize_step + 5'd1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     if (reset) begin
       quantize_on <= 1'b0;
       quantize_slot <= '0;
@@ -878,13 +888,13 @@ module prc_beam_search (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     if (quantize_start)
       quantize_second <= (state == SEARCH_QUANTIZE_SECOND);
   end
 
   prc_clock_gate u_quantize_gate (
-    .clk       (clk),
+    .clk       (search_clk),
     .enable    (quantize_on),
     .scan_en   (scan_en),
     .gated_clk (quantize_clk)
@@ -895,21 +905,21 @@ module prc_beam_search (
   logic minor_clk;
 
   prc_clock_gate u_power_gate (
-    .clk       (clk),
+    .clk       (search_clk),
     .enable    (power_enable),
     .scan_en   (scan_en),
     .gated_clk (power_clk)
   );
 
   prc_clock_gate u_major_gate (
-    .clk       (clk),
+    .clk       (search_clk),
     .enable    (major_enable),
     .scan_en   (scan_en),
     .gated_clk (major_clk)
   );
 
   prc_clock_gate u_minor_gate (
-    .clk       (clk),
+    .clk       (search_clk),
     .enable    (minor_enable),
     .scan_en   (scan_en),
     .gated_clk (minor_clk)
@@ -1051,7 +1061,7 @@ module prc_beam_search (
       action_next = ACTION_SUBTRACT;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     if (reset) begin
       accumulate_action <= ACTION_HOLD;
       accumulate_enable <= 1'b0;

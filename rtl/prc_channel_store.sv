@@ -123,19 +123,40 @@ module prc_channel_store (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // pointers and ownership change only at a commit
+  logic publish_clk;
+
+  prc_clock_gate u_publish_gate (
+    .clk       (clk),
+    .enable    (reset | snd_commit),
+    .scan_en   (scan_en),
+    .gated_clk (publish_clk)
+  );
+
+  always_ff @(posedge publish_clk) begin
     if (reset) begin
       pointer_valid_q <= '0;
       owned_q <= '0;
+    end else begin
+      owned_q <= owned_next;
+      pointer_valid_q <= pointer_valid_q | pending_set;
+    end
+  end
+
+  always_ff @(posedge publish_clk) begin
+    for (int user = 0; user < USERS; user++)
+      if (pending_set[user])
+        pointer_q[user] <= write_slot_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       write_reserved_q <= 1'b0;
       snd_opened <= 1'b0;
       pending_q <= '0;
       searching_q <= 1'b0;
       search_start <= 1'b0;
     end else begin
-      owned_q <= owned_next;
-      pointer_valid_q <= pointer_valid_q | pending_set;
-
       snd_opened <= take_slot;
       if (take_slot)
         write_reserved_q <= 1'b1;
@@ -160,9 +181,6 @@ module prc_channel_store (
       search_user <= next_user;
       search_slot_q <= next_slot;
     end
-    for (int user = 0; user < USERS; user++)
-      if (pending_set[user])
-        pointer_q[user] <= write_slot_q;
   end
 
   // memory access, read first

@@ -151,11 +151,59 @@ module prc_coef_store (
 
   logic source_drop_second_q;
 
-  always_ff @(posedge clk) begin
+  // pointers and ownership change only in the cycle after a commit, and the held set only
+  // at the ends of a pass
+  logic publish_clk;
+  logic pass_clk;
+
+  prc_clock_gate u_publish_gate (
+    .clk       (clk),
+    .enable    (reset | dec_commit_q | rec_commit_q),
+    .scan_en   (scan_en),
+    .gated_clk (publish_clk)
+  );
+
+  prc_clock_gate u_pass_gate (
+    .clk       (clk),
+    .enable    (reset | coef_latch | coef_release),
+    .scan_en   (scan_en),
+    .gated_clk (pass_clk)
+  );
+
+  always_ff @(posedge publish_clk) begin
     if (reset) begin
       pointer_valid_q <= '0;
       owned_q <= '0;
+    end else begin
+      owned_q <= owned_next;
+      for (int user = 0; user < USERS; user++) begin
+        if ((dec_publish && dec_user_q == 5'(user)) || (rec_publish && rec_user_q == 5'(user)))
+          pointer_valid_q[user] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge publish_clk) begin
+    for (int user = 0; user < USERS; user++) begin
+      if (dec_publish && dec_user_q == 5'(user))
+        pointer_q[user] <= dec_slot_q;
+      else if (rec_publish && rec_user_q == 5'(user))
+        pointer_q[user] <= rec_slot_q;
+    end
+  end
+
+  // a pass holds every slot that a pointer named at its start
+  always_ff @(posedge pass_clk) begin
+    if (reset)
       held_q <= '0;
+    else if (coef_latch)
+      held_q <= owned_q;
+    else if (coef_release)
+      held_q <= '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       dec_reserved_q <= 1'b0;
       rec_reserved_q <= 1'b0;
       dec_opened <= 1'b0;
@@ -163,19 +211,6 @@ module prc_coef_store (
       ev_source_drop_commit <= 1'b0;
       source_drop_second_q <= 1'b0;
     end else begin
-      owned_q <= owned_next;
-
-      for (int user = 0; user < USERS; user++) begin
-        if ((dec_publish && dec_user_q == 5'(user)) || (rec_publish && rec_user_q == 5'(user)))
-          pointer_valid_q[user] <= 1'b1;
-      end
-
-      // a pass holds every slot that a pointer named at its start
-      if (coef_latch)
-        held_q <= owned_q;
-      else if (coef_release)
-        held_q <= '0;
-
       dec_opened <= dec_take_slot;
       if (dec_take_slot)
         dec_reserved_q <= 1'b1;
@@ -199,12 +234,6 @@ module prc_coef_store (
       dec_slot_q <= free_slot_q;
     if (rec_take_slot)
       rec_slot_q <= free_slot_q;
-    for (int user = 0; user < USERS; user++) begin
-      if (dec_publish && dec_user_q == 5'(user))
-        pointer_q[user] <= dec_slot_q;
-      else if (rec_publish && rec_user_q == 5'(user))
-        pointer_q[user] <= rec_slot_q;
-    end
   end
 
   // pass snapshot
@@ -212,7 +241,7 @@ module prc_coef_store (
   logic [USERS-1:0] snapshot_valid_q;
   logic             snapshot_clock;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clk) begin
     if (reset)
       snapshot_valid_q <= '0;
     else if (coef_latch)

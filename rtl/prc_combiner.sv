@@ -41,7 +41,17 @@ module prc_combiner (
 
   assign last_written = word_full & word_last & ws_wr_gnt;
 
-  always_ff @(posedge clk) begin
+  // unit clock, running from the start of a pass until its done pulse has ended
+  logic comb_clk;
+
+  prc_clock_gate u_comb_gate (
+    .clk       (clk),
+    .enable    (reset | comb_start | busy | comb_done),
+    .scan_en   (scan_en),
+    .gated_clk (comb_clk)
+  );
+
+  always_ff @(posedge comb_clk) begin
     if (reset) begin
       busy <= 1'b0;
       run <= 1'b0;
@@ -72,7 +82,7 @@ module prc_combiner (
 
   assign setup_begin = busy & ~coef_latch & ~(|setup_step) & ~next_full & ~setup_finished;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge comb_clk) begin
     if (reset) begin
       setup_step <= '0;
       setup_layer <= '0;
@@ -107,7 +117,7 @@ module prc_combiner (
   assign map_padded = {224'd0, comb_map};
   assign user_valid_padded = {8'd0, coef_user_valid};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge comb_clk) begin
     if (setup_begin) begin
       entry_valid <= map_padded[{setup_layer, 3'd7}];
       entry_layer <= map_padded[{setup_layer, 3'd6}];
@@ -115,7 +125,7 @@ module prc_combiner (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge comb_clk) begin
     if (setup_step[0])
       entry_read <= entry_valid & (entry_user <= 5'd23) & user_valid_padded[entry_user];
   end
@@ -133,21 +143,21 @@ module prc_combiner (
   logic [31:0] record_subband;
 
   prc_clock_gate u_word0_gate (
-    .clk       (clk),
+    .clk       (comb_clk),
     .enable    (setup_step[3]),
     .scan_en   (scan_en),
     .gated_clk (word0_clk)
   );
 
   prc_clock_gate u_word1_gate (
-    .clk       (clk),
+    .clk       (comb_clk),
     .enable    (setup_step[4]),
     .scan_en   (scan_en),
     .gated_clk (word1_clk)
   );
 
   prc_clock_gate u_subband_gate (
-    .clk       (clk),
+    .clk       (comb_clk),
     .enable    (setup_step[5]),
     .scan_en   (scan_en),
     .gated_clk (subband_clk)
@@ -200,14 +210,14 @@ module prc_combiner (
   logic [15:0] next_scale;
 
   prc_clock_gate u_next_gate (
-    .clk       (clk),
+    .clk       (comb_clk),
     .enable    (setup_step[6]),
     .scan_en   (scan_en),
     .gated_clk (next_clk)
   );
 
   prc_clock_gate u_next_scale_gate (
-    .clk       (clk),
+    .clk       (comb_clk),
     .enable    (setup_step[8]),
     .scan_en   (scan_en),
     .gated_clk (next_scale_clk)
@@ -230,7 +240,7 @@ module prc_combiner (
       amplitude_power[c] = next_valid[c] ? (12'd256 >> next_exponent[c]) : 12'd0;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge comb_clk) begin
     if (setup_step[7])
       next_sum <= amplitude_power[0] + amplitude_power[1] + amplitude_power[2] + amplitude_power[3]
                 + amplitude_power[4] + amplitude_power[5] + amplitude_power[6] + amplitude_power[7];
@@ -289,7 +299,7 @@ module prc_combiner (
   logic [15:0] current_scale;
   logic        current_clk;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge comb_clk) begin
     if (reset) begin
       issue_state <= ISSUE_WAIT;
       load_current <= 1'b0;
@@ -328,7 +338,7 @@ module prc_combiner (
   end
 
   prc_clock_gate u_current_gate (
-    .clk       (clk),
+    .clk       (comb_clk),
     .enable    (load_current),
     .scan_en   (scan_en),
     .gated_clk (current_clk)
@@ -366,7 +376,7 @@ module prc_combiner (
   logic pipe_clk;
 
   prc_clock_gate u_pipe_gate (
-    .clk       (clk),
+    .clk       (comb_clk),
     .enable    (run),
     .scan_en   (scan_en),
     .gated_clk (pipe_clk)
@@ -374,7 +384,7 @@ module prc_combiner (
 
   logic [5:0] stage_valid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge comb_clk) begin
     if (reset)
       stage_valid <= '0;
     else if (run)
@@ -539,7 +549,7 @@ module prc_combiner (
   end
 
   // The slot enables pick the word that completes a write, so they need a reset.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge comb_clk) begin
     if (reset) begin
       slot_enable6 <= '0;
     end else if (run) begin
@@ -558,7 +568,7 @@ module prc_combiner (
     logic [15:0] half_weight;
 
     prc_clock_gate u_half_gate (
-      .clk       (clk),
+      .clk       (comb_clk),
       .enable    (slot_enable6[k] & run),
       .scan_en   (scan_en),
       .gated_clk (half_clk)
@@ -575,7 +585,7 @@ module prc_combiner (
 
   assign word_complete = slot_enable6[15] & run;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge comb_clk) begin
     if (reset) begin
       word_full <= 1'b0;
     end else if (word_complete) begin
@@ -585,7 +595,7 @@ module prc_combiner (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge comb_clk) begin
     if (word_complete) begin
       ws_wr_addr <= {comb_half, address6};
       word_last <= final6;

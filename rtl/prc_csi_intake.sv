@@ -82,19 +82,21 @@ module prc_csi_intake (
   assign csi_tready = !port_reset && !full_q;
   assign accept = csi_tvalid && csi_tready;
 
-  // an empty entry captures the port every cycle while it is the write target
+  // an empty entry captures the port while it is the write target and the port is valid.
+  // csi_tvalid goes to the gate enable straight from the port, because the entry must hold
+  // the beat at the end of the cycle it is offered
   logic [1:0] entry_clock;
 
   prc_clock_gate u_entry_gate_0 (
     .clk       (clk),
-    .enable    (entry_load_q[0]),
+    .enable    (entry_load_q[0] & csi_tvalid),
     .scan_en   (scan_en),
     .gated_clk (entry_clock[0])
   );
 
   prc_clock_gate u_entry_gate_1 (
     .clk       (clk),
-    .enable    (entry_load_q[1]),
+    .enable    (entry_load_q[1] & csi_tvalid),
     .scan_en   (scan_en),
     .gated_clk (entry_clock[1])
   );

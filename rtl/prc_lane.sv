@@ -64,9 +64,30 @@ module prc_lane #(
     end
   end
 
+  // lane clock, running from a start until the last accumulation. lane_busy follows the
+  // valid flags of select, product and sum by one cycle, which covers the accumulate stage
+  logic lane_busy;
+  logic lane_clk;
+  logic select_valid;
+  logic product_valid;
+  logic sum_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      lane_busy <= 1'b0;
+    else
+      lane_busy <= start | select_valid | product_valid | sum_valid;
+  end
+
+  prc_clock_gate u_lane_gate (
+    .clk       (clk),
+    .enable    (reset | start | lane_busy),
+    .scan_en   (scan_en),
+    .gated_clk (lane_clk)
+  );
+
   // term sequence, layers outer and ports inner
 
-  logic          select_valid;
   logic [1:0]    select_layer;
   logic [KW-1:0] select_port;
   logic          select_use;
@@ -91,7 +112,7 @@ module prc_lane #(
     next_use = held_mask[next_layer] && port_exists(int'(next_port));
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (reset) begin
       select_valid <= 1'b0;
       select_use <= 1'b0;
@@ -110,7 +131,7 @@ module prc_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (reset) begin
       select_layer <= '0;
       select_port <= '0;
@@ -123,7 +144,7 @@ module prc_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (start) begin
       held_mask <= mask;
     end
@@ -137,14 +158,14 @@ module prc_lane #(
   logic [31:0] weight_operand;
 
   prc_clock_gate u_sample_gate (
-    .clk       (clk),
+    .clk       (lane_clk),
     .enable    (select_sample),
     .scan_en   (scan_en),
     .gated_clk (sample_clk)
   );
 
   prc_clock_gate u_operand_gate (
-    .clk       (clk),
+    .clk       (lane_clk),
     .enable    (select_use),
     .scan_en   (scan_en),
     .gated_clk (operand_clk)
@@ -160,12 +181,11 @@ module prc_lane #(
 
   // multiply, first stage
 
-  logic          product_valid;
   logic          product_use;
   logic          product_first;
   logic [KW-1:0] product_port;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (reset) begin
       product_valid <= 1'b0;
       product_use <= 1'b0;
@@ -175,7 +195,7 @@ module prc_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     product_first <= (select_layer == 2'd0);
     product_port <= select_port;
   end
@@ -194,7 +214,7 @@ module prc_lane #(
   logic signed [23:0] product_qi_high;
 
   prc_clock_gate u_product_gate (
-    .clk       (clk),
+    .clk       (lane_clk),
     .enable    (product_use),
     .scan_en   (scan_en),
     .gated_clk (product_clk)
@@ -213,12 +233,11 @@ module prc_lane #(
 
   // multiply, second stage
 
-  logic          sum_valid;
   logic          sum_use;
   logic          sum_first;
   logic [KW-1:0] sum_port;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (reset) begin
       sum_valid <= 1'b0;
       sum_use <= 1'b0;
@@ -228,7 +247,7 @@ module prc_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     sum_first <= product_first;
     sum_port <= product_port;
   end
@@ -238,7 +257,7 @@ module prc_lane #(
   logic signed [32:0] sum_q;
 
   prc_clock_gate u_sum_gate (
-    .clk       (clk),
+    .clk       (lane_clk),
     .enable    (sum_use),
     .scan_en   (scan_en),
     .gated_clk (sum_clk)
@@ -259,7 +278,7 @@ module prc_lane #(
   logic             acc_first;
   logic [KW-1:0]    acc_port;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (reset) begin
       acc_enable <= '0;
     end else begin
@@ -269,7 +288,7 @@ module prc_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     acc_use <= sum_use;
     acc_first <= sum_first;
     acc_port <= sum_port;
@@ -300,7 +319,7 @@ module prc_lane #(
       logic signed [35:0] value_q;
 
       prc_clock_gate u_acc_gate (
-        .clk       (clk),
+        .clk       (lane_clk),
         .enable    (acc_enable[k]),
         .scan_en   (scan_en),
         .gated_clk (acc_clk)

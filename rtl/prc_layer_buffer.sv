@@ -92,7 +92,19 @@ module prc_layer_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // bank addresses, marker enables and the marker stage change only around a read or a write.
+  // layer_tvalid reaches the enable through write_pending, as at the input gate
+  logic stage_valid;
+  logic access_clk;
+
+  prc_clock_gate u_access_gate (
+    .clk       (clk),
+    .enable    (reset | pop_read | write_pending | stage_valid),
+    .scan_en   (scan_en),
+    .gated_clk (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     for (int b = 0; b < 4; b++) begin
       if (pop_read && (read_pointer[1:0] == 2'(b))) begin
         bank_address[b] <= read_pointer[9:2];
@@ -121,7 +133,6 @@ module prc_layer_buffer (
   // can drop for a cycle when the buffer is one entry short of full.
 
   logic        fresh_write;
-  logic        stage_valid;
   logic [10:0] count_bound;
   logic [5:0]  marker_count;
   logic [5:0]  marker_bound;
@@ -183,7 +194,6 @@ module prc_layer_buffer (
     if (reset) begin
       marker_write <= '0;
       marker_read <= '0;
-      marker_enable <= '0;
       stage_valid <= 1'b0;
     end else begin
       if (marker_push) begin
@@ -192,14 +202,21 @@ module prc_layer_buffer (
       if (marker_pop) begin
         marker_read <= marker_read + 5'd1;
       end
-      for (int m = 0; m < MARKERS; m++) begin
-        marker_enable[m] <= marker_push && (marker_write == 5'(m));
-      end
       stage_valid <= marker_push;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
+    if (reset) begin
+      marker_enable <= '0;
+    end else begin
+      for (int m = 0; m < MARKERS; m++) begin
+        marker_enable[m] <= marker_push && (marker_write == 5'(m));
+      end
+    end
+  end
+
+  always_ff @(posedge access_clk) begin
     stage_index <= write_pointer;
     stage_first <= write_first;
     stage_last <= write_last;

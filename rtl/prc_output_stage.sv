@@ -40,14 +40,36 @@ module prc_output_stage #(
   logic [7:0] entry_slot  [ENTRIES];
   logic       entry_last  [ENTRIES];
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (issue && (entry_write == 4'(e))) begin
-        entry_zero[e] <= issue_zero;
-        entry_first[e] <= issue_first;
-        entry_slot[e] <= issue_slot;
-        entry_last[e] <= issue_last;
+  for (genvar g = 0; g < 4; g++) begin : g_entry_group
+    logic       entry_clk;
+    logic       zero  [4];
+    logic       first [4];
+    logic [7:0] slot  [4];
+    logic       last  [4];
+
+    prc_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (issue && (entry_write[3:2] == 2'(g))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      for (int e = 0; e < 4; e++) begin
+        if (entry_write[1:0] == 2'(e)) begin
+          zero[e] <= issue_zero;
+          first[e] <= issue_first;
+          slot[e] <= issue_slot;
+          last[e] <= issue_last;
+        end
       end
+    end
+
+    for (genvar e = 0; e < 4; e++) begin : g_entry
+      assign entry_zero[4 * g + e] = zero[e];
+      assign entry_first[4 * g + e] = first[e];
+      assign entry_slot[4 * g + e] = slot[e];
+      assign entry_last[4 * g + e] = last[e];
     end
   end
 
