@@ -17,7 +17,7 @@ FINAL_SCRIPTS = $(SETUP) flow/final.tcl flow/shift_report.tcl flow/merge_gds.py
 
 PICTURE_STAGE ?= 2_place
 
-.PHONY: all synth floorplan place cts route eco final picture check signoff ci clean FORCE
+.PHONY: all synth floorplan place cts route eco final picture check signoff ci views handoff clean FORCE
 
 all: final
 
@@ -84,6 +84,24 @@ $(BUILD)/final.gds: $(BUILD)/final.def
 
 $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+
+# hand-off views: abstract, timing views at SS and FF (one corner a session), netlist,
+# parasitics, constraints and GDS
+HANDOFF = $(BUILD)/handoff
+views: $(BUILD)/prc.lef $(BUILD)/prc_slow.lib $(BUILD)/prc_fast.lib
+
+$(BUILD)/prc_%.lib: $(BUILD)/final.def flow/views.tcl flow/setup.tcl
+	VIEW_CORNER=$* $(LAYOUT) -log $(BUILD)/views_$*.log flow/views.tcl
+
+$(BUILD)/prc.lef: $(BUILD)/prc_slow.lib
+
+handoff: views $(BUILD)/final.gds
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/final.gds $(HANDOFF)/prc.gds
+	cp $(BUILD)/prc.lef $(BUILD)/prc_slow.lib $(BUILD)/prc_fast.lib $(HANDOFF)/
+	cp $(BUILD)/final.v $(HANDOFF)/prc.v
+	cp $(BUILD)/final.spef $(HANDOFF)/prc.spef
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF)/
 
 # the README's picture of the final layout
 doc/prc_layout.png: $(BUILD)/final.def flow/picture.tcl

@@ -17,9 +17,6 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -max_skew 25
 
-# each SRAM gets a buffer of its own near the leaf buffer nearest to it, driven one level above
-# that leaf, so its clock arrives one buffer before the flops' clock. that covers most of the
-# SRAM's input hold time, and its inputs come straight from flops with time to spare
 proc centre_of {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
@@ -62,7 +59,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-set db [ord::get_db]
+# each SRAM gets a buffer of its own near the leaf buffer nearest to it, driven one level above
+# that leaf, so its clock arrives one buffer before the flops' clock. that covers most of the
+# SRAM's input hold time, and its inputs come straight from flops with time to spare
 set count 0
 foreach entry $sram_clocks {
   lassign $entry sram original

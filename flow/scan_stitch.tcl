@@ -81,9 +81,14 @@ proc loads_ahead {net} {
   return $found
 }
 
+# every chain shifts on rising edges, so a falling-edge flop would need a lockup latch
 set domains [dict create clk {} ring_clk {}]
 foreach inst [$block getInsts] {
-  if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^SDFLx} $master]} {
+    error "scan stitch: [$inst getName] is a falling-edge flop, which no chain takes"
+  }
+  if {![regexp {^SDFHx} $master]} {
     continue
   }
   set root [clock_root [$inst findITerm CLK]]
@@ -225,8 +230,6 @@ dict for {chain flops} $chains {
   lassign [centre [lindex $flops end]] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-
-  set lengths($chain) [llength $flops]
   puts "scan chain $chain: [llength $flops] flops"
 }
 global_connect

@@ -5,8 +5,13 @@ set_thread_count $::env(THREADS)
 # SS for setup and FF for hold, each with LVT and SLVT, as synthesis mixes them. the SRAMs have
 # one view only, so both corners read it
 set lib_dir $platform/lib/NLDM
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
+set corner_tags {slow SS fast FF}
+if {[info exists ::env(VIEW_CORNER)]} {
+  # a timing view is written in a session with its own corner alone
+  set corner_tags [list $::env(VIEW_CORNER) [dict get $corner_tags $::env(VIEW_CORNER)]]
+}
+define_corners {*}[dict keys $corner_tags]
+foreach {corner tag} $corner_tags {
   foreach vt {LVT SLVT} {
     foreach file [list \
       $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
