@@ -141,7 +141,8 @@ testbench; other checks name their script or sign-off group.
        a newer report.
      - medium
      - the source bit is checked again at publish
-     - ``csi``
+     - ``csi`` (a source flip during a report, dropped at publish); no
+       bench run yet has a search that ends after a switch to reports
    * - S6
      - The search had no conjugation rule, so a channel with a phase slope
        could be nulled.

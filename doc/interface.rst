@@ -281,7 +281,11 @@ that has allocated REs.
 The beats enter a 1,024-RE buffer. ``layer_tready`` is low while the buffer
 is full, during a compute reset, and in a cycle in which the buffer's
 single-port bank that the beat would be written to is read (see `Shared
-resources`_).
+resources`_). The slot marks and ``layer_tlast`` flags are kept apart from
+the data, for up to 32 flagged beats, so ``layer_tready`` is also low while
+32 flagged beats are buffered, which takes more than 32 buffered symbols or
+slots. It may also fall for one cycle when the buffer is one entry short of
+full. Neither case changes any output.
 
 The block keeps the layer stream aligned to its walk with these rules. At
 the first allocated RE of slot ``n``:
