@@ -111,8 +111,14 @@ doc/prc_layout.png: $(BUILD)/final.def flow/picture.tcl
 check: $(BUILD)/2_place.odb
 	$(LAYOUT) -log $(BUILD)/check_floorplan.log tests/check_floorplan.tcl
 
+# the whole sign-off, then the project's own checks of what it does not measure
 signoff: $(BUILD)/final.def $(BUILD)/final.gds
 	signoff run signoff/prc.toml
+	tests/scan_shift.sh $(BUILD)
+	tests/four_state.sh $(BUILD)
+	tests/power_ratio.sh $(BUILD)
+	tests/layout_figures.sh $(BUILD)
+	tests/run_lanes.sh
 
 clean:
 	rm -rf $(BUILD)
@@ -120,9 +126,10 @@ clean:
 # continuous integration: the README's test command
 SIGNOFF_CI = build/signoff
 ci:
-	signoff run signoff/prc.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/ci_function
+	signoff run signoff/prc.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/ci_function
 	$(MAKE) final
 	signoff run signoff/prc.toml --early $(BUILD)/2_place.def --out $(SIGNOFF_CI)/ci_early
 	$(MAKE) check
 	tests/check_route.sh $(BUILD)
+	tests/four_state.sh $(BUILD)
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final.v

@@ -75,7 +75,8 @@ slack, clocks, electrical, sdc, constrained and exceptions. It failed three::
 Coverage and mutants were judged on the cases of that commit. The cases of
 commit ddcb2b4 add the tests that close them (99.9% of lines and branches,
 28 of 30 and 19 of 20 mutants), and the record needs a run with
-``--record``. Both went into run 4.
+``--record``. Both went into a second whole sign-off of the same layout,
+recorded below.
 
 The project's own power check (``tests/power_ratio.sh``) on the same RTL,
 at TT on the routed netlist, gave idle 8.72 mW, partial 16.69 mW and
