@@ -34,6 +34,10 @@ set core_height [um [$core dy]]
 check "core aspect" [near [expr {$core_width / $core_height}] 1.3 0.01] \
   [format "%.3f x %.3f um, ratio %.3f" $core_width $core_height [expr {$core_width / $core_height}]]
 
+# outline fixed at RTL freeze
+check "core outline" [expr {[near $core_width 207.792 0.001] && [near $core_height 159.840 0.001]}] \
+  [format "%.3f x %.3f um against 207.792 x 159.840" $core_width $core_height]
+
 set macros {}
 set cell_area 0.0
 set macro_area 0.0
