@@ -96,3 +96,23 @@ The project's layout figures on run 3 (``tests/layout_figures.sh``)::
 
 The skew of 124 ps at SS is measured over every clock pin, clock-gate
 inputs included; sign-off's own skew among registers is 22.7 ps.
+
+Second whole sign-off
+---------------------
+
+The same layout was signed off again on commit f1e372a, whose cases close
+coverage and mutants, with ``--record`` (44 minutes on a loaded machine)::
+
+    PASS  coverage     6 of 6 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    SIGNOFF PASS prc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+That run passed every check, but the RTL of run 3 still missed the
+project's own idle power limit (19.3% against 15%), so run 4 carries the
+clock-gating changes that close it and is the one taken to hand-off.

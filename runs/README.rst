@@ -48,3 +48,13 @@ area. A run that decided something has a record beside this file.
      - 0
      - 13,879
      - ``03-timing-closed.rst``
+   * - 4
+     - RTL of commit 348c709 (frozen)
+     - sign-off
+     - see record
+     - 0
+     - see record
+     - 0
+     - 0
+     - 14,032
+     - ``04-idle-power.rst``
