@@ -90,3 +90,60 @@ utilization of the synthesized cell and macro area gives at 1.3:1,
 207.792 x 159.840 um (die 212.112 x 164.160 um), and the floorplan check
 holds the layout to it. A later RTL change needs a reason from a report, a
 review finding or a failing test.
+
+Whole sign-off
+--------------
+
+``signoff run signoff/prc.toml --record`` on this layout, at commit
+a97f1b4, took 35 minutes::
+
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     6 of 6 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  crossings    8 of 8 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    SIGNOFF PASS prc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Sign-off figures (run 4)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, SS / TT / FF
+     - +8.5 / +88.1 / +128.8 ps
+   * - hold slack, FF
+     - +6.3 ps (shift mode)
+   * - clock skew, port skew, clock latency at SS
+     - 28.7 ps, 19.9 ps, 300 ps
+   * - synthesized and placed cells
+     - 72,361 and 89,139
+   * - utilization
+     - 74.0%
+   * - power at TT, sustained workload
+     - 108.7 mW (66.8 mW of it the SRAM estimate)
+   * - static drop
+     - 0.25% (1.75 mV)
+   * - coverage, lines and branches
+     - 99.9% and 99.6%
+   * - mutants caught, all and control
+     - 28 of 30, 18 of 20
+
+The recorded figures are in ``runs/signoff.csv``. Setup slack at SS fell
+from +24.7 ps in run 3 to +8.5 ps, because the lanes' new gates put their
+registers later on the tree. The margin is small, and any change to the lane
+or its gates must be judged again at sign-off.
+
+While this sign-off ran, a make target rebuilt the layout in the same build
+folder, since renaming the folder had changed the paths in the stage
+stamps. The flow is deterministic at a pinned thread count, and the rebuilt
+DEF and netlist have the same SHA-256 as those of a separate clean build of
+this commit, so the sign-off read the same layout throughout.

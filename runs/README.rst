@@ -1,9 +1,11 @@
 Runs
 ====
 
-Each row is one run of the flow on the full block. WNS and TNS are setup at
-SS and hold is at FF, in functional mode. Area is the placed standard-cell
-area. A run that decided something has a record beside this file.
+Each row is one run of the flow on the full block. The worst setup slack
+and TNS are at SS and the hold slack at FF, from sign-off where a run was
+signed off and from the flow's final report otherwise. Area is the placed
+standard-cell area from the flow's final report. A run that decided
+something has a record beside this file.
 
 .. list-table::
    :header-rows: 1
@@ -11,9 +13,9 @@ area. A run that decided something has a record beside this file.
    * - run
      - netlist
      - stage reached
-     - WNS (ps)
+     - setup slack (ps)
      - TNS (ps)
-     - hold (ps)
+     - hold slack (ps)
      - overflow
      - DRC
      - area (um2)
@@ -40,7 +42,7 @@ area. A run that decided something has a record beside this file.
      - ``02-first-layout.rst``
    * - 3
      - RTL of commit ad5c453
-     - sign-off
+     - sign-off, PASS on the second run
      - +24.7
      - 0
      - +7.8
@@ -50,11 +52,11 @@ area. A run that decided something has a record beside this file.
      - ``03-timing-closed.rst``
    * - 4
      - RTL of commit 348c709 (frozen)
-     - sign-off
-     - see record
+     - sign-off, PASS
+     - +8.5
      - 0
-     - see record
+     - +6.3
      - 0
      - 0
-     - 14,032
+     - 14,031
      - ``04-idle-power.rst``
