@@ -151,5 +151,5 @@ this commit, so the sign-off read the same layout throughout.
 The bench at other lane counts (``tests/run_lanes.sh``) gave 16.00 cycles
 per RE at 4 lanes and 12.00 at 6, and a whole slot of 273 PRBs with 12 data
 symbols took 642,668 cycles at 4 lanes, against the 705,000 of a slot.
-``make ci`` passed on the final commit in a fresh clone with an empty
+``make ci`` passed on commit b9a5576 in a fresh clone with an empty
 HOME, in 17 minutes.
