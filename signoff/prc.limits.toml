@@ -97,3 +97,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_re"
 max = 8.0
+
+# outline fixed at RTL freeze: 212.112 x 164.160 um die (core 207.792 x 159.840 um at 1.3:1),
+# from the synthesized cell and macro area at 66% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 34821.0
