@@ -17,7 +17,7 @@ FINAL_SCRIPTS = $(SETUP) flow/final.tcl flow/shift_report.tcl flow/merge_gds.py
 
 PICTURE_STAGE ?= 2_place
 
-.PHONY: all synth floorplan place cts route eco final picture check signoff ci views handoff clean FORCE
+.PHONY: all synth floorplan place cts route eco final picture check check-resets signoff ci views handoff clean FORCE
 
 all: final
 
@@ -110,6 +110,11 @@ doc/prc_layout.png: $(BUILD)/final.def flow/picture.tcl
 # floorplan and scan targets of the placed design
 check: $(BUILD)/2_place.odb
 	$(LAYOUT) -log $(BUILD)/check_floorplan.log tests/check_floorplan.tcl
+	$(MAKE) check-resets
+
+# the reset paths of functional mode, on the placed design as it stands
+check-resets:
+	$(LAYOUT) -log $(BUILD)/check_resets.log tests/check_resets.tcl
 
 # the whole sign-off, then the project's own checks of what it does not measure
 signoff: $(BUILD)/final.def $(BUILD)/final.gds

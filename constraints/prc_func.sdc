@@ -85,21 +85,15 @@ set_output_delay {*}$ring -max 285 [get_ports {scan_out[15]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[15]}]
 
 # resets
-# rst_n is asynchronous, and its real path in this mode ends at the clear pins of the compute
-# reset synchronizer. That path is bounded to the 424 ps that a timed clk input has left after
-# its 285 ps budget.
+# Each reset is asserted asynchronously and released through a two-flop synchronizer of its own
+# clock. The test_mode bypass is built from kept cells, so case analysis removes it here, and
+# each reset has one path, to the clear pins of its synchronizer. That path gets the time that a
+# timed input of its clock has left after the port budget (709 - 285 ps for rst_n, 8000 - 3600 ps
+# for ring_rst_n).
 set_max_delay -ignore_clock_latency 424 -from [get_ports rst_n] -to [all_registers -async_pins]
-# The test_mode bypass also leads rst_n into the reset tree, which case analysis cannot cut once
-# synthesis has merged the bypass mux into other gates. Those paths carry rst_n only in shift, so
-# they get the 7000 ps that shift mode leaves an input.
-set_max_delay -ignore_clock_latency 7000 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 4400 -from [get_ports ring_rst_n] -to [all_registers -async_pins]
 # an asynchronous assertion has no hold requirement
-set_false_path -hold -from [get_ports rst_n]
-# ring_rst_n reaches the ring reset synchronizer and, through the bypass, the ring reset tree,
-# all within the 7000 ps that shift mode leaves it
-set_max_delay -ignore_clock_latency 7000 -from [get_ports ring_rst_n]
-# an asynchronous assertion has no hold requirement
-set_false_path -hold -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # clock domain crossings
 # Configuration moves from ring_clk to clk as a held copy that a synchronized request qualifies,
