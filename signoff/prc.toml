@@ -78,3 +78,47 @@ reason = "no record gives a rounded weight above 23170 in magnitude, since the f
 module = "prc_weight_loader"
 text = ["if (settle != '0) begin"]
 reason = "at eight lanes SETTLE is 1, so settle is loaded with zero and never counts down"
+
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/scan_link.py"
+command = "tests/scan_shift.sh build/prc"
+says = "15 of 16 chains shift intact"
+needs = ["build/prc/final.v", "build/prc/scan_chains.txt"]
+
+[[fault]]
+name = "tlast_reset_dropped"
+patch = "tests/faults/tlast_reset.patch"
+command = "tests/four_state.sh build/prc"
+says = "first unknown: ant_tlast"
+needs = ["build/prc/synth.v"]
+
+# The three netlist runs with activity take about 11 minutes on each copy, so this fault
+# runs only at a release.
+[[fault]]
+name = "lane_gates_open"
+build = "python3 tests/faults/gate_open.py"
+command = "tests/power_ratio.sh build/prc"
+says = "FAIL idle/sustained"
+needs = ["build/prc/final.v", "build/prc/final.odb", "build/prc/final.spef"]
+release = true
+
+[[fault]]
+name = "slvt_share_over"
+build = "tests/faults/layout_edit.sh tests/faults/slvt_masters.tcl"
+command = "tests/layout_figures.sh build/prc"
+says = "FAIL SLVT share"
+needs = ["build/prc/final.odb", "build/prc/final.spef"]
+
+[[fault]]
+name = "pin_on_wrong_edge"
+build = "tests/faults/layout_edit.sh tests/faults/pin_edge.tcl"
+command = "make check -o build/prc/2_place.odb"
+says = "pin sides: 1 misplaced"
+needs = ["build/prc/2_place.odb"]
+
+[[fault]]
+name = "router_short"
+build = "python3 tests/faults/router_marker.py"
+command = "tests/check_route.sh build/prc"
+says = "router violations not listed"
