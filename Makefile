@@ -133,3 +133,8 @@ ci:
 	tests/check_route.sh $(BUILD)
 	tests/four_state.sh $(BUILD)
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final.v
+
+# the hand-off views placed twice in an empty top, after make handoff
+.PHONY: abstract-check
+abstract-check:
+	tests/abstract/check.sh $(BUILD)
