@@ -78,3 +78,13 @@ reason = "no record gives a rounded weight above 23170 in magnitude, since the f
 module = "prc_weight_loader"
 text = ["if (settle != '0) begin"]
 reason = "at eight lanes SETTLE is 1, so settle is loaded with zero and never counts down"
+
+# the fast view rewritten in a session that also holds the slow corner, which gives it the slow
+# corner's minimum period
+[[fault]]
+name = "views_both_corners"
+build = "tests/faults/views_both_corners.sh"
+command = "make abstract-check"
+says = "FAIL fast view"
+needs = ["build/prc/final.odb", "build/prc/final.spef", "build/prc/final.v", "build/prc/final.def",
+         "build/prc/handoff/prc.lef", "build/prc/handoff/prc_slow.lib", "build/prc/handoff/prc_fast.lib"]
