@@ -122,3 +122,13 @@ name = "router_short"
 build = "python3 tests/faults/router_marker.py"
 command = "tests/check_route.sh build/prc"
 says = "router violations not listed"
+
+# the fast view rewritten in a session that also holds the slow corner, which gives it the slow
+# corner's minimum period
+[[fault]]
+name = "views_both_corners"
+build = "tests/faults/views_both_corners.sh"
+command = "make abstract-check"
+says = "FAIL fast view"
+needs = ["build/prc/final.odb", "build/prc/final.spef", "build/prc/final.v", "build/prc/final.def",
+         "build/prc/handoff/prc.lef", "build/prc/handoff/prc_slow.lib", "build/prc/handoff/prc_fast.lib"]
