@@ -88,10 +88,10 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[15]}]
 # Each reset is asserted asynchronously and released through a two-flop synchronizer of its own
 # clock. The test_mode bypass is built from kept cells, so case analysis removes it here, and
 # each reset has one path, to the clear pins of its synchronizer. That path gets the time that a
-# timed input of its clock has left after the port budget (709 - 285 ps for rst_n, 8000 - 3600 ps
+# timed input of its clock has left after its 285 ps port budget (709 - 285 ps for rst_n, 8000 - 285 ps
 # for ring_rst_n).
 set_max_delay -ignore_clock_latency 424 -from [get_ports rst_n] -to [all_registers -async_pins]
-set_max_delay -ignore_clock_latency 4400 -from [get_ports ring_rst_n] -to [all_registers -async_pins]
+set_max_delay -ignore_clock_latency 7715 -from [get_ports ring_rst_n] -to [all_registers -async_pins]
 # an asynchronous assertion has no hold requirement
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

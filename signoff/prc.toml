@@ -132,3 +132,17 @@ command = "make abstract-check"
 says = "FAIL fast view"
 needs = ["build/prc/final.odb", "build/prc/final.spef", "build/prc/final.v", "build/prc/final.def",
          "build/prc/handoff/prc.lef", "build/prc/handoff/prc_slow.lib", "build/prc/handoff/prc_fast.lib"]
+
+[[fault]]
+name = "unrouted_net"
+build = "tests/faults/layout_edit.sh tests/faults/unrouted_net.tcl"
+command = "tests/check_route.sh build/prc"
+says = "unrouted nets not listed"
+needs = ["build/prc/final.odb"]
+
+[[fault]]
+name = "reset_bound_wide"
+patch = "tests/faults/reset_bound_wide.patch"
+command = "make check-resets"
+says = "outside the clear pins"
+needs = ["build/prc/2_place.odb"]
