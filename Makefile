@@ -102,6 +102,7 @@ handoff: views $(BUILD)/final.gds
 	cp $(BUILD)/final.v $(HANDOFF)/prc.v
 	cp $(BUILD)/final.spef $(HANDOFF)/prc.spef
 	cp $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF)/
+	tests/power/reports.sh $(BUILD) $(HANDOFF)
 
 # the README's picture of the final layout
 doc/prc_layout.png: $(BUILD)/final.def flow/picture.tcl
