@@ -117,14 +117,16 @@ check: $(BUILD)/2_place.odb
 check-resets:
 	$(LAYOUT) -log $(BUILD)/check_resets.log tests/check_resets.tcl
 
-# the whole sign-off, then the project's own checks of what it does not measure
-signoff: $(BUILD)/final.def $(BUILD)/final.gds
+# the whole sign-off, then the project's own checks of what it does not measure. the hand-off
+# comes first, because a fault of the sign-off damages its views, and its power reports run
+# the power ratio check
+signoff: handoff
 	signoff run signoff/prc.toml
 	tests/scan_shift.sh $(BUILD)
 	tests/four_state.sh $(BUILD)
-	tests/power_ratio.sh $(BUILD)
 	tests/layout_figures.sh $(BUILD)
 	tests/run_lanes.sh
+	$(MAKE) abstract-check
 
 clean:
 	rm -rf $(BUILD)

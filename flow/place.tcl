@@ -20,6 +20,17 @@ estimate_parasitics -placement
 buffer_ports
 repair_design -case_ports
 detailed_placement
+
+# setup repair ahead of the tree
+# A clock gate stands near the root of its branch, so once the tree is built its clock comes
+# about 100 ps ahead of the registers (102 ps at the output gate in run 4). Its enable is timed
+# that early here, so that the port paths into gates (ant_tready, layer_tvalid, csi_tvalid) are
+# built short before the tree, when cells can still move.
+set gate_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == CLK"]
+set_clock_latency -100 $gate_clock_pins
+repair_timing -setup
+unset_clock_latency $gate_clock_pins
+detailed_placement
 check_placement -verbose
 
 source [file dirname [info script]]/reports.tcl

@@ -38,6 +38,11 @@ set lef_files [list \
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
 unset_dont_use {HB*xp67_ASAP7*}
 
+# The DC clock gates need 60 to 70 ps of enable setup at SS, against 35 to 45 ps for ICGx1 to
+# ICGx5. The output gate's enable comes from ant_tready, and the sizer's choice of ICGx8DC cost
+# that path 23 ps.
+set_dont_use {ICG*DC_ASAP7*}
+
 proc load_stage {stage {sdc ""}} {
   if {$sdc eq ""} {
     set sdc $::env(SDC_FUNC)
