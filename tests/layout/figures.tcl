@@ -58,3 +58,81 @@ foreach {corner tag check} {slow ss -setup fast ff -hold} {
     puts [format "FIGURE clock_insertion_max_%s_%s_ps %.2f" $clock $tag $latest]
   }
 }
+
+# hold buffers by cause, and the area they take. a chain of hold buffers is followed to the pins
+# it feeds: an SRAM input, a scan input of a register (shift mode), or a register fed from an
+# input port, which the zero minimum input delay leaves without hold time
+proc is_hold {inst} {
+  string match hold* [$inst getName]
+}
+
+proc chain_ends {inst} {
+  set ends {}
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    return $ends
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set sink [$iterm getInst]
+    if {[is_hold $sink]} {
+      lappend ends {*}[chain_ends $sink]
+    } else {
+      lappend ends $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend ends $bterm
+  }
+  return $ends
+}
+
+proc chain_source {inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [[$inst findITerm A] getNet]
+    if {[llength [$net getBTerms]]} {
+      return port
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![is_hold $driver]} {
+      return cell
+    }
+    set inst $driver
+  }
+  return cell
+}
+
+set hold_count [dict create sram 0 scan 0 port 0 register 0]
+set hold_area [dict create sram 0.0 scan 0.0 port 0.0 register 0.0]
+foreach inst [$block getInsts] {
+  if {![is_hold $inst]} {
+    continue
+  }
+  set master [$inst getMaster]
+  set cause register
+  foreach end [chain_ends $inst] {
+    if {[string match *dbITerm* $end] && [[[$end getInst] getMaster] isBlock]} {
+      set cause sram
+      break
+    }
+    if {[string match *dbITerm* $end] && [[$end getMTerm] getName] eq "SI"} {
+      set cause scan
+    }
+  }
+  if {$cause eq "register" && [chain_source $inst] eq "port"} {
+    set cause port
+  }
+  dict incr hold_count $cause
+  dict set hold_area $cause [expr {[dict get $hold_area $cause] + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+}
+foreach cause {sram scan port register} {
+  puts "FIGURE hold_buffers_$cause [dict get $hold_count $cause]"
+  puts [format "FIGURE hold_buffer_area_%s_um2 %.1f" $cause [dict get $hold_area $cause]]
+}
