@@ -203,7 +203,19 @@ of cycles, with ``ant_tready`` high and layer beats ready whenever an RE
 needs one. They differ only in allocation: ``idle`` (allocations with no
 PRB), ``partial`` (a third of the PRBs at two layers) and ``sustained``
 (every PRB at four layers). Standard-cell power must be at most 15% of
-sustained in idle and at most 45% in partial.
+sustained in idle and at most 45% in partial. Power is taken at TT (0.70 V,
+25 C), the only corner of the SRAM views, from the routed netlist with its
+extracted parasitics.
+
+The workloads run 40 PRBs, and the window covers the twelve data symbols of
+one slot. The figures stand for the 273-PRB carrier, because the block's
+work is set per RE and per subband rather than per carrier. A lane spends
+the lane time on every allocated RE, an RE without a layer takes two cycles,
+and the weight store is read at each subband change whatever ``N_PRB`` is,
+so each workload keeps its share of busy cycles at any carrier width and a
+wider carrier runs the same cycles for longer. Reports, soundings and beam
+searches come per message, so they are a smaller share of a 273-PRB slot
+than of a 40-PRB one, and the 40-PRB figures are the higher.
 
 Floorplan
 ---------
