@@ -15,6 +15,7 @@ module prc_tb;
 
   typedef enum int {
     CMD_CSI,
+    CMD_CSI_REPEAT,
     CMD_IDLE,
     CMD_WAIT_BEATS,
     CMD_RING_WRITE,
@@ -551,7 +552,7 @@ module prc_tb;
   function automatic bit next_is_csi(input int after);
     for (int index = after + 1; index < command_count; index++)
       if (!command_used_list[index])
-        return command_kind_list[index] == CMD_CSI;
+        return command_kind_list[index] inside {CMD_CSI, CMD_CSI_REPEAT};
     return 1'b0;
   endfunction
 
@@ -583,6 +584,19 @@ module prc_tb;
     do
       @(posedge clk);
     while (csi_tready !== 1'b1);
+    csi_close(next_is_csi(index));
+  endtask
+
+  task automatic csi_send_repeated(input int index);
+    for (int beat = 0; beat < command_a_list[index]; beat++) begin
+      @(negedge clk);
+      csi_tdata = command_b_list[index];
+      csi_tlast = command_c_list[index][0];
+      csi_tvalid = 1'b1;
+      do
+        @(posedge clk);
+      while (csi_tready !== 1'b1);
+    end
     csi_close(next_is_csi(index));
   endtask
 
@@ -896,6 +910,7 @@ module prc_tb;
     string text;
     string word;
     string argument;
+    string text_last;
     int fields;
     int number;
     logic [63:0] first;
@@ -924,6 +939,16 @@ module prc_tb;
             fields = -1;
           else
             add_command(CMD_CSI, first, second, third, line_number, text);
+        end
+        "csi_repeat": begin
+          fields = $sscanf(line, "%s %s %s %h", word, argument, text_last, second) - 1;
+          number = parse_decimal(argument);
+          first = number;
+          third = parse_decimal(text_last);
+          if (fields != 3 || number < 1 || third > 1)
+            fields = -1;
+          else
+            add_command(CMD_CSI_REPEAT, first, second, third, line_number, text);
         end
         "idle", "wait_beats", "ant_ready", "layer_rate", "layer_hold_at", "reset_compute", "reset_ring", "latency": begin
           fields = $sscanf(line, "%s %s", word, argument) - 1;
@@ -1004,6 +1029,8 @@ module prc_tb;
     case (kind)
       CMD_CSI:
         csi_send(index);
+      CMD_CSI_REPEAT:
+        csi_send_repeated(index);
       CMD_IDLE:
         repeat (command_a_list[index]) begin
           @(negedge clk);
