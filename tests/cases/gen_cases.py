@@ -15,6 +15,7 @@ import prc_model as model
 
 GENERATOR = "tests/cases/gen_cases.py"
 ALL_SYMBOLS = 0x3FFF
+COUNTER_LIMIT = 0xFFFF
 COUNTERS = {
     "layer_sync_errors": 0x010,
     "csi_drops": 0x011,
@@ -76,6 +77,15 @@ class Case:
     def send(self, beats):
         for tlast, data in beats:
             self.do("csi", tlast, data)
+
+    def send_repeated(self, count, tlast, data):
+        """One csi_repeat line, which the model takes as count csi beats."""
+        for _ in range(count):
+            try:
+                self.block.feed(("csi", tlast, data))
+            except model.TimingError as error:
+                raise SystemExit("%s: csi_repeat at event %d: %s" % (self.name, len(self.events) + 1, error))
+        self.events.append(("csi_repeat", count, tlast, data))
 
     # CSI messages
 
@@ -181,6 +191,8 @@ def event_text(event):
     kind = event[0]
     if kind == "csi":
         return "csi %d %016x" % (event[1], event[2])
+    if kind == "csi_repeat":
+        return "csi_repeat %d %d %016x" % event[1:]
     if kind == "ring_write":
         return "ring_write %03x %08x" % (event[1], event[2])
     if kind == "ring_read":
@@ -469,6 +481,18 @@ def case_csi():
         case.idle(300 + 100 * k)
         case.allocate((case.last_planned + 1) & 0xFF, busy, [0xF], 1 << k)
     case.report(0, report_payload(rng))
+
+    # CSI_DROPS to saturation and past it
+    case.wait_beats(case.planned)
+    case.read_counters()
+    stray = model.csi_header(0, 0, 0)
+    case.send_repeated(COUNTER_LIMIT - 1 - case.block.counters["csi_drops"], 1, stray)
+    case.idle(600)
+    case.read(COUNTERS["csi_drops"], COUNTER_LIMIT - 1)
+    case.send([(1, stray)])
+    case.idle(600)
+    case.read(COUNTERS["csi_drops"], COUNTER_LIMIT)
+    case.send_repeated(3, 1, stray)
     return case
 
 
@@ -592,6 +616,7 @@ def norm_sweep(case, users, second_pass=None):
 # beam search
 
 BEAM_PRB = 40
+CHANNEL_BURST = 40
 
 
 def case_beams():
@@ -639,6 +664,25 @@ def case_beams():
     check_beams(channels, (1,))
     case.allocate(22, [model.map_word([(1, 0), (1, 1), (0, 0), (0, 1)]),
                        model.map_word([(1, 0), (2, 0), (3, 0), (7, 0)])], masks, symbols)
+
+    # user 3 moves to reports while its sounding is open, so its search
+    # starts after the switch and ends after the report behind it. The
+    # search must be dropped at publish, and slot 23 uses the report
+    case.wait_beats(case.starts[21] + 200)
+    switched = model.csi_message(2, 3, model.sounding_payload(beam_channel(13, 3, 5)))
+    case.send(switched[:-1])
+    case.configure(source=sounded & ~(1 << 3))
+    case.wait_beats(case.starts[22] + 200)
+    case.send(switched[-1:])
+    case.report(3, report_payload(rng, strongest=(5, 2)))
+    case.idle(model.SEARCH_CYCLES + 500)
+
+    # every replaced vector must free its slot, or the 32 channel slots run
+    # out and the intake stops
+    for k in range(CHANNEL_BURST):
+        case.sounding(5, beam_channel(k % 16, k % 8, k % 4, amplitude=2000 + 100 * k))
+    case.allocate(23, [model.map_word([(3, 0), (3, 1), (2, 0), (0, 1)]),
+                       model.map_word([(3, 1), (3, 0), (1, 1), (6, 0)])], masks, symbols)
     return case
 
 
@@ -739,6 +783,7 @@ def case_backpressure():
 # compute reset
 
 RESET_PRB = 16
+CARRIER_MASKS = [0x1, 0x0, 0x0, 0x2, 0x0, 0x0, 0x4, 0x0, 0x0, 0x8, 0x0, 0x0, 0xF]
 
 
 def case_compute_reset():
@@ -766,6 +811,19 @@ def case_compute_reset():
     case.wait_beats(case.block.total_low(post))
     case.idle(3000)
     case.read_counters()
+
+    # whole carrier, data in symbol 0 only
+    # N_PRB 0 acts as 273. The mask pattern repeats every 13 PRBs, so each
+    # 16-PRB word of the allocation differs from the others and sets and
+    # clears every bit. A second reset in symbol 1 saves the empty symbols
+    case.configure(n_prb=0)
+    entries = [(0, 0), (0, 1), (1, 0), (1, 1)]
+    maps = [model.map_word(entries[s % 4:] + entries[:s % 4]) for s in range(9)]
+    masks = [CARRIER_MASKS[prb % len(CARRIER_MASKS)] for prb in range(model.MAX_PRB)]
+    case.allocate(8, maps, masks, 0x1, n_prb=0, plan=False)
+    symbol_beats = 2 * model.SUBCARRIERS * model.MAX_PRB
+    case.wait_beats(case.block.total_low(post + symbol_beats + 200))
+    case.do("reset_compute", 20)
     return case
 
 
