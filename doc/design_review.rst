@@ -141,8 +141,8 @@ testbench; other checks name their script or sign-off group.
        a newer report.
      - medium
      - the source bit is checked again at publish
-     - ``csi`` (a source flip during a report, dropped at publish); no
-       bench run yet has a search that ends after a switch to reports
+     - ``csi`` (a source flip during a report, dropped at publish),
+       ``beams`` (a search that ends after a switch to reports, see C4)
    * - S6
      - The search had no conjugation rule, so a channel with a phase slope
        could be nulled.
@@ -150,3 +150,69 @@ testbench; other checks name their script or sign-off group.
      - the sounding vector is ``h`` with received signal ``sum(h*w)``, and
        the search coefficient is ``sum(conj(h) conj(v))``
      - ``beams`` (received power of a phase-slope channel)
+
+Closure findings
+----------------
+
+The closure review of the frozen RTL listed behaviour that no bench run
+reached, from the surviving mutants and from the rules of the interface
+document. The RTL stays as frozen, so each finding is answered by a case, or
+by a reason where the ports cannot reach the state. Each new case was seen to
+fail on a copy of the RTL that carries the fault it answers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - finding
+     - severity
+     - answer
+     - covered by
+   * - C1
+     - No run walked more than 40 PRBs at eight lanes, so a write enable of
+       the allocation-table word for PRBs 144 to 159 that was stuck on
+       survived. That word took every beat of an allocation and kept the
+       last one, which only a carrier past PRB 144 shows.
+     - medium
+     - A whole carrier of 273 PRBs (``N_PRB`` written as 0) with data in one
+       symbol and masks that differ in every 16-PRB word. A second compute
+       reset in the next symbol drops the empty symbols after it.
+     - ``compute_reset``, which catches the mutant at the first RE of PRB
+       144
+   * - C2
+     - No run reached the saturation of a status counter at 65,535.
+     - low
+     - ``CSI_DROPS`` is the cheapest counter to drive, with one malformed
+       beat every two cycles and no other state. It is read at 65,534 and
+       65,535, and again after three more drops.
+     - ``csi``, where a counter that wraps reads 2 at the end
+   * - C3
+     - The channel store has 32 slots for 24 users, and two mutants survived
+       that matter only when its slots run out: an old pointer read from
+       user 23 for every user, and an inverted slot grant to the intake.
+     - low
+     - The first leaks a slot at every new sounding of a user, so forty
+       soundings of one user in a row run the store out and stop the
+       intake. The second cannot be reached from the ports (Testbench,
+       section Mutants that the ports cannot reach).
+     - ``beams`` for the first, and the second is a listed survivor
+   * - C4
+     - No run had a beam search that ends after its user was switched from
+       soundings to reports, the race of S5.
+     - medium
+     - An apply switches the source bit while the user's sounding is open,
+       the sounding ends after the switch and a report follows. The search
+       must be dropped at publish and counted in ``SOURCE_DROPS``, and the
+       next slot must use the report.
+     - ``beams``, where a search that publishes without the check fails at
+       the first RE of slot 23
+   * - C5
+     - The reset rule asks for each reset alone, in mid-traffic, with an
+       access in the first cycle after it ends.
+     - low
+     - Already met. ``compute_reset`` offers a layer and a CSI beat in the
+       first ``clk`` cycle after the compute reset ends, and ``ring_reset``
+       sends a ring access in the first ``ring_clk`` cycle after the ring
+       reset ends. Either access offered one cycle earlier is refused.
+     - ``compute_reset``, ``ring_reset``
