@@ -90,7 +90,7 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
 HANDOFF = $(BUILD)/handoff
 views: $(BUILD)/prc.lef $(BUILD)/prc_slow.lib $(BUILD)/prc_fast.lib
 
-$(BUILD)/prc_%.lib: $(BUILD)/final.def flow/views.tcl flow/setup.tcl
+$(BUILD)/prc_%.lib: $(BUILD)/final.def $(SDC_FUNC) flow/views.tcl flow/setup.tcl
 	VIEW_CORNER=$* $(LAYOUT) -log $(BUILD)/views_$*.log flow/views.tcl
 
 $(BUILD)/prc.lef: $(BUILD)/prc_slow.lib

@@ -30,6 +30,15 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Sign-off's timer keeps the slew of nets under case analysis, but the repairs here skip them,
+# so the scan_en tree was never repaired on its routed wires: a BUFx2 in run 5's first layout
+# drove 47 fF to 329 ps at the flops' SE pins, over the 320 ps limit. The tree is repaired
+# with scan_en and test_mode free, and they are held again for the timing repair.
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
+repair_design -slew_margin 10
+set_case_analysis 0 $test_ports
 repair_timing -setup -hold -hold_margin 0
 
 # cells that kept their size are locked while the new and resized ones are legalized
