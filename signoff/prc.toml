@@ -144,5 +144,5 @@ needs = ["build/prc/final.odb"]
 name = "reset_bound_wide"
 patch = "tests/faults/reset_bound_wide.patch"
 command = "make check-resets"
-says = "outside the clear pins"
+says = "FAIL  rst_n endpoints"
 needs = ["build/prc/2_place.odb"]
