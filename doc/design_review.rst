@@ -156,9 +156,12 @@ Closure findings
 
 The closure review of the frozen RTL listed behaviour that no bench run
 reached, from the surviving mutants and from the rules of the interface
-document. The RTL stays as frozen, so each finding is answered by a case, or
-by a reason where the ports cannot reach the state. Each new case was seen to
-fail on a copy of the RTL that carries the fault it answers.
+document (C1 to C5), and findings on the constraints, the project's own
+checks and the sign-off record (C6 to C8). C1 to C5 are answered by a case,
+or by a reason where the ports cannot reach the state, with the RTL
+unchanged, and each new case was seen to fail on a copy of the RTL that
+carries the fault it answers. C6 is the reason for the one change to the
+frozen RTL, in the reset synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -216,3 +219,36 @@ fail on a copy of the RTL that carries the fault it answers.
        sends a ring access in the first ``ring_clk`` cycle after the ring
        reset ends. Either access offered one cycle earlier is refused.
      - ``compute_reset``, ``ring_reset``
+   * - C6
+     - In functional mode both resets had a 7,000 ps bound on every path,
+       on the belief that synthesis had merged the ``test_mode`` bypass
+       into gates that case analysis cannot cut. A functional path from
+       ``rst_n`` into data logic that skipped the synchronizer would have
+       been timed against 7 ns and passed.
+     - medium
+     - the bypass is three kept kit cells in each reset synchronizer, so
+       case analysis on ``test_mode`` removes it whatever synthesis does;
+       each reset is bounded only to the clear pins of its synchronizer,
+       with what its 285 ps port budget leaves (424 ps for ``rst_n``,
+       7,715 ps for ``ring_rst_n``)
+     - ``tests/check_resets.tcl`` (``make check``, in CI): every path from
+       each reset in functional mode, unconstrained ones included, must
+       end at its synchronizer's clear pins under its bound. On the run 4
+       placement with the old constraints it failed at the bypass gates;
+       fault ``reset_bound_wide``
+   * - C7
+     - The project's own checks had never been seen to fail.
+     - medium
+     - a ``[[fault]]`` for each in the sign-off configuration: a cut scan
+       link, a control register without reset, lane clock gates held open,
+       cells moved to SLVT, a pin on the wrong edge, a router short, an
+       unrouted net, a reset bound wider than its path, and a fast view
+       written with both corners loaded
+     - sign-off group ``faults`` (the clock-gate fault at a release only)
+   * - C8
+     - Run 4 was signed off with ``--record``, so its record check had
+       nothing to compare with.
+     - low
+     - a clean checkout's ``make signoff`` is compared with the recorded
+       figures without ``--record``
+     - run 5
