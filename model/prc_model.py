@@ -429,7 +429,7 @@ EVENT_CYCLES = {
     "apply": 3000, "ant_ready": 1, "layer_rate": 1, "layer_hold": 1,
     "layer_release": 1, "window_start": 1, "window_end": 1,
     "expect_cycles_per_re": 0, "check_first_cycle_layer": 0,
-    "check_first_cycle_csi": 0, "end": 0,
+    "check_first_cycle_csi": 0, "scan_reset": 0, "end": 0,
 }
 UNBOUNDED = 1 << 40
 
@@ -1122,8 +1122,8 @@ def run_block(events, layer_beats, lanes=8):
     model fills in, ("apply",), ("reset_compute", cycles),
     ("reset_ring", cycles), ("latency", cycles), ("ant_ready", percent),
     ("layer_rate", percent), ("layer_hold",), ("layer_hold_at", beat),
-    ("layer_release",) and
-    ("end",). The configuration before the first allocation is given by
+    ("layer_release",), ("scan_reset", ring_cycles), which only the
+    power-up sees, and ("end",). The configuration before the first allocation is given by
     ring writes and an apply, as on the ring."""
     block = Block(layer_beats, lanes)
     for event in events:

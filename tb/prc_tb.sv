@@ -9,6 +9,7 @@ module prc_tb;
   localparam int GRACE_CYCLES = 8;
   localparam int POWER_UP_RING_CYCLES = 6;
   localparam int POWER_UP_CYCLES = 40;
+  localparam int SCAN_RESET_MIN_CYCLES = 4;
   localparam int QUIET_CYCLES = 64;
   localparam int TAIL_CYCLES = 200;
   localparam int RING_WAIT_READS = 200;
@@ -29,6 +30,7 @@ module prc_tb;
     CMD_LAYER_RELEASE,
     CMD_RESET_COMPUTE,
     CMD_RESET_RING,
+    CMD_SCAN_RESET,
     CMD_CHECK_LAYER,
     CMD_CHECK_CSI,
     CMD_LATENCY,
@@ -194,6 +196,8 @@ module prc_tb;
   bit compute_in_reset = 1'b1;
   bit reset_noted = 1'b0;
   int compute_resets = 0;
+  int scan_clk_edges = 0;
+  int scan_ring_edges = 0;
 
   int ant_beats = 0;
   int compared_beats = 0;
@@ -346,6 +350,8 @@ module prc_tb;
       reset_noted = 1'b0;
 
     if (cycle > GRACE_CYCLES) begin
+      if (test_mode === 1'b1)
+        scan_clk_edges++;
       if (compute_in_reset) begin
         if (layer_tready !== 1'b0)
           fail($sformatf("layer_tready is %b during a compute reset at %0.3f ns", layer_tready, $realtime));
@@ -459,6 +465,8 @@ module prc_tb;
       ring_release_edges = ring_release_edges + 1;
 
     if (ring_cycle > POWER_UP_RING_CYCLES / 2) begin
+      if (test_mode === 1'b1)
+        scan_ring_edges++;
       if (ring_in_reset && ring_out_valid !== 1'b0)
         fail($sformatf("ring_out_valid is %b during a ring reset at %0.3f ns", ring_out_valid, $realtime));
       if (!ring_in_reset && !ring_expect_out && ring_out_valid !== 1'b0)
@@ -671,6 +679,39 @@ module prc_tb;
     repeat (cycles)
       @(posedge ring_clk);
     ring_reset_release(!next_is_ring(command_index));
+  endtask
+
+  // scan reset at power-up
+  // test_mode moves on a falling edge of clk just after a falling edge of ring_clk, so that the
+  // clears of both synchronizers never change near a rising edge of either clock.
+  task automatic scan_reset(input int cycles);
+    if (cycles < SCAN_RESET_MIN_CYCLES)
+      fail($sformatf("scan_reset takes at least %0d ring_clk cycles", SCAN_RESET_MIN_CYCLES));
+    if (rst_n !== 1'b0 || ring_rst_n !== 1'b0 || scan_en !== 1'b0)
+      fail("scan_reset needs both resets low and scan_en low");
+    @(negedge ring_clk);
+    @(negedge clk);
+    test_mode = 1'b1;
+    repeat (2)
+      @(posedge ring_clk);
+
+    // a read of ID after a synchronizer's two edges must still be lost
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_addr = {STATION, 12'h000};
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_addr = '0;
+
+    repeat (cycles - 3)
+      @(posedge ring_clk);
+    @(negedge ring_clk);
+    @(negedge clk);
+    test_mode = 1'b0;
+    if (scan_ring_edges < cycles || scan_clk_edges < cycles)
+      fail($sformatf("scan_reset: only %0d clk and %0d ring_clk edges were checked", scan_clk_edges, scan_ring_edges));
+    $display("scan reset: test_mode high for %0d clk and %0d ring_clk rising edges, both resets held",
+             scan_clk_edges, scan_ring_edges);
   endtask
 
   // latency of one layer beat
@@ -950,7 +991,8 @@ module prc_tb;
           else
             add_command(CMD_CSI_REPEAT, first, second, third, line_number, text);
         end
-        "idle", "wait_beats", "ant_ready", "layer_rate", "layer_hold_at", "reset_compute", "reset_ring", "latency": begin
+        "idle", "wait_beats", "ant_ready", "layer_rate", "layer_hold_at", "reset_compute", "reset_ring", "scan_reset",
+        "latency": begin
           fields = $sscanf(line, "%s %s", word, argument) - 1;
           number = parse_decimal(argument);
           first = number;
@@ -970,6 +1012,8 @@ module prc_tb;
             add_command(CMD_RESET_COMPUTE, first, second, third, line_number, text);
           else if (word == "reset_ring")
             add_command(CMD_RESET_RING, first, second, third, line_number, text);
+          else if (word == "scan_reset")
+            add_command(CMD_SCAN_RESET, first, second, third, line_number, text);
           else
             add_command(CMD_LATENCY, first, second, third, line_number, text);
         end
@@ -1068,6 +1112,8 @@ module prc_tb;
         reset_ring(command_a_list[index] > 0 ? command_a_list[index] : 1);
       CMD_CHECK_LAYER, CMD_CHECK_CSI:
         fail($sformatf("%s must follow reset_compute or the start of events.txt", where_now()));
+      CMD_SCAN_RESET:
+        fail($sformatf("%s must stand first in events.txt", where_now()));
       CMD_LATENCY:
         measure_latency(command_a_list[index]);
       CMD_WINDOW_START:
@@ -1092,6 +1138,7 @@ module prc_tb;
   initial begin
     string run_name;
     int seed;
+    int first_event;
 
     if ($value$plusargs("case_dir=%s", case_dir)) begin
     end else if ($value$plusargs("case=%s", run_name)) begin
@@ -1108,6 +1155,7 @@ module prc_tb;
       ant_random = xorshift(ant_random ^ longint'(seed));
     end
 
+    first_event = -1;
     load_layer();
     load_expect();
     load_events();
@@ -1117,6 +1165,11 @@ module prc_tb;
     // power-up: ring first, then the compute domain
     repeat (POWER_UP_RING_CYCLES)
       @(posedge ring_clk);
+    if (command_count > 0 && command_kind_list[0] == CMD_SCAN_RESET) begin
+      command_used_list[0] = 1'b1;
+      scan_reset(command_a_list[0] > 0 ? command_a_list[0] : 1);
+      first_event = 0;
+    end
     ring_reset_release(1'b1);
     ring_pass_through(1'b0, 1'b0, {OTHER_STATION, 12'h000}, 32'h1234_5678);
     ring_pass_through(1'b1, 1'b1, {OTHER_STATION, 12'h004}, 32'hfedc_ba98);
@@ -1124,7 +1177,7 @@ module prc_tb;
     while (cycle < POWER_UP_CYCLES)
       @(posedge clk);
     events_started = 1'b1;
-    compute_reset_release(-1);
+    compute_reset_release(first_event);
 
     // the layer driver starts with the first event, so that a leading layer_hold holds every beat
     layer_enabled = 1'b1;

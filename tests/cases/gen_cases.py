@@ -27,12 +27,14 @@ COUNTERS = {
 
 class Case:
 
-    def __init__(self, name, seed, n_prb, out_shift=0, source=0, lanes=8, hold_layer=False):
+    def __init__(self, name, seed, n_prb, out_shift=0, source=0, lanes=8, hold_layer=False, scan_reset=0):
         self.name = name
         self.random = random.Random(seed)
         self.layer = []
         self.block = model.Block(self.layer, lanes)
         self.events = []
+        if scan_reset:
+            self.do("scan_reset", scan_reset)
         if hold_layer:
             self.do("layer_hold")
         self.n_prb = n_prb
@@ -783,11 +785,12 @@ def case_backpressure():
 # compute reset
 
 RESET_PRB = 16
+SCAN_RESET_CYCLES = 6
 CARRIER_MASKS = [0x1, 0x0, 0x0, 0x2, 0x0, 0x0, 0x4, 0x0, 0x0, 0x8, 0x0, 0x0, 0xF]
 
 
 def case_compute_reset():
-    case = Case("compute_reset", 61, RESET_PRB)
+    case = Case("compute_reset", 61, RESET_PRB, scan_reset=SCAN_RESET_CYCLES)
     standard_reports(case, range(4))
     maps = [model.map_word([(0, 0), (0, 1), (1, 0), (1, 1)])]
     dense = [0xF] * 13 + [0] * 3
@@ -833,7 +836,7 @@ RING_PRB = 20
 
 
 def case_ring_reset():
-    case = Case("ring_reset", 71, RING_PRB, out_shift=2)
+    case = Case("ring_reset", 71, RING_PRB, out_shift=2, scan_reset=SCAN_RESET_CYCLES)
     standard_reports(case, range(4))
     case.send(model.csi_message(5, 0, [0] * 3))
     maps = [model.map_word([(0, 0), (1, 0), (2, 1), (3, 0)])]
