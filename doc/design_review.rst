@@ -156,10 +156,10 @@ Closure findings
 
 The closure review of the frozen RTL listed behaviour that no bench run
 reached, from the surviving mutants and from the rules of the interface
-document (C1 to C5), and findings on the constraints, the project's own
-checks and the sign-off record (C6 to C8). C1 to C5 are answered by a case,
-or by a reason where the ports cannot reach the state, with the RTL
-unchanged, and each new case was seen to fail on a copy of the RTL that
+document (C1 to C5 and C9), and findings on the constraints, the project's
+own checks and the sign-off record (C6 to C8). C1 to C5 and C9 are answered
+by a case, or by a reason where the ports cannot reach the state, with the
+RTL unchanged, and each new case was seen to fail on a copy of the RTL that
 carries the fault it answers. C6 is the reason for the one change to the
 frozen RTL, in the reset synchronizer.
 
@@ -252,3 +252,16 @@ frozen RTL, in the reset synchronizer.
      - a clean checkout's ``make signoff`` is compared with the recorded
        figures without ``--record``
      - run 5
+   * - C9
+     - No run raised ``test_mode``, so the scan bypass of the reset
+       synchronizers was never exercised, and a mutant that holds the
+       bypass off in the compute port mask survived.
+     - low
+     - A scan reset at power-up. ``test_mode`` is held high for six
+       ``ring_clk`` cycles (67 ``clk`` cycles) while both resets are low,
+       with ``scan_en`` low and a read of ``ID`` sent to the station. The
+       ports behind both resets must stay in reset throughout, and
+       ``test_mode`` falls before the resets are released as usual.
+     - ``compute_reset`` and ``ring_reset``, which fail with
+       ``layer_tready`` high on the third ``clk`` edge in scan when the
+       bypass is tied off
