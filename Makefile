@@ -134,13 +134,17 @@ clean:
 # continuous integration: the README's test command
 SIGNOFF_CI = build/signoff
 ci:
-	signoff run signoff/prc.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/ci_function
-	$(MAKE) final
+	$(MAKE) -j 2 ci-function final
 	signoff run signoff/prc.toml --early $(BUILD)/2_place.def --out $(SIGNOFF_CI)/ci_early
 	$(MAKE) check
 	tests/check_route.sh $(BUILD)
 	tests/four_state.sh $(BUILD)
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final.v
+
+# the sign-off groups that need only the sources, beside the layout in make ci
+.PHONY: ci-function
+ci-function:
+	signoff run signoff/prc.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/ci_function
 
 # the hand-off views placed twice in an empty top, after make handoff
 .PHONY: abstract-check
