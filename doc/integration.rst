@@ -3,33 +3,167 @@ Integration notes
 
 ``prc`` is delivered as a hard macro with the views that ``make handoff``
 gathers in ``build/prc/handoff/``: the GDS, the abstract LEF, Liberty
-timing views at SS and FF, the routed netlist, its parasitics and the two
-constraint files. The modem carries two instances, one per carrier, and
-each needs its own ``ring_station_id``.
+timing views at SS and FF, the routed netlist, its parasitics, the two
+constraint files and a power report for each workload. The modem carries
+two instances, one per carrier, and each needs its own
+``ring_station_id``. The figures below come from run 5 (see ``runs/``) and
+from ``make abstract-check`` on its hand-off.
 
 Abstract and supplies
 ---------------------
 
-The block is 212.112 x 164.160 um. Signal pins lie on the edges that the
-data flow gives them: ``layer_*`` and ``csi_*`` on the west, ``ant_*`` on the
-east, the ring, clocks, resets and ``ring_station_id`` on the south with
-``clk`` at the centre, and the scan ports on the north. Nothing of the block
-lies above M7. VDD and VSS are the block's vertical M7 straps, at a 5.4 um
-pitch, and the top joins them from its M8 and M9 grid. The block was held to
-1.5% of static drop fed at its M7 pins, so the top's grid has the other
-1.5% of the 3% rail budget.
+The block is 212.112 x 164.160 um, and nothing of it lies above M7. VDD and
+VSS are 38 and 39 vertical M7 straps, 0.544 um wide at a 5.4 um pitch, and
+the top joins them from its M8 and M9 grid. The 3% static drop budget of
+each rail is split between the levels: 1.5% inside the block, fed at its M7
+pins, and 1.5% for the top's grid from the bumps to those pins. The block
+drops 0.18% (1.27 mV) at TT in the sustained workload (sign-off, run 5).
+
+Pins
+----
+
+Every signal pin is one shape at the die edge, 0.069 um (M6) or 0.084 um (M4
+and M5) deep, centred on a track of its layer's platform track plan (M4 and
+M5 at a 0.048 um pitch from 0.012 um, M6 at 0.064 um from 0.016 um). An
+instance placed at a multiple of 8.64 um in x and y keeps them on the top's
+tracks. Positions are measured from the block's lower-left corner, along y on
+the west and east edges and along x on the south and north edges.
+
+.. list-table:: Signal pins by interface
+   :header-rows: 1
+
+   * - ports
+     - pins
+     - edge
+     - layers
+     - from (um)
+     - to (um)
+   * - ``layer_*``
+     - 140
+     - west
+     - M4 (80), M6 (60)
+     - 87.184
+     - 107.536
+   * - ``csi_*``
+     - 67
+     - west
+     - M4 (42), M6 (25)
+     - 106.768
+     - 117.776
+   * - ``ant_*``
+     - 268
+     - east
+     - M4 (151), M6 (117)
+     - 13.072
+     - 108.732
+   * - ``ring_in_*``
+     - 51
+     - south
+     - M5
+     - 98.460
+     - 106.812
+   * - ``ring_out_*``
+     - 51
+     - south
+     - M5
+     - 101.532
+     - 108.348
+   * - ``ring_station_id``
+     - 4
+     - south
+     - M5
+     - 108.540
+     - 108.828
+   * - ``clk``
+     - 1
+     - south
+     - M5
+     - 106.044
+     - 106.044
+   * - ``ring_clk``
+     - 1
+     - south
+     - M5
+     - 106.620
+     - 106.620
+   * - ``rst_n``, ``ring_rst_n``
+     - 2
+     - south
+     - M5
+     - 108.444
+     - 108.924
+   * - ``scan_in``, ``scan_out``
+     - 32
+     - north
+     - M5
+     - 146.364
+     - 211.068
+   * - ``scan_en``, ``test_mode``
+     - 2
+     - north
+     - M5
+     - 146.172
+     - 146.268
+
+``clk`` lies within one M5 track of the south edge's centre (106.056 um). VDD
+and VSS are 38 and 39 vertical M7 shapes, 0.544 um wide at a 5.4 um pitch,
+from y 2.151 um to 162.009 um (VDD) and 162.117 um (VSS).
+
+Clocks
+------
+
+The top balances its tree to the block's insertion delay, the delay from
+the ``clk`` or ``ring_clk`` pin to the block's clock pins. The figures are
+from the routed block with its extracted parasitics, one corner loaded in
+each session, with the block's derate of 0.95 early and 1.05 late. The
+earliest arrival is at an SRAM, which the tree clocks ahead of the
+registers. The mean is over the rising-edge registers, from which the port
+budgets count.
+
+.. list-table:: Insertion delay at the block's clock pins, run 5 (ps)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - earliest
+     - mean
+     - latest
+   * - ``clk``
+     - SS
+     - 228.4
+     - 258.8
+     - 299.4
+   * - ``clk``
+     - FF
+     - 134.0
+     - 155.2
+     - 178.9
+   * - ``ring_clk``
+     - SS
+     - 136.3
+     - 147.3
+     - 159.1
+   * - ``ring_clk``
+     - FF
+     - 82.0
+     - 90.0
+     - 97.5
 
 Timing views
 ------------
 
-Each Liberty view was written in a session with its corner alone, from the
-functional constraints without the input driving cells, so that the
-driving cell is not counted into every arc. The port budgets assume the
-clock's mean arrival at the block's registers: inputs may arrive up to the
-budget after the clock at the block's pins, and outputs are valid that long
-before the next edge at the neighbour.
+``prc_slow.lib`` (SS, 0.63 V, 100 C) and ``prc_fast.lib`` (FF, 0.77 V,
+0 C) are each written in a session that loads its own corner alone, from
+the functional constraints without the input driving cells. A session that
+also loaded the slow corner gave the fast view the slow corner's minimum
+period, and nothing else in the view showed it. The views describe
+functional mode only.
 
-.. list-table::
+The port budgets assume the clock's mean arrival at the block's registers:
+inputs may arrive up to the budget after the clock at the block's pins, and
+outputs are valid that long before the next edge at the neighbour.
+
+.. list-table:: Port budgets
    :header-rows: 1
 
    * - interface
@@ -47,29 +181,157 @@ before the next edge at the neighbour.
    * - ``ring_in_*``, ``ring_out_*``
      - ``ring_clk``
      - 3.6 ns
+   * - resets, strap and scan ports
+     - ``clk`` or ``ring_clk``
+     - 285 ps
    * - every port in shift mode
      - both, 100 MHz
      - 3 ns
 
-``rst_n`` and ``ring_rst_n`` are asynchronous: each is released inside the
-block through its own synchronizer. ``ring_station_id`` is read in the
-``ring_clk`` domain and should be a static strap. ``test_mode`` must be low
-and ``scan_en`` low in functional operation.
+* The setup and hold arcs carry the block's derate. The clock-to-output
+  arcs and the clock tree delays do not, and the top must apply the
+  block's derate to them, as it does to its own cells.
+* No view contains clock uncertainty. The top adds its own.
+* ``rst_n`` and ``ring_rst_n`` have a recovery arc for their release and no
+  arc for their assertion, which is asynchronous. The block's own bound on
+  each, 424 ps for ``rst_n`` and 7,715 ps for ``ring_rst_n`` to the clear
+  pins of its synchronizer, is not in the views.
+* ``scan_en`` and ``test_mode`` have no arc, because the functional
+  constraints hold them low by case analysis. Shift-mode timing has no view.
+* The minimum periods at SS are 692.6 ps (``clk``) and 514.7 ps
+  (``ring_clk``).
+
+Reset and configuration
+-----------------------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer of its own clock, so the logic leaves reset on the second
+rising edge after the input rises. ``test_mode`` must be low and
+``scan_en`` low in functional operation. A start-up runs as follows:
+
+#. Hold ``rst_n`` and ``ring_rst_n`` low with both clocks running, and
+   ``ring_station_id`` at its final value.
+#. Release ``ring_rst_n``. From the first ``ring_clk`` cycle after the
+   release, the ring station accepts packets.
+#. Write the configuration registers over the ring and request an apply
+   (see the interface document, section Configuration).
+#. Release ``rst_n``. The compute domain requests the held configuration
+   and starts no slot before the copy has arrived. ``layer_tready``,
+   ``csi_tready`` and ``ant_tvalid`` stay low until the reset ends.
+#. Send the slot allocations and the CSI messages, then the layer stream.
+
+Either reset may be given alone at any time. A compute reset empties the
+pipeline and clears the status counters but keeps the configuration. A ring
+reset returns the configuration registers to their defaults and leaves the
+compute domain running on its shadow copy until the next apply.
 
 Test
 ----
 
 The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0
 to 14 on ``clk`` (1,161 or 1,162 flops each) and chain 15 on ``ring_clk``
-(218 flops). The scan flops have only an inverted output, so each flop
-passes its bit on inverted, and a chain of odd length delivers its data
-inverted. ``build/prc/scan_chains.txt`` lists each chain's flops in order. In shift mode both clocks run at 100 MHz with
-``scan_en`` and ``test_mode`` high.
+(218 flops). In shift mode both clocks run at 100 MHz with ``scan_en`` and
+``test_mode`` high. ``test_mode`` also passes ``rst_n`` and ``ring_rst_n``
+straight to the logic they reset. The scan flops have only an inverted
+output, so each flop passes its bit on inverted, and a chain of odd length
+delivers its data inverted. ``build/prc/scan_chains.txt`` lists each
+chain's flops in order from ``scan_in``.
+
+Power
+-----
+
+The hand-off's power reports give each workload's power at TT from the
+routed netlist with its extracted parasitics and the activity of 46,001
+cycles of the workload's window. The specification explains why the 40-PRB
+window stands for the 273-PRB carrier.
+
+.. list-table:: Power at TT, run 5 (mW)
+   :header-rows: 1
+
+   * - workload
+     - clock tree
+     - registers
+     - combinational
+     - standard cells
+     - SRAM view
+     - SRAM read estimate
+     - block
+   * - idle
+     - 2.16
+     - 1.16
+     - 0.12
+     - 3.45
+     - 35.31
+     - 31.50
+     - 70.26
+   * - partial
+     - 3.34
+     - 3.93
+     - 4.94
+     - 12.21
+     - 35.31
+     - 31.50
+     - 79.03
+   * - sustained
+     - 6.80
+     - 13.29
+     - 22.00
+     - 42.09
+     - 35.32
+     - 31.50
+     - 108.90
+
+Leakage is included in each group (0.17 to 0.18 mW of standard cells in
+all). Standard-cell power in idle is 8.2% and in partial 29.0% of
+sustained, against the specification's 15% and 45%.
+
+Abstract check
+--------------
+
+``make abstract-check`` runs after ``make handoff`` and takes about half a
+minute. It reads the hand-off's LEF and both views into an empty top that
+places two instances side by side at multiples of 8.64 um, builds a grid of
+1.6 um straps on M8 (10.8 um pitch) and M9 (21.6 um pitch) joined to the
+blocks' M7 pins, and times both instances at SS and FF. It compares them
+with the block's own timing of the same port paths on the routed database
+and its SPEF, one corner a session.
+
+.. list-table:: Abstract check of the run 5 hand-off
+   :header-rows: 1
+
+   * - item
+     - result
+   * - LEF pins and directions against the routed netlist's ports
+     - 619 equal
+   * - ports against the interface table
+     - 33 names equal in width and direction
+   * - pins on their planned edge and layer, centred on a track
+     - 619 of 619
+   * - supply shapes with a via from the top's M8
+     - VDD 38 of 38 and VSS 39 of 39 in each instance
+   * - top grid connectivity
+     - VDD and VSS each connected
+   * - ports with an arc in each view
+     - every timed port, and none on ``scan_en`` and ``test_mode``
+   * - largest difference between view and block
+     - 0.42 ps at SS, 0.45 ps at FF (tolerance 3 ps)
+
+The tolerance of 3 ps lies well above the interpolation between table
+points and the derating of whole arcs at the top, and well below the errors
+that the check is meant to find: a missing derate moves a clock-to-output
+arc by 5%, and a view of the other corner moves it by over 100 ps. A fast
+view written with both corners loaded, a fast view that carries the slow
+corner's timing, a pin moved 12 um in from its edge and a VDD shape that no
+M8 strap crosses each made the check fail. The check does not run DRC on
+its own top grid, and does not hold pins to the exact spans of the
+floorplan's pin regions.
 
 Estimates
 ---------
 
-The SRAM macros of the kit have a typical timing view only and no power
-model, so their timing at SS and FF carries a 10% derate, and the power
-figures add an estimated 4.0 mW per 256x128 and 2.5 mW per 256x64 macro.
-Every figure that rests on them is an estimate.
+The SRAM macros have a typical view only. Their timing at SS and FF carries
+a 10% derate in the block's constraints, and their power is the view's own
+figure at TT (35.3 mW for the nine) plus the specification's read estimate
+of 4.0 mW per 256x128 and 2.5 mW per 256x64 macro, which is not scaled by
+how often a macro is enabled. Every figure that rests on them is an
+estimate: SRAM path timing, the block's power and its static drop.

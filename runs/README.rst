@@ -60,3 +60,53 @@ something has a record beside this file.
      - 0
      - 14,031
      - ``04-idle-power.rst``
+   * - 5a
+     - kept reset cells, new reset bounds (trial)
+     - GDS
+     - -29.3
+     - -366
+     - +5.1
+     - 0
+     - 0
+     - 14,002
+     - ``05-closure-release.rst``
+   * - 5b
+     - RTL of run 4, new reset bounds (trial)
+     - GDS
+     - +12.1
+     - 0
+     - +0.5
+     - 0
+     - 0
+     - 14,058
+     - ``05-closure-release.rst``
+   * - 5c
+     - 5a with setup repair ahead of the tree (trial)
+     - GDS
+     - +9.3
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 13,986
+     - ``05-closure-release.rst``
+   * - 5d
+     - 5c without DC clock gates, commit fbd7b74
+     - sign-off, FAIL (electrical, and an unreadable GDS copy)
+     - +23.3
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 13,963
+     - ``05-closure-release.rst``
+   * - 5
+     - RTL of commit 7af0447, clean checkout
+     - sign-off, PASS; release 1.0
+     - +23.3
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 13,964
+     - ``05-closure-release.rst``
