@@ -271,10 +271,58 @@ because the scan input's hold check does not depend on ``scan_en``. The
 README had placed most of them at the SRAM inputs, which the figures do not
 bear out.
 
+Release run
+-----------
+
+``signoff run signoff/prc.toml --release`` ran on run 5's layout at commit
+0993e6c, which adds the scan reset step (C9) and the CI change to commit
+7af0447 and changes no input of the layout. It took 60 minutes::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 91 s
+    PASS  placement    4 of 4 items passed, 108 s
+    PASS  structure    6 of 6 items passed, 125 s
+    PASS  design       14 of 14 items passed, 138 s
+    PASS  bench        16 of 16 items passed, 142 s
+    PASS  grid         7 of 7 items passed, 192 s
+    PASS  coverage     6 of 6 items passed, 260 s
+    PASS  crossings    8 of 8 items passed, 356 s
+    PASS  equiv        6 of 6 items passed, 459 s
+    PASS  macros       11 of 11 items passed, 519 s
+    PASS  electrical   13 of 13 items passed, 771 s
+    PASS  parasitics   3 of 3 items passed, 774 s
+    PASS  slack        39 of 39 items passed, 805 s
+    PASS  corners      11 of 11 items passed, 813 s
+    PASS  mutants      2 of 2 items passed, 959 s
+    PASS  lvs          7 of 7 items passed, 980 s
+    PASS  gatesim      24 of 24 items passed, 1637 s
+    PASS  drc          3 of 3 items passed, 1971 s
+    PASS  routing      6 of 6 items passed, 1992 s
+    PASS  rtl          7 of 7 items passed, 2097 s
+    PASS  power        4 of 4 items passed, 2097 s
+    PASS  exceptions   3 of 3 items passed, 2185 s
+    PASS  constrained  19 of 19 items passed, 2188 s
+    PASS  clocks       16 of 16 items passed, 2188 s
+    PASS  sdc          21 of 21 items passed, 2189 s
+    PASS  ir           2 of 2 items passed, 2425 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       9 of 9 items passed, 1169 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS prc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+With the scan reset step the mutant group caught 29 of 30 and 19 of 20; the
+survivors are the unreachable slot grant of the channel store and
+``sum_valid`` of lane 6. All nine faults were planted, the lane clock gates
+held open among them, and each turned its check from pass to fail.
+
 Not run
 -------
 
-The release faults (the lane clock gates held open) ran only in the release
-run. Gate-level simulation of the scan reset step ran in the release run
-only. The 273-PRB carrier with twelve data symbols ran only at RTL, at four
+The release fault (the lane clock gates held open) and the gate-level
+simulation of the scan reset step ran only in the release run. The 273-PRB
+carrier with twelve data symbols ran only at RTL, at four
 lanes.
