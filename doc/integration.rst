@@ -113,12 +113,14 @@ Clocks
 ------
 
 The top balances its tree to the block's insertion delay, the delay from
-the ``clk`` or ``ring_clk`` pin to the block's clock pins. The figures are
-from the routed block with its extracted parasitics, one corner loaded in
-each session, with the block's derate of 0.95 early and 1.05 late. The
-earliest arrival is at an SRAM, which the tree clocks ahead of the
-registers. The mean is over the rising-edge registers, from which the port
-budgets count.
+the ``clk`` or ``ring_clk`` pin to the clock pins of the block's registers
+and SRAMs. The figures below start from an ideal edge at the pin, with no
+driving cell, as the timing views do, so the top adds the delay of its own
+last buffer into the pin. They are from the routed block with its extracted
+parasitics, one corner loaded in each session, with the block's derate of
+0.95 early and 1.05 late. The earliest arrival is at an SRAM, which the tree
+clocks ahead of the registers. The mean is over the rising-edge registers,
+from which the port budgets count.
 
 .. list-table:: Insertion delay at the block's clock pins, run 5 (ps)
    :header-rows: 1
@@ -148,6 +150,39 @@ budgets count.
      - 82.0
      - 90.0
      - 97.5
+
+The layout figures of ``tests/layout_figures.sh``
+(``clock_insertion_bufx4_*``) time the same pins with the functional
+constraints as written, which drive every input, the clock ports included,
+from a ``BUFx4_ASAP7_75t_L``. Their insertion delay therefore counts that
+buffer's delay into the pin and its slower edge, and is 21 to 26 ps longer
+at SS and 9 to 10 ps longer at FF. Both sets below come from the final
+database of run 5, timed once with each set of constraints.
+Loading one corner or both in the session changes neither.
+
+.. list-table:: Insertion delay with and without the input driving cell, run 5 (ps)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - from the pin
+     - from a BUFx4 at the pin
+   * - ``clk``
+     - SS
+     - 228.4 to 299.4
+     - 251.8 to 325.6
+   * - ``clk``
+     - FF
+     - 134.0 to 178.9
+     - 143.2 to 189.1
+   * - ``ring_clk``
+     - SS
+     - 136.3 to 159.1
+     - 157.6 to 183.1
+   * - ``ring_clk``
+     - FF
+     - 82.0 to 97.5
+     - 90.6 to 107.2
 
 Timing views
 ------------

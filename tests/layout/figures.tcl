@@ -40,7 +40,9 @@ puts [format "FIGURE core_area_um2 %.1f" $core_area]
 puts [format "FIGURE utilization_pct %.2f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
 # skew between launching and capturing registers for setup at SS and hold at FF, without
-# uncertainty, and the insertion delay at the register clock pins, derates included
+# uncertainty, and the insertion delay at the register and SRAM clock pins, derates included.
+# The constraints drive each clock port from a BUFx4, so the insertion delay counts that buffer
+# into the pin, unlike the timing views and the integration notes, which start at the pin.
 foreach {corner tag check} {slow ss -setup fast ff -hold} {
   foreach clock {clk ring_clk} {
     with_output_to_variable skew_report {report_clock_skew $check -clock $clock -corner $corner -digits 2}
@@ -54,8 +56,8 @@ foreach {corner tag check} {slow ss -setup fast ff -hold} {
     if {![regexp {(-?[\d.]+)\s+(-?[\d.]+) latency} $latency_report -> earliest latest]} {
       error "no latency reported for $clock at $corner"
     }
-    puts [format "FIGURE clock_insertion_min_%s_%s_ps %.2f" $clock $tag $earliest]
-    puts [format "FIGURE clock_insertion_max_%s_%s_ps %.2f" $clock $tag $latest]
+    puts [format "FIGURE clock_insertion_bufx4_min_%s_%s_ps %.2f" $clock $tag $earliest]
+    puts [format "FIGURE clock_insertion_bufx4_max_%s_%s_ps %.2f" $clock $tag $latest]
   }
 }
 
