@@ -157,8 +157,10 @@ constraints as written, which drive every input, the clock ports included,
 from a ``BUFx4_ASAP7_75t_L``. Their insertion delay therefore counts that
 buffer's delay into the pin and its slower edge, and is 21 to 26 ps longer
 at SS and 9 to 10 ps longer at FF. Both sets below come from the final
-database of run 5, timed once with each set of constraints.
-Loading one corner or both in the session changes neither.
+database of run 5: the first as ``make abstract-check`` prints it
+(``clk_insertion_slow_ps`` and the like), the second from
+``tests/layout_figures.sh``. Loading one corner or both in a session
+changes neither.
 
 .. list-table:: Insertion delay with and without the input driving cell, run 5 (ps)
    :header-rows: 1
