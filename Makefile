@@ -126,6 +126,7 @@ signoff: handoff
 	tests/four_state.sh $(BUILD)
 	tests/layout_figures.sh $(BUILD)
 	tests/run_lanes.sh
+	tests/run_carrier.sh
 	$(MAKE) abstract-check
 
 clean:
@@ -139,6 +140,7 @@ ci:
 	$(MAKE) check
 	tests/check_route.sh $(BUILD)
 	tests/four_state.sh $(BUILD)
+	tests/run_carrier.sh
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final.v
 
 # the sign-off groups that need only the sources, beside the layout in make ci
