@@ -313,9 +313,9 @@ Issue and throughput
 
 ``LANES`` is 8, and the lane time is ``4 * ceil(16 / LANES)`` cycles (8 at
 8 lanes). Allocated REs are issued at most one per lane time, and a zero RE
-two cycles after the previous RE. With ``ant_tready`` high and the layer
+three cycles after the previous RE. With ``ant_tready`` high and the layer
 beats waiting, a slot of allocated REs runs at one RE per lane time, that is
-8 cycles per RE or 176 M RE/s at 1.41 GHz, and zero REs at one per 2 cycles.
+8 cycles per RE or 176 M RE/s at 1.41 GHz, and zero REs at one per 3 cycles.
 A subband change costs no cycle between two allocated REs.
 
 The block waits, without dropping anything, where a layer beat is not yet

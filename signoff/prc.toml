@@ -146,3 +146,9 @@ patch = "tests/faults/reset_bound_wide.patch"
 command = "make check-resets"
 says = "FAIL  rst_n endpoints"
 needs = ["build/prc/2_place.odb"]
+
+[[fault]]
+name = "carrier_lane_slow"
+patch = "tests/faults/lane_time_slow.patch"
+command = "tests/run_carrier.sh"
+says = "cycles per RE, over the 7.29 allowed"

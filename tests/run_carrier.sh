@@ -17,9 +17,10 @@ if [ -z "$lanes" ]; then
 fi
 lane_time=$((4 * ((16 + lanes - 1) / lanes)))
 
-# the case
-# its own limit is the slot budget of 705,000 cycles, which eight lanes meet with half to
-# spare, so the run holds it to the lane time instead
+# the case, held to the issue rate of the interface document: its 12 data symbols of 273
+# PRBs allocate every RE, each issued a lane time after the last, and its two empty symbols
+# give zero REs, each issued three cycles after the previous RE. Its own limit, the slot
+# budget of 705,000 cycles, leaves eight lanes half of it to spare.
 if ! python3 tests/cases/gen_cases.py --out "$work/cases" slot273 > "$work/cases.log" 2>&1; then
   tail -n 5 "$work/cases.log"
   echo "$check: the case generator failed"
@@ -30,8 +31,11 @@ if [ ! -s "$events" ] || ! grep -q '^expect_cycles_per_re ' "$events"; then
   echo "$check: $events holds no expect_cycles_per_re"
   finish 1
 fi
-sed -i "s/^expect_cycles_per_re .*/expect_cycles_per_re $lane_time.00/" "$events"
-echo "LANES = $lanes, limit $lane_time.00 cycles per RE"
+allocated=$((12 * 273 * 12))
+zero=$((2 * 273 * 12))
+limit=$(python3 -c "import math; print('%.2f' % (math.ceil(100 * ($allocated * $lane_time + $zero * 3) / ($allocated + $zero)) / 100))")
+sed -i "s/^expect_cycles_per_re .*/expect_cycles_per_re $limit/" "$events"
+echo "LANES = $lanes, limit $limit cycles per RE"
 
 # one run at RTL with the clock of design.json
 python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > "$work/rtl.f"
