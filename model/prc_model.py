@@ -1074,6 +1074,10 @@ class Block:
         elif kind == "reset_ring":
             self._reset_ring()
             self._advance(12 * event[1] + 24, 11 * event[1])
+        elif kind == "reset_both":
+            self._reset_ring()
+            self._reset_compute()
+            self._advance(24 * event[1] + 48, 22 * event[1])
         elif kind == "latency":
             self._advance(UNBOUNDED, 64)
         elif kind == "ant_ready":
@@ -1120,7 +1124,7 @@ def run_block(events, layer_beats, lanes=8):
     ("csi", tlast, data), ("idle", cycles), ("wait_beats", beats),
     ("ring_write", address, data), ("ring_read", address) whose value the
     model fills in, ("apply",), ("reset_compute", cycles),
-    ("reset_ring", cycles), ("latency", cycles), ("ant_ready", percent),
+    ("reset_ring", cycles), ("reset_both", ring_cycles), ("latency", cycles), ("ant_ready", percent),
     ("layer_rate", percent), ("layer_hold",), ("layer_hold_at", beat),
     ("layer_release",), ("scan_reset", ring_cycles), which only the
     power-up sees, and ("end",). The configuration before the first allocation is given by

@@ -374,6 +374,14 @@ class BlockModel(unittest.TestCase):
         self.assertEqual(lines[mark + 1][1], (7 << 1) | 1)
         self.assertEqual(run.block.counters["layer_sync_errors"], 2)
 
+    def test_copy_after_both_resets_has_defaults(self):
+        run = BlockRun(source=0x2)
+        run.block.feed(("reset_both", 4))
+        run.csi(m.csi_message(1, 1, single_user_report()))
+        self.assertIn(1, run.block.records)
+        self.assertEqual(run.block.counters["source_drops"], 0)
+        self.assertEqual(run.block.shadow.n_prb, m.MAX_PRB)
+
     def test_ring_registers(self):
         block = m.Block([])
         block.feed(("ring_write", m.ADDRESS_N_PRB, 300))

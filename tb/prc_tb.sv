@@ -30,6 +30,7 @@ module prc_tb;
     CMD_LAYER_RELEASE,
     CMD_RESET_COMPUTE,
     CMD_RESET_RING,
+    CMD_RESET_BOTH,
     CMD_SCAN_RESET,
     CMD_CHECK_LAYER,
     CMD_CHECK_CSI,
@@ -609,7 +610,7 @@ module prc_tb;
   endtask
 
   // compute reset release and first-cycle checks
-  task automatic compute_reset_release(input int after);
+  task automatic compute_reset_release(input int after, input bit csi_follows = 1'b1);
     bit check_layer;
     bit check_csi;
     int csi_index;
@@ -658,7 +659,7 @@ module prc_tb;
       fail($sformatf("csi beat of events.txt line %0d offered in the first cycle after the compute reset at %0.3f ns was not accepted (csi_tready %b)",
                      command_line_list[csi_index], $realtime, csi_tready));
     if (check_csi)
-      csi_close(next_is_csi(after));
+      csi_close(csi_follows && next_is_csi(after));
     else
       @(negedge clk);
   endtask
@@ -676,6 +677,23 @@ module prc_tb;
     @(posedge ring_clk);
     #(RING_PERIOD_NS * 0.3);
     ring_rst_n = 1'b0;
+    repeat (cycles)
+      @(posedge ring_clk);
+    ring_reset_release(!next_is_ring(command_index));
+  endtask
+
+  // the compute domain leaves reset while the ring is still in it, so that its request for the
+  // configuration copy waits for the ring
+  task automatic reset_both(input int cycles);
+    @(posedge ring_clk);
+    #(RING_PERIOD_NS * 0.3);
+    ring_rst_n = 1'b0;
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    repeat (cycles)
+      @(posedge ring_clk);
+    compute_reset_release(command_index, 1'b0);
     repeat (cycles)
       @(posedge ring_clk);
     ring_reset_release(!next_is_ring(command_index));
@@ -991,8 +1009,8 @@ module prc_tb;
           else
             add_command(CMD_CSI_REPEAT, first, second, third, line_number, text);
         end
-        "idle", "wait_beats", "ant_ready", "layer_rate", "layer_hold_at", "reset_compute", "reset_ring", "scan_reset",
-        "latency": begin
+        "idle", "wait_beats", "ant_ready", "layer_rate", "layer_hold_at", "reset_compute", "reset_ring", "reset_both",
+        "scan_reset", "latency": begin
           fields = $sscanf(line, "%s %s", word, argument) - 1;
           number = parse_decimal(argument);
           first = number;
@@ -1012,6 +1030,8 @@ module prc_tb;
             add_command(CMD_RESET_COMPUTE, first, second, third, line_number, text);
           else if (word == "reset_ring")
             add_command(CMD_RESET_RING, first, second, third, line_number, text);
+          else if (word == "reset_both")
+            add_command(CMD_RESET_BOTH, first, second, third, line_number, text);
           else if (word == "scan_reset")
             add_command(CMD_SCAN_RESET, first, second, third, line_number, text);
           else
@@ -1110,8 +1130,10 @@ module prc_tb;
         reset_compute(command_a_list[index] > 0 ? command_a_list[index] : 1);
       CMD_RESET_RING:
         reset_ring(command_a_list[index] > 0 ? command_a_list[index] : 1);
+      CMD_RESET_BOTH:
+        reset_both(command_a_list[index] > 0 ? command_a_list[index] : 1);
       CMD_CHECK_LAYER, CMD_CHECK_CSI:
-        fail($sformatf("%s must follow reset_compute or the start of events.txt", where_now()));
+        fail($sformatf("%s must follow reset_compute, reset_both or the start of events.txt", where_now()));
       CMD_SCAN_RESET:
         fail($sformatf("%s must stand first in events.txt", where_now()));
       CMD_LATENCY:

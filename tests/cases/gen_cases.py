@@ -27,7 +27,8 @@ COUNTERS = {
 
 class Case:
 
-    def __init__(self, name, seed, n_prb, out_shift=0, source=0, lanes=8, hold_layer=False, scan_reset=0):
+    def __init__(self, name, seed, n_prb, out_shift=0, source=0, lanes=8, hold_layer=False, scan_reset=0,
+                 hold_layer_at=None):
         self.name = name
         self.random = random.Random(seed)
         self.layer = []
@@ -37,6 +38,8 @@ class Case:
             self.do("scan_reset", scan_reset)
         if hold_layer:
             self.do("layer_hold")
+        if hold_layer_at is not None:
+            self.do("layer_hold_at", hold_layer_at)
         self.n_prb = n_prb
         self.starts = {}
         self.planned = 0
@@ -836,7 +839,11 @@ RING_PRB = 20
 
 
 def case_ring_reset():
-    case = Case("ring_reset", 71, RING_PRB, out_shift=2, scan_reset=SCAN_RESET_CYCLES)
+    # the layer beats of the slot after both resets must wait for them
+    data_symbols = sum(bin(symbols).count("1") for symbols in (0x0421, 0x2110, 0x1842, 0x0603, 0x2001))
+    held_beats = 3 * model.SUBCARRIERS * data_symbols
+    case = Case("ring_reset", 71, RING_PRB, out_shift=2, scan_reset=SCAN_RESET_CYCLES,
+                hold_layer_at=held_beats)
     standard_reports(case, range(4))
     case.send(model.csi_message(5, 0, [0] * 3))
     maps = [model.map_word([(0, 0), (1, 0), (2, 1), (3, 0)])]
@@ -858,11 +865,31 @@ def case_ring_reset():
     case.wait_beats(case.starts[42] + 400)
     ring_reset_checks(case)
     case.allocate(44, maps, masks, 0x2001)
+
+    # both resets, the compute reset inside the ring reset, so that the
+    # configuration copy is asked for while the ring cannot answer. It comes
+    # with the defaults once the ring is out of reset: the report for user 2
+    # is taken although user 2 was switched to the beam search before
+    case.wait_beats(case.planned)
+    case.configure(RING_PRB, source=1 << 2)
+    assert len(case.layer) == held_beats
+    case.do("reset_both", 4)
+    case.do("check_first_cycle_csi")
+    case.report(2, report_payload(case.random))
+    case.do("ring_wait", model.ADDRESS_APPLY, 1, 0)
+    case.do("layer_release")
+    case.configure(RING_PRB)
+    case.n_prb = RING_PRB
+    case.allocate(45, maps, masks, 0x0110, plan=False)
+    case.wait_beats(case.block.total_low(model.slot_beats(RING_PRB)))
+    case.idle(600)
     return case
 
 
 def ring_reset_checks(case):
+    case.idle(600)
     case.do("reset_ring", 4)
+    case.read(COUNTERS["csi_drops"], 1)
     case.read(model.ADDRESS_ID, model.REGISTER_ID)
     case.read(model.ADDRESS_N_PRB, 273)
     case.read(model.ADDRESS_OUT_SHIFT, 0)
