@@ -352,6 +352,32 @@ class BlockModel(unittest.TestCase):
         run.block.finish()
         self.assertEqual([slot.config.out_shift for slot in run.block.slots], [0, 3, 3])
 
+    def test_apply_while_stopped(self):
+        run = BlockRun(n_prb=16)
+        run.allocate(5, [0x1] + [0] * 15)
+        run.block.feed(("wait_beats", m.slot_beats(16)))
+        run.block.feed(("idle", 500))
+        run.block.feed(("ring_write", m.ADDRESS_N_PRB, 12))
+        run.block.feed(("apply",))
+        run.n_prb = 12
+        run.allocate(6, [0x1] + [0] * 11)
+        run.block.finish()
+        self.assertEqual([slot.n_prb for slot in run.block.slots], [16, 12])
+        self.assertEqual(run.block.counters["late_allocations"], 2)
+
+    def test_source_from_next_slot(self):
+        run = BlockRun(n_prb=16)
+        run.allocate(5, [0x1] + [0] * 15)
+        run.block.feed(("wait_beats", 200))
+        run.block.feed(("ring_write", m.ADDRESS_SOURCE, 1 << 5))
+        run.block.feed(("apply",))
+        run.csi(m.csi_message(2, 5, m.sounding_payload([(0, 0)] * 16)))
+        self.assertEqual(run.block.counters["source_drops"], 1)
+        run.allocate(6, [0x1] + [0] * 15)
+        run.block.feed(("wait_beats", m.slot_beats(16) + 200))
+        run.csi(m.csi_message(2, 5, m.sounding_payload([(0, 0)] * 16)))
+        self.assertEqual(run.block.counters["source_drops"], 1)
+
     def test_apply_near_boundary_is_rejected(self):
         run = BlockRun()
         run.allocate(5, [0x1, 0x0])

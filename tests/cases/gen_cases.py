@@ -942,6 +942,40 @@ def case_config():
     case.do("ring_write", model.ADDRESS_APPLY, 0)
     case.do("ring_wait", model.ADDRESS_APPLY, 1, 0)
     case.n_prb = 28
+
+    # ant_tready falls with twelve REs of slot 56 left, all zero, which the
+    # output FIFO takes, so slot 57 starts while they wait. The header of
+    # slot 58 proceeds only then, and an apply after it counts from slot 58
+    case.allocate(56, maps, masks, (1 << 0) | (1 << 6), n_prb=12, amplitude=32768)
+    case.wait_beats(case.starts[55] + 200)
+    case.configure(12)
+    case.n_prb = 12
+    case.allocate(57, maps, masks, symbols, amplitude=32768)
+    case.wait_beats(case.starts[57] - 24)
+    case.do("ant_ready", 0)
+    case.allocate(58, maps, masks, symbols, n_prb=16, amplitude=32768)
+    case.configure(16, 5)
+    case.do("ant_ready", 100)
+    case.n_prb = 16
+
+    # SOURCE applied in slot 58 acts from slot 59: a sounding of user 5 in
+    # slot 58 is dropped at its header, and one in slot 59 is searched
+    case.allocate(59, maps, masks, symbols, amplitude=32768)
+    case.wait_beats(case.starts[58] + 200)
+    case.configure(source=1 << 5)
+    case.sounding(5, beam_channel(3, 2))
+    case.wait_beats(case.starts[59] + 200)
+    case.sounding(5, beam_channel(3, 2))
+    case.idle(model.SEARCH_CYCLES + 500)
+
+    # an apply while the block is stopped at the boundary after slot 59
+    # counts from slot 60, the slot it waits for, which uses the search
+    case.wait_beats(case.planned)
+    case.idle(500)
+    case.configure(12, 0)
+    case.n_prb = 12
+    case.allocate(60, [model.map_word([(5, 0), (5, 1), (1, 0), (1, 1)]), maps[1]], masks, symbols,
+                  amplitude=32768)
     return case
 
 
