@@ -378,6 +378,20 @@ class BlockModel(unittest.TestCase):
         run.csi(m.csi_message(2, 5, m.sounding_payload([(0, 0)] * 16)))
         self.assertEqual(run.block.counters["source_drops"], 1)
 
+    def test_pass_does_not_wait_for_a_search(self):
+        run = BlockRun(n_prb=16, source=0x8)
+        run.allocate(5, [0x1] + [0] * 15)
+        run.block.feed(("wait_beats", 200))
+        channel = [(8000, 0)] * 16
+        run.csi(m.csi_message(2, 3, m.sounding_payload(channel)))
+        maps = [m.map_word([(3, 0), None, None, None])]
+        payload = m.allocation_payload(0x1, maps, [0x1] + [0] * 15)
+        try:
+            run.csi(m.csi_message(3, 6, payload))
+        except m.TimingError:
+            return
+        self.assertEqual(run.block.waiting.weights[:2], [0, 0])
+
     def test_apply_near_boundary_is_rejected(self):
         run = BlockRun()
         run.allocate(5, [0x1, 0x0])
