@@ -265,3 +265,99 @@ frozen RTL, in the reset synchronizer.
      - ``compute_reset`` and ``ring_reset``, which fail with
        ``layer_tready`` high on the third ``clk`` edge in scan when the
        bypass is tied off
+
+Requests that meet
+------------------
+
+A review of the interface document from its ports found requests that meet
+on one resource with no stated outcome. Each was run on the frozen RTL, and
+the document now states the outcome that the RTL gives, or that the ports
+leave the order free. Each check was seen to fail once on a copy of its case
+that expects the other outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - finding
+     - severity
+     - answer
+     - covered by
+   * - C10
+     - A compute reset while the ring is in reset: its request for the
+       configuration copy could be served late, with the defaults, or lost,
+       leaving ``APPLY`` at 1 and every header waiting.
+     - medium
+     - The request stays up until a transfer arrives, and the ring answers
+       it once out of reset, with the held copy at its defaults. An apply in
+       flight serves as the copy.
+     - ``ring_reset`` (``reset_both``): a report for a user whose held
+       source bit was 1 before both resets is taken and used by slot 45.
+       Expecting the old held copy, the run fails at the first RE of slot 45
+   * - C11
+     - A status read in the first ``ring_clk`` cycle after a ring reset
+       alone could return the last count, zero until a new copy, or zero
+       until the next event.
+     - low
+     - The ring copies are not cleared by a ring reset, so the read returns
+       the last count copied. They have no reset at all, so a read before
+       the first copy after power-up is undefined.
+     - ``ring_reset``: ``CSI_DROPS`` read first after each ring reset. It
+       fails when 0 is expected
+   * - C12
+     - A beam search queued just before an allocation's last beat: the
+       combiner pass could use the new record or the previous one.
+     - low
+     - The pass does not wait for queued or running searches. It takes the
+       pointers a few cycles after the last beat, so only an allocation that
+       ends after the search is sure to use the new record. A search lasts
+       far longer than the 25 beats of an allocation, so in that sequence
+       the slot gets the previous record, or zeros.
+     - model test ``test_pass_does_not_wait_for_a_search``, which fails on a
+       model whose pass settles the queued search first. The bench has no
+       case for it, because the case generator refuses an allocation that
+       may meet a running search of one of its users. ``csi`` and ``beams``
+       are the nearest runs, with searches that end during a pass and are
+       seen by the next one
+   * - C13
+     - ``SOURCE`` applied in mid-slot: a sounding later in that slot could
+       be taken at once or dropped.
+     - medium
+     - ``SOURCE`` acts from the next slot start, like the other fields,
+       and before the first slot after a compute reset as soon as it is
+       loaded. At a stop it changes only when the next slot starts.
+     - ``config``: slot 58 drops a sounding of user 5 and slot 59 takes
+       one. Expecting the apply to act at once, ``SOURCE_DROPS`` reads 1
+       against 0
+   * - C14
+     - ``N_PRB`` applied while the block is stopped at a boundary: the
+       waiting slot could take the new or the old value.
+     - medium
+     - The values reach the first slot that starts after they are loaded,
+       which is the slot the block waits for.
+     - ``config``: slot 60 after a stop takes the apply made during the
+       stop. Expecting the old values, the run fails at its first beat
+   * - C15
+     - An apply between the start of slot ``n`` and its first beat at the
+       ports, a window that has no bound while ``ant_tready`` is low: new
+       values, old values, or old ``N_PRB`` with new ``OUT_SHIFT``.
+     - medium
+     - Slot ``n`` keeps both old values. A slot starts when its allocation
+       is complete and the last RE of the slot before it has been issued,
+       up to 16 REs ahead of the ports, and the document gives the port
+       points between which the slot is not fixed.
+     - ``config``: slot 57 starts while ``ant_tready`` holds the last REs
+       of slot 56, and an apply then reaches slot 58. Expecting new values
+       in slot 57, the run fails at its first beat
+   * - C16
+     - A second allocation for slot ``n``, released at the swap that starts
+       slot ``n`` while the ports still carry slot ``n - 1``: dropped, or
+       taken into the waiting half, where it would stop the block for good.
+     - high
+     - The check uses the slot that the block started last, so the
+       allocation is dropped and counted in ``ALLOCATION_DROPS``.
+     - ``alloc_order``: the copy of slot 254 is released two cycles after
+       slot 254 starts, while the last beats of slot 253 are still leaving,
+       and is dropped. Expecting it taken, ``ALLOCATION_DROPS`` reads 3
+       against 2

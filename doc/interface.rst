@@ -220,15 +220,21 @@ A compute reset (``rst_n`` low) empties the pipeline, the layer buffer and
 the output FIFO, clears the allocation tables, every record pointer, the
 pending beam searches, the weight-loader valid flag and every status
 counter. While it lasts ``layer_tready``, ``csi_tready`` and ``ant_tvalid``
-are low. When it ends, the compute domain requests the held configuration
-over the configuration handshake (see `Configuration`_) and starts no slot
-before that copy has arrived. The ring domain is not disturbed.
+are low. The ring domain is not disturbed. When it ends, the compute domain
+requests the held configuration over the configuration handshake (see
+`Configuration`_) and starts no slot before that copy has arrived. The
+request stays up until a transfer has arrived, so an apply already in
+flight serves as the copy, and a ring reset delays the copy but does not
+cancel it. The ring domain then answers once its own reset has ended, with
+the held copy, which that reset has returned to the defaults.
 
 A ring reset (``ring_rst_n`` low) returns every configuration register and
 the held copy to its default and clears the handshake. It creates no apply,
 so the compute domain keeps its shadow configuration until the next apply.
 While it lasts ``ring_out_valid`` is low and packets that arrive are lost.
-The compute domain is not disturbed, and status counts continue.
+The compute domain is not disturbed, and status counts continue. The ring
+domain's copies of the counters are not cleared, so a status read in the
+first ``ring_clk`` cycle after a ring reset returns the counts last copied.
 
 In the first cycle after either reset ends, the ports behind it accept
 transfers again.
@@ -347,9 +353,13 @@ later slot boundary, for the next slot ``n``:
 * Otherwise the block stops at the boundary. The first such stop at a
   boundary adds one to ``LATE_ALLOCATIONS``.
 
-Configuration applies take effect at the same slot boundary (see
-`Configuration`_), so ``N_PRB`` and ``OUT_SHIFT`` change on the beat that
-carries ``ant_tuser[0]``.
+Configuration applies take effect when a slot starts (see `Configuration`_),
+so ``N_PRB`` and ``OUT_SHIFT`` change only on a beat that carries
+``ant_tuser[0]``.
+
+For the allocation check, the slot being output is the slot that the block
+started last, with a swap or as zeros. Its first beat can still wait behind
+the last beats of the slot before it.
 
 CSI stream
 ----------
@@ -630,7 +640,10 @@ unchanged.
 
 Counters are 16 bits, saturate, and are cleared only by a compute reset.
 They are copied into the ring domain over a handshake, so a count is
-visible on the ring within 16 ``ring_clk`` cycles of its event.
+visible on the ring within 16 ``ring_clk`` cycles of its event. The ring
+copies have no reset of their own: the reset value 0 holds once the compute
+domain has sent its counts after a compute reset, and a status read before
+the first counts after power-up returns an undefined value.
 
 Writes to ``N_PRB``, ``OUT_SHIFT`` and ``SOURCE`` change only the ring
 domain's registers. A write to ``APPLY`` copies them into the held copy and
@@ -638,8 +651,22 @@ starts a four-phase request and acknowledge toward ``clk``, which acts on
 the rising request only. The held copy changes only while the handshake is
 idle. A write to ``APPLY`` during a handshake is remembered and started when
 it ends, with the register values of that moment. In the compute domain the
-values are loaded into shadow registers and take effect at the next slot
-boundary, on the beat that carries ``ant_tuser[0]``.
+values are loaded into shadow registers. They take effect together when the
+next slot starts: ``N_PRB`` and ``OUT_SHIFT`` for that slot and the slots
+after it, and ``SOURCE`` for every header check and publish from that
+moment on. Before the first slot after a compute reset, ``SOURCE`` acts as
+soon as it is loaded.
+
+A slot starts once the block holds its allocation with complete weights and
+has issued the last RE of the slot before it. The output FIFO holds up to 16
+REs, so a slot can start while up to 32 beats of the slot before it still
+wait for ``ant_tready``, and a slot that the block waits for at a stop
+starts when its allocation is complete. Seen from the ports, an apply
+reaches slot ``n`` when ``APPLY`` has read 0 before the last 32 beats of
+slot ``n - 1`` begin to leave, or while the block is stopped at the boundary
+before slot ``n``. An apply written after the first beat of slot ``n`` has
+left does not reach slot ``n``. Between these points the ports do not fix
+which slot it reaches.
 
 Shared resources
 ----------------
@@ -673,7 +700,15 @@ Shared resources
      - the writer waits (``csi_tready`` low, or the search does not start) until a pass releases one
    * - waiting allocation half
      - a new allocation while the waiting half is not yet swapped in
-     - the new allocation waits at its header with ``csi_tready`` low
+     - the new allocation waits at its header with ``csi_tready`` low; the
+       swap releases it, and it is then checked against the slot that the
+       swap starts, so an allocation for that slot is dropped
+   * - record pointers
+     - a beam search that is queued or running, and the start of a
+       combiner pass
+     - the pass does not wait; it takes the pointers a few cycles after the
+       allocation's last beat, so only an allocation that ends after the
+       search has ended is sure to use its record
    * - configuration
      - a ring write to a register during an apply handshake
      - the register changes; the held copy in flight does not
