@@ -361,3 +361,17 @@ that expects the other outcome.
        slot 254 starts, while the last beats of slot 253 are still leaving,
        and is dropped. Expecting it taken, ``ALLOCATION_DROPS`` reads 3
        against 2
+
+Three weaker meetings are settled in the document as well. A stop at a
+boundary is counted in ``LATE_ALLOCATIONS`` when the weights are not complete
+in the first cycle in which the block waits there, which the ports do not
+fix, so the case generator rejects a counter read that depends on it. A
+head beat marked as a slot's first beat at the last allocated RE of a symbol
+is kept and counted once, since such a beat is never popped and so never
+checked for ``layer_tlast``. ``layer_sync`` meets it in slot 71, and fails
+when two counts are expected. A register written while an apply is
+remembered may be carried by it or only by the next apply, because the
+ports do not show when it starts. In the RTL a write to ``N_PRB`` or
+``OUT_SHIFT`` in the ring cycle in which it starts is carried and a write to
+``SOURCE`` is not, since ``SOURCE`` loads a cycle after its packet. No run
+depends on that order.

@@ -310,7 +310,9 @@ zeros and the beat is kept. At the last allocated RE of each symbol the
 popped beat must carry ``layer_tlast``, and ``layer_tlast`` must be low on
 the beats of every other RE. On a mismatch the rest of the slot, starting
 with the RE that popped the beat, is output as zeros and beats are dropped up
-to the next first beat of a slot. Each of
+to the next first beat of a slot. A head beat marked as a slot's first beat
+is not popped, so it is not checked for ``layer_tlast``, and a beat that
+breaks both rules counts once and is kept. Each of
 these events adds one to ``LAYER_SYNC_ERRORS``. A slot output as zeros keeps
 its walk: every remaining RE leaves as a zero RE.
 
@@ -351,7 +353,9 @@ later slot boundary, for the next slot ``n``:
 * If the waiting half holds the allocation of a slot after ``n`` and its
   weights are complete, slot ``n`` is output as zeros, with no swap.
 * Otherwise the block stops at the boundary. The first such stop at a
-  boundary adds one to ``LATE_ALLOCATIONS``.
+  boundary adds one to ``LATE_ALLOCATIONS``. The stop is counted when the
+  weights are not complete in the first cycle in which the block waits at
+  the boundary, so weights that complete close to it may or may not count.
 
 Configuration applies take effect when a slot starts (see `Configuration`_),
 so ``N_PRB`` and ``OUT_SHIFT`` change only on a beat that carries
@@ -650,7 +654,9 @@ domain's registers. A write to ``APPLY`` copies them into the held copy and
 starts a four-phase request and acknowledge toward ``clk``, which acts on
 the rising request only. The held copy changes only while the handshake is
 idle. A write to ``APPLY`` during a handshake is remembered and started when
-it ends, with the register values of that moment. In the compute domain the
+it ends, with the register values of that moment. The ports do not show that
+moment, so a register written while an apply is remembered may be carried by
+it or only by the next apply. In the compute domain the
 values are loaded into shadow registers. They take effect together when the
 next slot starts: ``N_PRB`` and ``OUT_SHIFT`` for that slot and the slots
 after it, and ``SOURCE`` for every header check and publish from that

@@ -1037,6 +1037,12 @@ def case_layer_sync():
     # the buffer keeps flags for, so that its ready must drop in time
     beats = [((60 << 1) | 1, 0, rng.getrandbits(128)) for _ in range(40)] + case.stream(70, SYNC_MASKS, SYNC_SYMBOLS)
     allocate(70, beats)
+
+    # slot 71 loses its last beat, so the first beat of slot 72 meets the
+    # last allocated RE of a symbol: it breaks both rules, counts once and
+    # is kept
+    allocate(71, stream(71)[:-1])
+    allocate(72)
     return case
 
 
