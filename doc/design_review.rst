@@ -272,8 +272,8 @@ Requests that meet
 A review of the interface document from its ports found requests that meet
 on one resource with no stated outcome. Each was run on the frozen RTL, and
 the document now states the outcome that the RTL gives, or that the ports
-leave the order free. Each check was seen to fail once on a copy of its case
-that expects the other outcome.
+leave the order free. Each check was seen to fail once on a copy of its case,
+or on a model, that expects the other outcome.
 
 .. list-table::
    :header-rows: 1
