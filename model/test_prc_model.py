@@ -352,6 +352,46 @@ class BlockModel(unittest.TestCase):
         run.block.finish()
         self.assertEqual([slot.config.out_shift for slot in run.block.slots], [0, 3, 3])
 
+    def test_apply_while_stopped(self):
+        run = BlockRun(n_prb=16)
+        run.allocate(5, [0x1] + [0] * 15)
+        run.block.feed(("wait_beats", m.slot_beats(16)))
+        run.block.feed(("idle", 500))
+        run.block.feed(("ring_write", m.ADDRESS_N_PRB, 12))
+        run.block.feed(("apply",))
+        run.n_prb = 12
+        run.allocate(6, [0x1] + [0] * 11)
+        run.block.finish()
+        self.assertEqual([slot.n_prb for slot in run.block.slots], [16, 12])
+        self.assertEqual(run.block.counters["late_allocations"], 2)
+
+    def test_source_from_next_slot(self):
+        run = BlockRun(n_prb=16)
+        run.allocate(5, [0x1] + [0] * 15)
+        run.block.feed(("wait_beats", 200))
+        run.block.feed(("ring_write", m.ADDRESS_SOURCE, 1 << 5))
+        run.block.feed(("apply",))
+        run.csi(m.csi_message(2, 5, m.sounding_payload([(0, 0)] * 16)))
+        self.assertEqual(run.block.counters["source_drops"], 1)
+        run.allocate(6, [0x1] + [0] * 15)
+        run.block.feed(("wait_beats", m.slot_beats(16) + 200))
+        run.csi(m.csi_message(2, 5, m.sounding_payload([(0, 0)] * 16)))
+        self.assertEqual(run.block.counters["source_drops"], 1)
+
+    def test_pass_does_not_wait_for_a_search(self):
+        run = BlockRun(n_prb=16, source=0x8)
+        run.allocate(5, [0x1] + [0] * 15)
+        run.block.feed(("wait_beats", 200))
+        channel = [(8000, 0)] * 16
+        run.csi(m.csi_message(2, 3, m.sounding_payload(channel)))
+        maps = [m.map_word([(3, 0), None, None, None])]
+        payload = m.allocation_payload(0x1, maps, [0x1] + [0] * 15)
+        try:
+            run.csi(m.csi_message(3, 6, payload))
+        except m.TimingError:
+            return
+        self.assertEqual(run.block.waiting.weights[:2], [0, 0])
+
     def test_apply_near_boundary_is_rejected(self):
         run = BlockRun()
         run.allocate(5, [0x1, 0x0])
@@ -373,6 +413,14 @@ class BlockModel(unittest.TestCase):
         mark = lines.index(("M",))
         self.assertEqual(lines[mark + 1][1], (7 << 1) | 1)
         self.assertEqual(run.block.counters["layer_sync_errors"], 2)
+
+    def test_copy_after_both_resets_has_defaults(self):
+        run = BlockRun(source=0x2)
+        run.block.feed(("reset_both", 4))
+        run.csi(m.csi_message(1, 1, single_user_report()))
+        self.assertIn(1, run.block.records)
+        self.assertEqual(run.block.counters["source_drops"], 0)
+        self.assertEqual(run.block.shadow.n_prb, m.MAX_PRB)
 
     def test_ring_registers(self):
         block = m.Block([])

@@ -27,7 +27,8 @@ COUNTERS = {
 
 class Case:
 
-    def __init__(self, name, seed, n_prb, out_shift=0, source=0, lanes=8, hold_layer=False, scan_reset=0):
+    def __init__(self, name, seed, n_prb, out_shift=0, source=0, lanes=8, hold_layer=False, scan_reset=0,
+                 hold_layer_at=None):
         self.name = name
         self.random = random.Random(seed)
         self.layer = []
@@ -37,6 +38,8 @@ class Case:
             self.do("scan_reset", scan_reset)
         if hold_layer:
             self.do("layer_hold")
+        if hold_layer_at is not None:
+            self.do("layer_hold_at", hold_layer_at)
         self.n_prb = n_prb
         self.starts = {}
         self.planned = 0
@@ -836,7 +839,11 @@ RING_PRB = 20
 
 
 def case_ring_reset():
-    case = Case("ring_reset", 71, RING_PRB, out_shift=2, scan_reset=SCAN_RESET_CYCLES)
+    # the layer beats of the slot after both resets must wait for them
+    data_symbols = sum(bin(symbols).count("1") for symbols in (0x0421, 0x2110, 0x1842, 0x0603, 0x2001))
+    held_beats = 3 * model.SUBCARRIERS * data_symbols
+    case = Case("ring_reset", 71, RING_PRB, out_shift=2, scan_reset=SCAN_RESET_CYCLES,
+                hold_layer_at=held_beats)
     standard_reports(case, range(4))
     case.send(model.csi_message(5, 0, [0] * 3))
     maps = [model.map_word([(0, 0), (1, 0), (2, 1), (3, 0)])]
@@ -858,11 +865,31 @@ def case_ring_reset():
     case.wait_beats(case.starts[42] + 400)
     ring_reset_checks(case)
     case.allocate(44, maps, masks, 0x2001)
+
+    # both resets, the compute reset inside the ring reset, so that the
+    # configuration copy is asked for while the ring cannot answer. It comes
+    # with the defaults once the ring is out of reset: the report for user 2
+    # is taken although user 2 was switched to the beam search before
+    case.wait_beats(case.planned)
+    case.configure(RING_PRB, source=1 << 2)
+    assert len(case.layer) == held_beats
+    case.do("reset_both", 4)
+    case.do("check_first_cycle_csi")
+    case.report(2, report_payload(case.random))
+    case.do("ring_wait", model.ADDRESS_APPLY, 1, 0)
+    case.do("layer_release")
+    case.configure(RING_PRB)
+    case.n_prb = RING_PRB
+    case.allocate(45, maps, masks, 0x0110, plan=False)
+    case.wait_beats(case.block.total_low(model.slot_beats(RING_PRB)))
+    case.idle(600)
     return case
 
 
 def ring_reset_checks(case):
+    case.idle(600)
     case.do("reset_ring", 4)
+    case.read(COUNTERS["csi_drops"], 1)
     case.read(model.ADDRESS_ID, model.REGISTER_ID)
     case.read(model.ADDRESS_N_PRB, 273)
     case.read(model.ADDRESS_OUT_SHIFT, 0)
@@ -915,6 +942,40 @@ def case_config():
     case.do("ring_write", model.ADDRESS_APPLY, 0)
     case.do("ring_wait", model.ADDRESS_APPLY, 1, 0)
     case.n_prb = 28
+
+    # ant_tready falls with twelve REs of slot 56 left, all zero, which the
+    # output FIFO takes, so slot 57 starts while they wait. The header of
+    # slot 58 proceeds only then, and an apply after it counts from slot 58
+    case.allocate(56, maps, masks, (1 << 0) | (1 << 6), n_prb=12, amplitude=32768)
+    case.wait_beats(case.starts[55] + 200)
+    case.configure(12)
+    case.n_prb = 12
+    case.allocate(57, maps, masks, symbols, amplitude=32768)
+    case.wait_beats(case.starts[57] - 24)
+    case.do("ant_ready", 0)
+    case.allocate(58, maps, masks, symbols, n_prb=16, amplitude=32768)
+    case.configure(16, 5)
+    case.do("ant_ready", 100)
+    case.n_prb = 16
+
+    # SOURCE applied in slot 58 acts from slot 59: a sounding of user 5 in
+    # slot 58 is dropped at its header, and one in slot 59 is searched
+    case.allocate(59, maps, masks, symbols, amplitude=32768)
+    case.wait_beats(case.starts[58] + 200)
+    case.configure(source=1 << 5)
+    case.sounding(5, beam_channel(3, 2))
+    case.wait_beats(case.starts[59] + 200)
+    case.sounding(5, beam_channel(3, 2))
+    case.idle(model.SEARCH_CYCLES + 500)
+
+    # an apply while the block is stopped at the boundary after slot 59
+    # counts from slot 60, the slot it waits for, which uses the search
+    case.wait_beats(case.planned)
+    case.idle(500)
+    case.configure(12, 0)
+    case.n_prb = 12
+    case.allocate(60, [model.map_word([(5, 0), (5, 1), (1, 0), (1, 1)]), maps[1]], masks, symbols,
+                  amplitude=32768)
     return case
 
 
@@ -976,6 +1037,12 @@ def case_layer_sync():
     # the buffer keeps flags for, so that its ready must drop in time
     beats = [((60 << 1) | 1, 0, rng.getrandbits(128)) for _ in range(40)] + case.stream(70, SYNC_MASKS, SYNC_SYMBOLS)
     allocate(70, beats)
+
+    # slot 71 loses its last beat, so the first beat of slot 72 meets the
+    # last allocated RE of a symbol: it breaks both rules, counts once and
+    # is kept
+    allocate(71, stream(71)[:-1])
+    allocate(72)
     return case
 
 
