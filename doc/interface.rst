@@ -371,31 +371,76 @@ Every message is a header beat, then payload beats, and ends with
    * - 43:0
      - reserved, ignored
 
-A message is dropped, and ``CSI_DROPS`` counts one, when its type is not 1,
-2 or 3, its user is over 23, its length field is wrong, ``csi_tlast`` comes
-before the stated length, or the stated length passes without
-``csi_tlast``. It is also dropped, with a count in ``CSI_DROPS``, when a
-report's combination index is 70 or more. A dropped message changes nothing
-else, and the intake then discards beats up to and including the next
-``csi_tlast``.
-
 The per-user source bit (``SOURCE``) selects reports (0) or the beam search
-(1) as the writer of that user's record. A report for a user whose bit is 1,
-or a sounding vector for a user whose bit is 0, is dropped at its header and
-counts in ``SOURCE_DROPS``. The bit is checked again when a record would be
-published (see `Records`_).
+(1) as the writer of that user's record. The bit is checked at the header of
+a report or sounding vector, and again when a record would be published (see
+`Records`_).
 
-An allocation for a slot that is not after the slot being output, or the
-last slot output, is dropped and counts in ``ALLOCATION_DROPS``. This check
-is made once the header may proceed. An allocation header waits while the
-waiting half still holds an allocation that has not been swapped in, so a
-second early allocation never overwrites the first. The intake takes beats
-into a two-beat buffer, so the header and at most one more beat are accepted
-before ``csi_tready`` falls. ``csi_tready`` is also low during a compute
-reset, and while a writer waits for a free record slot or for its store.
-After a compute reset no header is processed until the configuration copy
-has arrived, since the source bits are unknown until then. Beats are still
-taken into the buffer from the first cycle.
+The intake checks every message in the order of the table below. The first
+check that fails drops the message and counts one in that check's counter.
+No later check is made, so a message that fails several checks is counted
+once. The form of a header (checks 1 to 4) is checked before its user or
+slot field is trusted, so a malformed header counts in ``CSI_DROPS`` even
+when its user's source bit or its slot would also drop it. A message
+dropped at its header is discarded unread, so the checks of its payload
+(7 and 8) apply only to a message that passed every header check. A dropped
+message changes nothing else, and the intake then discards beats up to and
+including the next ``csi_tlast``, unless the beat that failed carried it.
+
+.. list-table:: Message checks, in order
+   :header-rows: 1
+
+   * - order
+     - beat
+     - the message is dropped when
+     - counter
+   * - 1
+     - header
+     - its type is not 1, 2 or 3
+     - ``CSI_DROPS``
+   * - 2
+     - header
+     - it is a report or sounding vector and its user is over 23
+     - ``CSI_DROPS``
+   * - 3
+     - header
+     - its length field is not the payload length of its type
+     - ``CSI_DROPS``
+   * - 4
+     - header
+     - ``csi_tlast`` is high on the header beat
+     - ``CSI_DROPS``
+   * - 5
+     - header
+     - it is a report for a user whose source bit is 1, or a sounding
+       vector for a user whose source bit is 0
+     - ``SOURCE_DROPS``
+   * - 6
+     - header
+     - it is an allocation for a slot that is not after the slot being
+       output, or the last slot output
+     - ``ALLOCATION_DROPS``
+   * - 7
+     - first payload beat
+     - it is a report and its combination index is 70 or more
+     - ``CSI_DROPS``
+   * - 8
+     - each payload beat
+     - ``csi_tlast`` comes before the stated length, or the stated length
+       passes without it
+     - ``CSI_DROPS``
+
+Every header of type 3 waits while the waiting half still holds an
+allocation that has not been swapped in, so a second early allocation never
+overwrites the first. This holds for a header that then fails a check as
+well. The header's checks are made once it may proceed, so after such a wait
+check 6 compares its slot with the slot that the swap has just started. The
+intake takes beats into a two-beat buffer, so the header and at most one
+more beat are accepted before ``csi_tready`` falls. ``csi_tready`` is also
+low during a compute reset, and while a writer waits for a free record slot
+or for its store. After a compute reset no header is processed until the
+configuration copy has arrived, since the source bits are unknown until
+then. Beats are still taken into the buffer from the first cycle.
 
 Report
 ~~~~~~

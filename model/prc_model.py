@@ -885,33 +885,34 @@ class Block:
         kind = field(data, 60, 4)
         identifier = field(data, 52, 8)
         length = field(data, 44, 8)
-        after = "header" if tlast else "discard"
-        if kind not in PAYLOAD_LENGTH or (kind in (1, 2) and identifier > 23) or length != PAYLOAD_LENGTH[kind]:
-            if kind == 3 and self.waiting is not None:
-                self.high_anchor = max(self.high_anchor, self._producible_end())
+
+        # every allocation header waits for the swap, even one that is then dropped
+        if kind == 3 and self.waiting is not None:
+            self._wait_for_swap()
+
+        # checks in the order of the interface's table; the first that fails counts
+        if (kind not in PAYLOAD_LENGTH or (kind in (1, 2) and identifier > 23)
+                or length != PAYLOAD_LENGTH[kind] or tlast):
             self._count("csi_drops")
-            self.intake = after
+            self.intake = "header" if tlast else "discard"
             return
         if kind in (1, 2) and self._source_bit(identifier) != kind - 1:
             self._count("source_drops")
-            self.intake = after
+            self.intake = "discard"
             return
-        if kind == 3:
-            if self.waiting is not None:
-                high = self._high()
-                while self._pending():
-                    self._start_next_slot()
-                start = self.slots[-1].first_beat
-                self._sync(start - HEADER_WAIT_BEATS, max(high, start + HEADER_WAIT_BEATS), len(self.slots))
-            if self.last_accepted is not None and not slot_after(identifier, self.last_accepted):
-                self._count("allocation_drops")
-                self.intake = after
-                return
-        if tlast:
-            self._count("csi_drops")
+        if kind == 3 and self.last_accepted is not None and not slot_after(identifier, self.last_accepted):
+            self._count("allocation_drops")
+            self.intake = "discard"
             return
         self.message = {"kind": kind, "id": identifier, "length": length, "payload": []}
         self.intake = "payload"
+
+    def _wait_for_swap(self):
+        high = self._high()
+        while self._pending():
+            self._start_next_slot()
+        start = self.slots[-1].first_beat
+        self._sync(start - HEADER_WAIT_BEATS, max(high, start + HEADER_WAIT_BEATS), len(self.slots))
 
     def _finish_message(self, message):
         kind = message["kind"]

@@ -342,6 +342,51 @@ class BlockModel(unittest.TestCase):
         self.assertEqual(run.block.counters["source_drops"], 2)
         self.assertNotIn(1, run.block.records)
 
+    def test_drop_order(self):
+        good = single_user_report()
+        vector = m.sounding_payload([(0, 0)] * 16)
+        allocation = m.allocation_payload(0x1, [m.map_word([(0, 0)] * 4)], [0x1, 0x0])
+
+        def cut(beats, count):
+            return beats[:count - 1] + [(1, beats[count - 1][1])]
+
+        def longer(beats):
+            return [(0, data) for _, data in beats] + [(0, 0), (1, 0)]
+
+        # user 1 is sounded and user 2 takes reports; slot 6 was the last accepted
+        pairs = [
+            ("type and header tlast", [(1, m.csi_header(0, 1, 11))], "csi_drops"),
+            ("type and user", m.csi_message(5, 30, good), "csi_drops"),
+            ("user and length", m.csi_message(1, 24, good, length=10), "csi_drops"),
+            ("user and header tlast", [(1, m.csi_header(2, 24))], "csi_drops"),
+            ("user and source", m.csi_message(2, 24, vector), "csi_drops"),
+            ("length and early tlast", m.csi_message(1, 2, good[:4], length=12), "csi_drops"),
+            ("length and source", m.csi_message(2, 2, vector + [0], length=9), "csi_drops"),
+            ("length and order", m.csi_message(3, 6, allocation[:23], length=23), "csi_drops"),
+            ("header tlast and source, report", [(1, m.csi_header(1, 1))], "csi_drops"),
+            ("header tlast and source, sounding", [(1, m.csi_header(2, 2))], "csi_drops"),
+            ("header tlast and order", [(1, m.csi_header(3, 4))], "csi_drops"),
+            ("early tlast and index", m.csi_message(1, 2, [good[0] | (70 << 8)]), "csi_drops"),
+            ("missing tlast and index", longer(m.csi_message(1, 2, [good[0] | (99 << 8)] + good[1:])),
+             "csi_drops"),
+            ("early tlast and source", cut(m.csi_message(1, 1, good), 6), "source_drops"),
+            ("missing tlast and source", longer(m.csi_message(2, 2, vector)), "source_drops"),
+            ("index and source", m.csi_message(1, 1, [good[0] | (70 << 8)] + good[1:]), "source_drops"),
+            ("early tlast and order", cut(m.csi_message(3, 6, allocation), 9), "allocation_drops"),
+            ("missing tlast and order", longer(m.csi_message(3, 5, allocation)), "allocation_drops"),
+        ]
+        for name, beats, counter in pairs:
+            with self.subTest(name):
+                run = BlockRun(source=0x2)
+                run.allocate(5, [0x1, 0x0])
+                run.allocate(6, [0x1, 0x0])
+                before = dict(run.block.counters)
+                run.csi(beats)
+                run.csi(m.csi_message(1, 2, good))
+                counts = dict((key, run.block.counters[key] - before[key]) for key in before)
+                self.assertEqual(counts, dict((key, int(key == counter)) for key in before))
+                self.assertIn(2, run.block.records)
+
     def test_apply_at_next_slot(self):
         run = BlockRun(n_prb=16)
         run.allocate(5, [0x1] + [0] * 15)
