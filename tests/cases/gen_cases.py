@@ -984,8 +984,11 @@ def case_layer_sync():
 ORDER_PRB = 16
 
 
+DROP_USER = 20
+
+
 def case_alloc_order():
-    case = Case("alloc_order", 101, ORDER_PRB)
+    case = Case("alloc_order", 101, ORDER_PRB, source=1 << DROP_USER)
     standard_reports(case, range(4))
     maps = [model.map_word([(0, 0), (1, 0), (2, 0), (3, 0)])]
     masks = sparse_prbs(ORDER_PRB, {1: 0xF, 8: 0x6, 15: 0x9})
@@ -1009,7 +1012,63 @@ def case_alloc_order():
     case.allocate(4, maps, masks, symbols)
     case.allocate(3, maps, masks, symbols, layer=False, plan=False)
     case.allocate(5, maps, masks, symbols)
+
+    # messages that fail two checks, after slot 5
+    case.wait_beats(case.planned)
+    drop_pairs(case, DROP_USER, 1, 5)
     return case
+
+
+def drop_pairs(case, sounded, reported, stale):
+    """Messages that each fail two of the intake's checks, with the drop
+    counters read after each one. sounded is a user whose source bit is 1,
+    reported one whose bit is 0, and stale a slot already output."""
+    rng = case.random
+    good = report_payload(rng)
+    bad_index = [good[0] | (70 << 8)] + good[1:]
+    vector = model.sounding_payload(beam_channel(2, 1))
+    allocation = model.allocation_payload(0x1, [], [])
+
+    def early(beats, count):
+        return beats[:count - 1] + [(1, beats[count - 1][1])]
+
+    def late(beats):
+        return [(0, data) for _, data in beats] + [(0, good[1]), (1, good[2])]
+
+    messages = [
+        # header checks against the source bit and the slot
+        [(1, model.csi_header(1, sounded))],
+        [(1, model.csi_header(2, reported))],
+        model.csi_message(2, reported, vector + [0], length=9),
+        model.csi_message(1, sounded, good[:10], length=10),
+        model.csi_message(2, 24, vector),
+        model.csi_message(1, 32 + sounded, good),
+        model.csi_message(3, stale, allocation[:23], length=23),
+        [(1, model.csi_header(3, stale))],
+
+        # header checks against each other
+        [(1, model.csi_header(0, 1, 11))],
+        model.csi_message(9, 30, good),
+        [(1, model.csi_header(1, 27))],
+        model.csi_message(1, 2, good[:4], length=12),
+
+        # header checks against the payload checks
+        model.csi_message(1, sounded, bad_index),
+        early(model.csi_message(1, sounded, good), 5),
+        late(model.csi_message(1, sounded, good)),
+        early(model.csi_message(2, reported, vector), 3),
+        early(model.csi_message(3, (stale - 1) & 0xFF, allocation), 7),
+        late(model.csi_message(3, stale, allocation)),
+
+        # payload checks against each other
+        model.csi_message(1, reported, bad_index[:1]),
+        late(model.csi_message(1, reported, bad_index)),
+    ]
+    for beats in messages:
+        case.send(beats)
+        case.idle(model.COUNTER_CYCLES)
+        for name in ("csi_drops", "source_drops", "allocation_drops"):
+            case.read(COUNTERS[name])
 
 
 # a full slot at four lanes
