@@ -433,6 +433,11 @@ EVENT_CYCLES = {
 }
 UNBOUNDED = 1 << 40
 
+# Unlike the bounds above, this is a figure of the design: the cycles from
+# the csi_tlast of a sounding to the source check of its beam search, when no
+# search runs or waits. Contention on the record writes only makes it later.
+SEARCH_CHECK_CYCLES = 1452
+
 
 class TimingError(Exception):
     """The outcome of the event order depends on timing the model does not fix."""
@@ -683,6 +688,8 @@ class Block:
         if self.slots and self._high() >= self._producible_end():
             self.possible_stops.add(len(self.slots) + len(self._pending()))
         self._check_stopped()
+        if not self._progress_guaranteed() and any(search["progress"] for search in self.search_queue.values()):
+            raise TimingError("the output may slow down before the source check of a beam search")
         self._settle_searches()
 
     def _progress_guaranteed(self):
@@ -847,14 +854,78 @@ class Block:
         if not self.search_queue or (not force and self.now < self.search_deadline):
             return
         for user in sorted(self.search_queue):
-            bit = self._source_bit(user)
-            if bit != self.search_queue[user]:
-                raise TimingError("source bit of user %d changes during its beam search" % user)
+            search = self.search_queue[user]
+            bit = search["check_bit"]
+            if bit is None:
+                bit = self._source_bit(user)
+                if bit != search["start_bit"]:
+                    raise TimingError("source bit of user %d changes during its beam search" % user)
             if bit:
                 self.records[user] = beam_search(self.soundings[user])
             else:
                 self._count("source_drops")
         self.search_queue = {}
+
+    def _queue_search(self, user):
+        search = {"start_bit": self._source_bit(user), "check_bit": None,
+                  "progress": False, "shadow": False}
+        if not self.search_queue:
+            search.update(self._search_check())
+            search["check_bit"] = self._check_bit(search["configs"], user)
+
+        # a new vector for a queued user replaces the queued one, so at most
+        # one search runs and one waits for each queued user
+        if user in self.search_queue:
+            self.search_deadline = max(self.search_deadline,
+                                       self.now + (len(self.search_queue) + 1) * SEARCH_CYCLES)
+        else:
+            self.search_deadline = max(self.search_deadline, self.now) + SEARCH_CYCLES
+        self.search_queue[user] = search
+
+    def _search_check(self):
+        """Configurations that the source check of a search starting now can
+        meet, SEARCH_CHECK_CYCLES from now."""
+        low = self.low
+        progress = False
+        slot = self._slot_of_count(low + 1)
+        if slot is not None and self._progress_guaranteed():
+            limit = min(low + SEARCH_CHECK_CYCLES // PROGRESS_CYCLES, slot.end_beat)
+            for beat in self.layer_events:
+                if low <= beat < limit:
+                    limit = beat
+            progress = limit > low
+            low = limit
+        high = max(low, self._reach(self.high_anchor, self.elapsed + SEARCH_CYCLES))
+
+        # the block starts a slot before the slot's first beat leaves, so once
+        # every beat before it has left, a slot that cannot stop has started
+        certain = self.certain
+        current = self._slot_of_count(low)
+        if current is not None:
+            certain = max(certain, self.slots.index(current) + 1)
+            if low == current.end_beat and self._starts_without_stop(certain):
+                certain += 1
+        if certain > len(self.slots):
+            return {"configs": [self.shadow], "progress": progress, "shadow": True}
+        configs = [self.slots[certain - 1].config if certain else self.shadow]
+        configs += [slot.config for slot in self.slots[certain:] if slot.first_beat <= high]
+        shadow = not certain
+        if high >= self._materialized_end() and self._pending():
+            configs.append(self.shadow)
+            shadow = True
+        return {"configs": configs, "progress": progress, "shadow": shadow}
+
+    def _starts_without_stop(self, index):
+        """True when slot index surely starts as soon as the one before it
+        has been issued."""
+        if index >= len(self.slots) and not self._pending():
+            return False
+        return not self.late_uncertain and index not in self.stops and index not in self.possible_stops
+
+    @staticmethod
+    def _check_bit(configs, user):
+        bits = set((config.source >> user) & 1 for config in configs)
+        return bits.pop() if len(bits) == 1 else None
 
     # CSI intake
 
@@ -924,12 +995,13 @@ class Block:
                 self._count("csi_drops")
             elif self._source_bit(user):
                 self._count("source_drops")
+            elif self.search_queue.get(user, {}).get("check_bit"):
+                raise TimingError("report for user %d while its beam search may publish" % user)
             else:
                 self.records[user] = record
         elif kind == 2:
             self.soundings[user] = sounding_channel(payload)
-            self.search_queue[user] = self._source_bit(user)
-            self.search_deadline = max(self.search_deadline, self.now) + SEARCH_CYCLES
+            self._queue_search(user)
         else:
             self._commit_allocation(Allocation(message["id"], payload))
 
@@ -963,6 +1035,8 @@ class Block:
     # configuration
 
     def _apply(self):
+        if any(search["shadow"] for search in self.search_queue.values()):
+            raise TimingError("apply while a beam search may check the source bit of a slot not yet started")
         self.held = self.registers.copy()
         if self._pending():
             high = self._high()

@@ -387,6 +387,45 @@ class BlockModel(unittest.TestCase):
                 self.assertEqual(counts, dict((key, int(key == counter)) for key in before))
                 self.assertIn(2, run.block.records)
 
+    def search_across_switch(self, lead):
+        run = BlockRun(n_prb=16, source=0x2)
+        run.allocate(5, [0x1] + [0] * 15)
+        run.allocate(6, [0x1] + [0] * 15)
+        sounding = m.csi_message(2, 1, m.sounding_payload([(1000, -1000)] * 16))
+        run.csi(sounding[:-1])
+        run.block.feed(("ring_write", m.ADDRESS_SOURCE, 0))
+        run.block.feed(("apply",))
+        run.block.feed(("wait_beats", m.slot_beats(16) - lead))
+        run.csi(sounding[-1:])
+        return run
+
+    def test_search_checked_after_switch(self):
+        run = self.search_across_switch(60)
+        search = run.block.search_queue[1]
+        self.assertEqual((search["start_bit"], search["check_bit"]), (1, 0))
+        run.block.feed(("idle", m.SEARCH_CYCLES))
+        self.assertEqual(run.block.counters["source_drops"], 1)
+        self.assertNotIn(1, run.block.records)
+
+    def test_search_switch_open(self):
+        run = self.search_across_switch(200)
+        self.assertIsNone(run.block.search_queue[1]["check_bit"])
+        with self.assertRaises(m.TimingError):
+            run.block.feed(("idle", m.SEARCH_CYCLES))
+
+    def test_search_needs_steady_output(self):
+        run = self.search_across_switch(60)
+        with self.assertRaises(m.TimingError):
+            run.block.feed(("ant_ready", 50))
+
+    def test_repeated_soundings_wait_for_two_searches(self):
+        run = BlockRun(source=0x2)
+        for amplitude in range(1000, 11000, 1000):
+            run.csi(m.csi_message(2, 1, m.sounding_payload([(amplitude, 0)] * 16)))
+        run.block.feed(("idle", 2 * m.SEARCH_CYCLES))
+        self.assertEqual(run.block.search_queue, {})
+        self.assertEqual(run.block.records[1], m.beam_search([(10000, 0)] * 16))
+
     def test_apply_at_next_slot(self):
         run = BlockRun(n_prb=16)
         run.allocate(5, [0x1] + [0] * 15)
