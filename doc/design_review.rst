@@ -142,7 +142,8 @@ testbench; other checks name their script or sign-off group.
      - medium
      - the source bit is checked again at publish
      - ``csi`` (a source flip during a report, dropped at publish),
-       ``beams`` (a search that ends after a switch to reports, see C4)
+       ``beams`` (a search that starts after a switch to reports, and a
+       search that starts before the switch and ends after it, see C4)
    * - S6
      - The search had no conjugation rule, so a channel with a phase slope
        could be nulled.
@@ -207,9 +208,19 @@ frozen RTL, in the reset synchronizer.
      - An apply switches the source bit while the user's sounding is open,
        the sounding ends after the switch and a report follows. The search
        must be dropped at publish and counted in ``SOURCE_DROPS``, and the
-       next slot must use the report.
+       next slot must use the report. For the race itself, a second user's
+       search starts in slot 23 with the bit still set, and the switch takes
+       effect at the start of slot 24, inside the search, whose check comes
+       1,452 cycles after the sounding's last beat (Interface and behaviour,
+       section Records). The sounding ends 60 beats before slot 24. The
+       model places that before the switch, and places the check after the
+       last beat of slot 23 even at its slowest output rate of 16 cycles a
+       beat. The search must be dropped, slot 24 keeps the user's old record
+       and slot 25 uses a report sent after the switch.
      - ``beams``, where a search that publishes without the check fails at
-       the first RE of slot 23
+       the first RE of slot 23. A check that takes the source bit at the
+       start of the search passed the earlier ``beams`` and fails the new
+       one at the first RE of slot 25
    * - C5
      - The reset rule asks for each reset alone, in mid-traffic, with an
        access in the first cycle after it ends.

@@ -619,6 +619,8 @@ def norm_sweep(case, users, second_pass=None):
 
 BEAM_PRB = 40
 CHANNEL_BURST = 40
+SWITCH_LEAD = 60
+SWITCH_PRB = 24
 
 
 def case_beams():
@@ -685,6 +687,28 @@ def case_beams():
         case.sounding(5, beam_channel(k % 16, k % 8, k % 4, amplitude=2000 + 100 * k))
     case.allocate(23, [model.map_word([(3, 0), (3, 1), (2, 0), (0, 1)]),
                        model.map_word([(3, 1), (3, 0), (1, 1), (6, 0)])], masks, symbols)
+
+    # the search of user 4 starts in slot 23 with the user still sounded, and
+    # the switch to reports takes effect at the start of slot 24, inside the
+    # search. The search is dropped at its check, and slot 24 keeps the old
+    # record of user 4 while slot 25 uses the report sent after the switch.
+    # The last two slots are shorter to save time
+    user_maps = [model.map_word([(4, 0), (4, 1), (0, 0), (1, 1)])]
+    case.allocate(24, user_maps, masks, symbols, n_prb=SWITCH_PRB)
+
+    # the check is placed exactly only for a search that starts at once, so
+    # the searches of the burst must be over first
+    case.idle(2 * model.SEARCH_CYCLES)
+    spanning = model.csi_message(2, 4, model.sounding_payload(beam_channel(9, 6, 3)))
+    case.send(spanning[:-1])
+    case.configure(n_prb=SWITCH_PRB, source=sounded & ~(1 << 3) & ~(1 << 4))
+    case.n_prb = SWITCH_PRB
+    case.wait_beats(case.starts[24] - SWITCH_LEAD)
+    case.send(spanning[-1:])
+    case.wait_beats(case.starts[24] + 2)
+    case.report(4, report_payload(rng, strongest=(1, 6)))
+    case.idle(model.SEARCH_CYCLES + 500)
+    case.allocate(25, user_maps, masks, symbols)
     return case
 
 
