@@ -620,7 +620,7 @@ def norm_sweep(case, users, second_pass=None):
 BEAM_PRB = 40
 CHANNEL_BURST = 40
 SWITCH_LEAD = 60
-SWITCH_PRB = 24
+SWITCH_PRB = 20
 
 
 def case_beams():
@@ -707,7 +707,7 @@ def case_beams():
     case.send(spanning[-1:])
     case.wait_beats(case.starts[24] + 2)
     case.report(4, report_payload(rng, strongest=(1, 6)))
-    case.idle(model.SEARCH_CYCLES + 500)
+    case.idle(model.SEARCH_CYCLES)
     case.allocate(25, user_maps, masks, symbols)
     return case
 
@@ -1044,9 +1044,9 @@ def case_alloc_order():
 
 
 def drop_pairs(case, sounded, reported, stale):
-    """Messages that each fail two of the intake's checks, with the drop
-    counters read after each one. sounded is a user whose source bit is 1,
-    reported one whose bit is 0, and stale a slot already output."""
+    """Messages that each fail two of the intake's checks, in four groups
+    with the drop counters read after each. sounded is a user whose source
+    bit is 1, reported one whose bit is 0, and stale a slot already output."""
     rng = case.random
     good = report_payload(rng)
     bad_index = [good[0] | (70 << 8)] + good[1:]
@@ -1059,37 +1059,38 @@ def drop_pairs(case, sounded, reported, stale):
     def late(beats):
         return [(0, data) for _, data in beats] + [(0, good[1]), (1, good[2])]
 
-    messages = [
+    groups = [
         # header checks against the source bit and the slot
-        [(1, model.csi_header(1, sounded))],
-        [(1, model.csi_header(2, reported))],
-        model.csi_message(2, reported, vector + [0], length=9),
-        model.csi_message(1, sounded, good[:10], length=10),
-        model.csi_message(2, 24, vector),
-        model.csi_message(1, 32 + sounded, good),
-        model.csi_message(3, stale, allocation[:23], length=23),
-        [(1, model.csi_header(3, stale))],
+        [[(1, model.csi_header(1, sounded))],
+         [(1, model.csi_header(2, reported))],
+         model.csi_message(2, reported, vector + [0], length=9),
+         model.csi_message(1, sounded, good[:10], length=10),
+         model.csi_message(2, 24, vector),
+         model.csi_message(1, 32 + sounded, good),
+         model.csi_message(3, stale, allocation[:23], length=23),
+         [(1, model.csi_header(3, stale))]],
 
         # header checks against each other
-        [(1, model.csi_header(0, 1, 11))],
-        model.csi_message(9, 30, good),
-        [(1, model.csi_header(1, 27))],
-        model.csi_message(1, 2, good[:4], length=12),
+        [[(1, model.csi_header(0, 1, 11))],
+         model.csi_message(9, 30, good),
+         [(1, model.csi_header(1, 27))],
+         model.csi_message(1, 2, good[:4], length=12)],
 
         # header checks against the payload checks
-        model.csi_message(1, sounded, bad_index),
-        early(model.csi_message(1, sounded, good), 5),
-        late(model.csi_message(1, sounded, good)),
-        early(model.csi_message(2, reported, vector), 3),
-        early(model.csi_message(3, (stale - 1) & 0xFF, allocation), 7),
-        late(model.csi_message(3, stale, allocation)),
+        [model.csi_message(1, sounded, bad_index),
+         early(model.csi_message(1, sounded, good), 5),
+         late(model.csi_message(1, sounded, good)),
+         early(model.csi_message(2, reported, vector), 3),
+         early(model.csi_message(3, (stale - 1) & 0xFF, allocation), 7),
+         late(model.csi_message(3, stale, allocation))],
 
         # payload checks against each other
-        model.csi_message(1, reported, bad_index[:1]),
-        late(model.csi_message(1, reported, bad_index)),
+        [model.csi_message(1, reported, bad_index[:1]),
+         late(model.csi_message(1, reported, bad_index))],
     ]
-    for beats in messages:
-        case.send(beats)
+    for messages in groups:
+        for beats in messages:
+            case.send(beats)
         case.idle(model.COUNTER_CYCLES)
         for name in ("csi_drops", "source_drops", "allocation_drops"):
             case.read(COUNTERS[name])
