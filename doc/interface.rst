@@ -539,14 +539,15 @@ time, and a new sounding for a queued user replaces the queued vector.
 A search takes a fixed time. When no other search runs or waits, it checks
 the source bit 1,452 ``clk`` cycles after the rising edge that accepts the
 last beat of its sounding, and publishes or frees its record in the next
-cycle, 1,453 cycles after that edge. A search that waits in the queue starts
-as the one before it publishes, so each search ahead of it adds 1,449
-cycles. The check reads the source bit that the compute domain has in
-force, which changes when the block starts the slot that an apply reaches
-(see `Configuration`_), shortly before that slot's first beat leaves. The
-record's eleven writes come last, and a combiner read or a report write in
-the coefficient store delays them (see `Shared resources`_), and with them
-the check and the publish, by one cycle for each cycle it takes.
+cycle, 1,453 cycles after that edge. A search that waits behind another
+checks the bit 1,448 cycles after that one publishes, so each search in the
+queue takes 1,449 cycles. The check reads the source bit that the compute
+domain has in force, which changes when the block starts the slot that an
+apply reaches (see `Configuration`_), shortly before that slot's first beat
+leaves. The record's eleven writes come last, and a combiner read or a
+report write in the coefficient store delays them (see `Shared resources`_),
+and with them the check and the publish, by one cycle for each cycle it
+takes.
 
 Beam search
 -----------
