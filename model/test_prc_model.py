@@ -418,6 +418,25 @@ class BlockModel(unittest.TestCase):
         with self.assertRaises(m.TimingError):
             run.block.feed(("ant_ready", 50))
 
+    def test_apply_waits_for_a_search_that_reads_the_shadow(self):
+        run = BlockRun(source=0x2)
+        run.csi(m.csi_message(2, 1, m.sounding_payload([(1000, -1000)] * 16)))
+        self.assertTrue(run.block.search_queue[1]["shadow"])
+        with self.assertRaises(m.TimingError):
+            run.block.feed(("apply",))
+
+    def test_report_meets_a_search_that_publishes(self):
+        run = BlockRun(n_prb=16, source=0x2)
+        run.allocate(5, [0x1] + [0] * 15)
+        run.allocate(6, [0x1] + [0] * 15)
+        run.csi(m.csi_message(2, 1, m.sounding_payload([(1000, -1000)] * 16)))
+        self.assertEqual(run.block.search_queue[1]["check_bit"], 1)
+        run.block.feed(("ring_write", m.ADDRESS_SOURCE, 0))
+        run.block.feed(("apply",))
+        run.block.feed(("wait_beats", m.slot_beats(16) + 2))
+        with self.assertRaises(m.TimingError):
+            run.csi(m.csi_message(1, 1, single_user_report()))
+
     def test_repeated_soundings_wait_for_two_searches(self):
         run = BlockRun(source=0x2)
         for amplitude in range(1000, 11000, 1000):
