@@ -622,6 +622,8 @@ def norm_sweep(case, users, second_pass=None):
 
 BEAM_PRB = 40
 CHANNEL_BURST = 40
+SWITCH_LEAD = 60
+SWITCH_PRB = 20
 
 
 def case_beams():
@@ -688,6 +690,28 @@ def case_beams():
         case.sounding(5, beam_channel(k % 16, k % 8, k % 4, amplitude=2000 + 100 * k))
     case.allocate(23, [model.map_word([(3, 0), (3, 1), (2, 0), (0, 1)]),
                        model.map_word([(3, 1), (3, 0), (1, 1), (6, 0)])], masks, symbols)
+
+    # the search of user 4 starts in slot 23 with the user still sounded, and
+    # the switch to reports takes effect at the start of slot 24, inside the
+    # search. The search is dropped at its check, and slot 24 keeps the old
+    # record of user 4 while slot 25 uses the report sent after the switch.
+    # The last two slots are shorter to save time
+    user_maps = [model.map_word([(4, 0), (4, 1), (0, 0), (1, 1)])]
+    case.allocate(24, user_maps, masks, symbols, n_prb=SWITCH_PRB)
+
+    # the check is placed exactly only for a search that starts at once, so
+    # the searches of the burst must be over first
+    case.idle(2 * model.SEARCH_CYCLES)
+    spanning = model.csi_message(2, 4, model.sounding_payload(beam_channel(9, 6, 3)))
+    case.send(spanning[:-1])
+    case.configure(n_prb=SWITCH_PRB, source=sounded & ~(1 << 3) & ~(1 << 4))
+    case.n_prb = SWITCH_PRB
+    case.wait_beats(case.starts[24] - SWITCH_LEAD)
+    case.send(spanning[-1:])
+    case.wait_beats(case.starts[24] + 2)
+    case.report(4, report_payload(rng, strongest=(1, 6)))
+    case.idle(model.SEARCH_CYCLES)
+    case.allocate(25, user_maps, masks, symbols)
     return case
 
 
@@ -1051,8 +1075,11 @@ def case_layer_sync():
 ORDER_PRB = 16
 
 
+DROP_USER = 20
+
+
 def case_alloc_order():
-    case = Case("alloc_order", 101, ORDER_PRB)
+    case = Case("alloc_order", 101, ORDER_PRB, source=1 << DROP_USER)
     standard_reports(case, range(4))
     maps = [model.map_word([(0, 0), (1, 0), (2, 0), (3, 0)])]
     masks = sparse_prbs(ORDER_PRB, {1: 0xF, 8: 0x6, 15: 0x9})
@@ -1076,7 +1103,64 @@ def case_alloc_order():
     case.allocate(4, maps, masks, symbols)
     case.allocate(3, maps, masks, symbols, layer=False, plan=False)
     case.allocate(5, maps, masks, symbols)
+
+    # messages that fail two checks, after slot 5
+    case.wait_beats(case.planned)
+    drop_pairs(case, DROP_USER, 1, 5)
     return case
+
+
+def drop_pairs(case, sounded, reported, stale):
+    """Messages that each fail two of the intake's checks, in four groups
+    with the drop counters read after each. sounded is a user whose source
+    bit is 1, reported one whose bit is 0, and stale a slot already output."""
+    rng = case.random
+    good = report_payload(rng)
+    bad_index = [good[0] | (70 << 8)] + good[1:]
+    vector = model.sounding_payload(beam_channel(2, 1))
+    allocation = model.allocation_payload(0x1, [], [])
+
+    def early(beats, count):
+        return beats[:count - 1] + [(1, beats[count - 1][1])]
+
+    def late(beats):
+        return [(0, data) for _, data in beats] + [(0, good[1]), (1, good[2])]
+
+    groups = [
+        # header checks against the source bit and the slot
+        [[(1, model.csi_header(1, sounded))],
+         [(1, model.csi_header(2, reported))],
+         model.csi_message(2, reported, vector + [0], length=9),
+         model.csi_message(1, sounded, good[:10], length=10),
+         model.csi_message(2, 24, vector),
+         model.csi_message(1, 32 + sounded, good),
+         model.csi_message(3, stale, allocation[:23], length=23),
+         [(1, model.csi_header(3, stale))]],
+
+        # header checks against each other
+        [[(1, model.csi_header(0, 1, 11))],
+         model.csi_message(9, 30, good),
+         [(1, model.csi_header(1, 27))],
+         model.csi_message(1, 2, good[:4], length=12)],
+
+        # header checks against the payload checks
+        [model.csi_message(1, sounded, bad_index),
+         early(model.csi_message(1, sounded, good), 5),
+         late(model.csi_message(1, sounded, good)),
+         early(model.csi_message(2, reported, vector), 3),
+         early(model.csi_message(3, (stale - 1) & 0xFF, allocation), 7),
+         late(model.csi_message(3, stale, allocation))],
+
+        # payload checks against each other
+        [model.csi_message(1, reported, bad_index[:1]),
+         late(model.csi_message(1, reported, bad_index))],
+    ]
+    for messages in groups:
+        for beats in messages:
+            case.send(beats)
+        case.idle(model.COUNTER_CYCLES)
+        for name in ("csi_drops", "source_drops", "allocation_drops"):
+            case.read(COUNTERS[name])
 
 
 # a full slot at four lanes
