@@ -416,6 +416,7 @@ MAX_PRB = 273
 # Timing bounds used only to reject event orders whose outcome depends on
 # the block's exact timing; they are upper bounds with margin, not figures
 # of the design.
+ZERO_RE_CYCLES = 3
 COMBINE_CYCLES = 3000
 SEARCH_CYCLES = 3000
 COUNTER_CYCLES = 400
@@ -836,11 +837,11 @@ class Block:
                             samples = [unpack_complex(layer_data >> (32 * n)) for n in range(4)]
                             data = precode_weights(samples, mask, weights[subband], config.out_shift)
                     if data is None:
-                        cycles += 2
-                        since_allocated += 2
+                        cycles += ZERO_RE_CYCLES
+                        since_allocated += ZERO_RE_CYCLES
                         data = (0, 0)
                     else:
-                        cycles += max(2, self.lane_time - since_allocated)
+                        cycles += max(ZERO_RE_CYCLES, self.lane_time - since_allocated)
                         since_allocated = 0
                     slot.re_cycles.append(cycles)
                     slot.re_layer_position.append(self.layer_position)
