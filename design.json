@@ -52,7 +52,8 @@
   "bench": {
     "top": "prc_tb",
     "files": [
-      "tb/prc_tb.sv"
+      "tb/prc_tb.sv",
+      "tb/prc_gate_monitor.sv"
     ],
     "inc": [],
     "data": [
