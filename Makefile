@@ -124,6 +124,7 @@ signoff: handoff
 	signoff run signoff/prc.toml
 	tests/scan_shift.sh $(BUILD)
 	tests/four_state.sh $(BUILD)
+	tests/lane_gates.sh $(BUILD)
 	tests/layout_figures.sh $(BUILD)
 	tests/run_lanes.sh
 	$(MAKE) abstract-check
@@ -139,6 +140,7 @@ ci:
 	$(MAKE) check
 	tests/check_route.sh $(BUILD)
 	tests/four_state.sh $(BUILD)
+	tests/lane_gates.sh $(BUILD)
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final.v
 
 # the sign-off groups that need only the sources, beside the layout in make ci

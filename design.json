@@ -52,8 +52,7 @@
   "bench": {
     "top": "prc_tb",
     "files": [
-      "tb/prc_tb.sv",
-      "tb/prc_gate_monitor.sv"
+      "tb/prc_tb.sv"
     ],
     "inc": [],
     "data": [
