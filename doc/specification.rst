@@ -217,6 +217,72 @@ wider carrier runs the same cycles for longer. Reports, soundings and beam
 searches come per message, so they are a smaller share of a 273-PRB slot
 than of a 40-PRB one, and the 40-PRB figures are the higher.
 
+Lane clock gates
+~~~~~~~~~~~~~~~~
+
+Each lane has a lane gate on ``clk`` and, on the lane clock behind it, a
+gate for each pipeline stage: the sample and operand registers, the two
+multiply stages (product and sum) and one accumulator per port. Every lane
+starts every allocated RE in the same cycle, two cycles after the RE is
+issued, when its layer data reaches the lane. The table counts cycles from
+that start (cycle 0), and a gate passes the edge of cycle ``k`` when it
+passes the rising edge that ends cycle ``k``.
+
+.. list-table:: Edges that one allocated RE may take from a lane's gates
+   :header-rows: 1
+
+   * - gate
+     - first edge
+     - last edge
+   * - lane
+     - cycle 0
+     - cycle ``LANE_TIME + 3``
+   * - sample, operand
+     - cycle 1
+     - cycle ``LANE_TIME``
+   * - product
+     - cycle 2
+     - cycle ``LANE_TIME + 1``
+   * - sum
+     - cycle 3
+     - cycle ``LANE_TIME + 2``
+   * - accumulator
+     - cycle 4
+     - cycle ``LANE_TIME + 3``
+
+The selection of terms holds the RE for the lane time (cycles 1 to
+``LANE_TIME``), and the product, sum and accumulate stages follow it one
+cycle each. The lane gate is enabled by the start and by a register that
+follows the valid flags of the selection, product and sum stages by one
+cycle, so that it also covers the accumulate stage, and its enable is low
+from cycle ``LANE_TIME + 4``. A stage gate passes edges only for terms that
+use its stage, so masked layers and unused ports take fewer. A following RE
+may start in cycle ``LANE_TIME`` at the earliest, and its own windows then
+overlap the end of these.
+
+In every lane, none of the lane, sample, operand, product, sum or
+accumulator gates passes an edge from ``LANE_TIME + 4`` cycles after the
+start of the last allocated RE (12 at 8 lanes, 14 after its issue) until the
+next allocated RE starts. During a compute reset the lane clock runs,
+because the lane's control registers take their reset on it, and it stops in
+the first cycle after the reset.
+
+Seen from the ports, an allocated RE is issued only when it pops its
+layer-buffer entry, and a compute reset empties the buffer, so the lane
+gates pass no edge from the first cycle after a compute reset until a layer
+beat has been taken, and none throughout the idle workload. The output stage
+takes each port after its last accumulation, so the last antenna beat of an
+RE leaves at least two cycles after the last edge of its lane gates, and no
+lane gate passes an edge after the last antenna beat of the last allocated
+RE.
+
+The weight gates of a lane pass an edge only when the loader writes their
+word, one word per cycle and in the same cycle in every lane. The loader
+writes only when the sequencer stands at an allocated RE whose subband or
+slot half differs from the loaded one, or when none is loaded. That may
+happen before the RE's layer beat arrives, so the weight gates are not bound
+to the windows above, but they pass no edge in the idle workload.
+
 Floorplan
 ---------
 
