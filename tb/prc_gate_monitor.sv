@@ -181,6 +181,7 @@ module prc_gate_window (
   bit edge_before_data = 1'b1;
   bit edge_beat = 1'b0;
   bit layer_since_reset = 1'b0;
+  realtime edge_time = 0;
 
   // lane clock runs
   int run_edges [MAX_LANES];
@@ -263,6 +264,7 @@ module prc_gate_window (
 
   // handshakes are sampled on the rising edge, as the testbench samples them
   always @(posedge clk) begin
+    edge_time = $realtime;
     edge_in_reset = !rst_n || release_edges < 2;
     if (!rst_n)
       release_edges = 0;
@@ -309,20 +311,20 @@ module prc_gate_window (
     // weight words are written in the same cycle in every lane, one at a time
     if (weight_ticked[lane] != weight_ticked[0])
       fail($sformatf("the weight gates of lane %0d passed words %b on the edge at %0.3f ns, those of lane 0 words %b",
-                     lane, weight_ticked[lane], $realtime, weight_ticked[0]));
+                     lane, weight_ticked[lane], edge_time, weight_ticked[0]));
     if (!$onehot0(weight_ticked[lane]))
       fail($sformatf("the weight gates of lane %0d passed words %b on one edge at %0.3f ns",
-                     lane, weight_ticked[lane], $realtime));
+                     lane, weight_ticked[lane], edge_time));
 
     for (int stage = LANE_CLOCK; stage <= ACCUMULATE; stage++)
       if (ticked[lane][stage]) begin
         if (edge_before_data)
           fail($sformatf("the %s gate of lane %0d passed an edge at %0.3f ns with no layer beat taken since the compute reset (%s)",
-                         stage_name(stage), lane, $realtime, gate_path[lane][stage]));
+                         stage_name(stage), lane, edge_time, gate_path[lane][stage]));
         if (late_edges == 0) begin
           late_lane = lane;
           late_stage = stage;
-          late_time = $realtime;
+          late_time = edge_time;
         end
         late_edges++;
       end
@@ -334,7 +336,7 @@ module prc_gate_window (
         if (ticked[lane][stage]) begin
           if (index < FIRST_EDGE[stage])
             fail($sformatf("the %s gate of lane %0d passed edge %0d of a lane clock run at %0.3f ns, before an RE can reach its stage",
-                           stage_name(stage), lane, index, $realtime));
+                           stage_name(stage), lane, index, edge_time));
           stage_last[lane][stage] = index;
         end
       if (index == 0)
@@ -344,13 +346,13 @@ module prc_gate_window (
       for (int stage = SAMPLE; stage <= ACCUMULATE; stage++)
         if (ticked[lane][stage])
           fail($sformatf("the %s gate of lane %0d passed an edge at %0.3f ns with the lane clock stopped",
-                         stage_name(stage), lane, $realtime));
+                         stage_name(stage), lane, edge_time));
       if (run_edges[lane] > 0) begin
         last = run_edges[lane] - 1;
         for (int stage = SAMPLE; stage <= ACCUMULATE; stage++) begin
           if (stage_last[lane][stage] >= 0 && last - stage_last[lane][stage] < LAST_EDGE[stage])
-            fail($sformatf("the %s gate of lane %0d passed edge %0d of a lane clock run of %0d edges that ended at %0.3f ns, after its stage had emptied",
-                           stage_name(stage), lane, stage_last[lane][stage], last + 1, $realtime));
+            fail($sformatf("the %s gate of lane %0d passed edge %0d of a lane clock run of %0d edges that ended before the edge at %0.3f ns, after its stage had emptied",
+                           stage_name(stage), lane, stage_last[lane][stage], last + 1, edge_time));
           stage_last[lane][stage] = -1;
         end
         run_edges[lane] = 0;
