@@ -161,7 +161,8 @@ own checks and the sign-off record (C6 to C8). C1 to C5 and C9 are answered
 by a case, or by a reason where the ports cannot reach the state, with the
 RTL unchanged, and each new case was seen to fail on a copy of the RTL that
 carries the fault it answers. C6 is the reason for the one change to the
-frozen RTL, in the reset synchronizer.
+frozen RTL, in the reset synchronizer. C10 comes from the survivor that only
+the clock gates show, and is answered by a rule and an own check.
 
 .. list-table::
    :header-rows: 1
@@ -265,3 +266,18 @@ frozen RTL, in the reset synchronizer.
      - ``compute_reset`` and ``ring_reset``, which fail with
        ``layer_tready`` high on the third ``clk`` edge in scan when the
        bypass is tied off
+   * - C10
+     - The mutant that holds ``sum_valid`` of lane 6 at 1 survived. It keeps
+       that lane's clock running with no RE, which no port or register
+       shows, and the idle power check measures all lanes together, so one
+       open lane stays under its limit.
+     - low
+     - The windows in which each lane gate may pass edges are written down
+       (Block specification, section Lane clock gates), and a monitor of
+       the testbench checks every gate of every lane against them. The
+       monitor reads the gate cells inside the design, which the sign-off's
+       bench may not do, so it runs as an own check and the mutant stays a
+       survivor of the mutants group.
+     - ``tests/lane_gates.sh`` (``make ci``, ``make signoff``), which fails
+       every run on the mutant at the second rising edge after the power-up
+       reset ends; patch ``tests/faults/lane_gate_open.patch``
