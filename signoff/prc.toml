@@ -152,3 +152,11 @@ name = "carrier_lane_slow"
 patch = "tests/faults/lane_time_slow.patch"
 command = "tests/run_carrier.sh"
 says = "cycles per RE, over the 7.29 allowed"
+
+# the surviving mutant of the mutants group, which only this check can see
+[[fault]]
+name = "lane_gate_open"
+patch = "tests/faults/lane_gate_open.patch"
+command = "tests/lane_gates.sh build/prc"
+says = "the lane clock gate of lane 6 passed an edge"
+needs = ["build/prc/final.v"]
