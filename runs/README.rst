@@ -110,3 +110,13 @@ something has a record beside this file.
      - 0
      - 13,964
      - ``05-closure-release.rst``
+   * - 6
+     - RTL of release 1.0, testbench and checks of commit 411b2b2
+     - sign-off, PASS; release 1.0.1
+     - +23.3
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 13,964
+     - ``06-release-1.0.1.rst``
