@@ -10,9 +10,9 @@ KLAYOUT ?= klayout
 SETUP = flow/setup.tcl flow/reports.tcl
 FLOORPLAN_SCRIPTS = $(SETUP) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS = $(SETUP) flow/place.tcl flow/scan_lib.tcl flow/scan_stitch.tcl flow/regions.tcl
-CTS_SCRIPTS = $(SETUP) flow/cts.tcl flow/shift_hold.tcl
+CTS_SCRIPTS = $(SETUP) flow/cts.tcl flow/scan_lib.tcl flow/scan_restitch.tcl flow/shift_hold.tcl
 ROUTE_SCRIPTS = $(SETUP) flow/route.tcl
-ECO_SCRIPTS = $(SETUP) flow/eco.tcl
+ECO_SCRIPTS = $(SETUP) flow/eco.tcl flow/vt_recover.tcl
 FINAL_SCRIPTS = $(SETUP) flow/final.tcl flow/shift_report.tcl flow/merge_gds.py
 
 PICTURE_STAGE ?= 2_place

@@ -63,6 +63,7 @@ foreach inst [$block getInsts] {
 # that leaf, so its clock arrives one buffer before the flops' clock. that covers most of the
 # SRAM's input hold time, and its inputs come straight from flops with time to spare
 set count 0
+set sram_buffers {}
 foreach entry $sram_clocks {
   lassign $entry sram original
   set pin [$sram findITerm clk]
@@ -99,16 +100,81 @@ foreach entry $sram_clocks {
   $buffer setLocation [expr {($leaf_x + $x) / 2}] [expr {($leaf_y + $y) / 2}]
   $buffer setPlacementStatus PLACED
   puts "cts: [$sram getName] clocked from [$branch getName], beside [$best getName]"
+  lappend sram_buffers [list $sram $buffer]
   incr count
 }
 global_connect
+
+# the chains are stitched again by clock leaf, now that the leaves exist
+source [file dirname [info script]]/scan_restitch.tcl
 
 # timing with the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 estimate_parasitics -placement
 repair_clock_nets
-repair_timing -setup -hold -hold_margin 5
+
+# The SRAM inputs need 50 ps of hold. One buffer ahead of the nearest leaf was not enough
+# everywhere: in run 5 the weight store's clock came 35 to 46 ps after the flops that feed it,
+# and its 276 inputs took 2 to 4 hold buffers each (runs/07-hold-recovery.rst). Each SRAM's
+# buffer therefore climbs the tree, one buffer level at a time, until its inputs meet hold at FF
+# without delay cells, as long as its inputs keep 100 ps of setup at SS and its read data keeps
+# the hold margin. A climb that breaks either bound is taken back.
+set sram_hold_margin 3
+set sram_setup_floor 100
+proc sram_slacks {sram} {
+  set name [$sram getName]
+  set inputs {}
+  set outputs {}
+  foreach iterm [$sram getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "clk"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      lappend inputs [get_pins $name/[[$iterm getMTerm] getName]]
+    } elseif {[$iterm isOutputSignal]} {
+      lappend outputs [get_pins $name/[[$iterm getMTerm] getName]]
+    }
+  }
+  set worst {}
+  foreach {side corner points} [list min fast [list -to $inputs] max slow [list -to $inputs] \
+                                     min fast [list -through $outputs]] {
+    set ends [find_timing_paths -path_delay $side -corner $corner {*}$points -group_path_count 1]
+    lappend worst [expr {[llength $ends] ? [[lindex $ends 0] slack] * 1e12 : 1e9}]
+  }
+  return $worst
+}
+foreach entry $sram_buffers {
+  lassign $entry sram buffer
+  set input [$buffer findITerm A]
+  lassign [sram_slacks $sram] hold setup read_hold
+  set climbed 0
+  while {$hold < $sram_hold_margin} {
+    set branch [$input getNet]
+    set parent [driver_inst $branch]
+    if {$parent eq "" || ![regexp {^BUF} [[$parent getMaster] getName]]} {
+      break
+    }
+    $input disconnect
+    $input connect [[$parent findITerm A] getNet]
+    estimate_parasitics -placement
+    lassign [sram_slacks $sram] new_hold new_setup new_read_hold
+    if {$new_setup < $sram_setup_floor || $new_read_hold < $sram_hold_margin} {
+      $input disconnect
+      $input connect $branch
+      estimate_parasitics -placement
+      break
+    }
+    lassign [list $new_hold $new_setup $new_read_hold] hold setup read_hold
+    incr climbed
+  }
+  puts [format "cts: %s climbed %d levels to %s, input hold %.1f ps, input setup %.1f ps, read hold %.1f ps" \
+    [$sram getName] $climbed [[$input getNet] getName] $hold $setup $read_hold]
+}
+# Hold is repaired to 3 ps and no further (-hold_missed_only: ends that meet the margin get no
+# padding). In run 5, 99% of the scan links lost less than 3.8 ps and 95% less than 1.4 ps from
+# this stage to the final layout; what the routes take later is repaired on the routed stages.
+repair_timing -setup -hold -hold_margin 3 -hold_missed_only
 detailed_placement
 check_placement -verbose
 

@@ -39,7 +39,12 @@ set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
 repair_design -slew_margin 10
 set_case_analysis 0 $test_ports
-repair_timing -setup -hold -hold_margin 0
+# the hold margin of the routed stages (route.tcl)
+repair_timing -setup -hold -hold_margin 2 -hold_missed_only
+
+# SLVT cells with setup slack to spare go back to LVT
+source [file dirname [info script]]/vt_recover.tcl
+recover_vt 25
 
 # cells that kept their size are locked while the new and resized ones are legalized
 set locked {}

@@ -7,11 +7,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $build/4_route_congestion.rpt
 estimate_parasitics -global_routing
-# hold keeps no margin from here on, because the tree stage left 5 ps and a margin at every
-# stage pads again thousands of ends that lost a picosecond to the routes
+# Hold is repaired to 2 ps and no further from here on. Sign-off's timer read run 5's worst hold
+# end at FF 0.7 ps below this flow's extraction (4.6 against 5.3 ps), so the routed stages keep
+# 2 ps; -hold_missed_only leaves ends that meet it unpadded.
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -hold_margin 0
+repair_timing -setup -hold -hold_margin 2 -hold_missed_only
 detailed_placement
 global_route -end_incremental
 

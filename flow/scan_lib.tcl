@@ -133,7 +133,13 @@ proc find_scan_domains {} {
     if {$source eq "" || $domain_of($source) eq $domain_of($inst)} {
       continue
     }
-    set loads [loads_ahead [[$inst findITerm QN] getNet]]
+    # scan inputs don't count: once stitched, the second stage's SI hangs on the same net
+    set loads {}
+    foreach load [loads_ahead [[$inst findITerm QN] getNet]] {
+      if {[lindex $load 1] ne "SI"} {
+        lappend loads $load
+      }
+    }
     if {[llength $loads] == 1 && [lindex $loads 0 1] eq "D" && [info exists domain_of([lindex $loads 0 0])]} {
       dict set follower $inst [lindex $loads 0 0]
     }
