@@ -1,7 +1,17 @@
 source $::env(FLOW_SETUP)
 set ::clock_tree_built 1
-load_stage final
-read_spef $build/final.spef
+# the final layout by default; FIGURES_STAGE names an earlier database, timed from its SPEF
+# where it has one and from placement estimates otherwise
+set stage final
+if {[info exists ::env(FIGURES_STAGE)]} {
+  set stage $::env(FIGURES_STAGE)
+}
+load_stage $stage
+if {[file exists $build/$stage.spef]} {
+  read_spef $build/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # cells by threshold, and the area they and the macros take of the core
 set block [ord::get_db_block]
