@@ -113,6 +113,12 @@ check: $(BUILD)/2_place.odb
 	$(LAYOUT) -log $(BUILD)/check_floorplan.log tests/check_floorplan.tcl
 	$(MAKE) check-resets
 
+# the floorplan and scan targets again on the final database, since the clock tree stage
+# stitches the chains anew
+.PHONY: check-final
+check-final: $(BUILD)/final.def
+	CHECK_DB=$(BUILD)/final.odb $(LAYOUT) -log $(BUILD)/check_final.log tests/check_floorplan.tcl
+
 # the reset paths of functional mode, on the placed design as it stands
 check-resets:
 	$(LAYOUT) -log $(BUILD)/check_resets.log tests/check_resets.tcl
@@ -122,6 +128,7 @@ check-resets:
 # the power ratio check
 signoff: handoff
 	signoff run signoff/prc.toml
+	$(MAKE) check-final
 	tests/scan_shift.sh $(BUILD)
 	tests/four_state.sh $(BUILD)
 	tests/lane_gates.sh $(BUILD)
@@ -138,7 +145,7 @@ SIGNOFF_CI = build/signoff
 ci:
 	$(MAKE) -j 2 ci-function final
 	signoff run signoff/prc.toml --early $(BUILD)/2_place.def --out $(SIGNOFF_CI)/ci_early
-	$(MAKE) check
+	$(MAKE) check check-final
 	tests/check_route.sh $(BUILD)
 	tests/four_state.sh $(BUILD)
 	tests/lane_gates.sh $(BUILD)
