@@ -35,26 +35,43 @@ proc chain_head {chain} {
   error "scan restitch: no scan input behind scan_in\[$chain\]"
 }
 
+# Walking back from scan_out, only through buffers and inverters whose output feeds nothing
+# else: the repair may have left the last flop's QN behind a buffer that also drives functional
+# loads, and that buffer must stay with the flop it serves. The pin returned is the input of the
+# last buffer that serves the scan output alone.
+proc sink_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc chain_tail {chain} {
   set net [[$::block findBTerm "scan_out\[$chain\]"] getNet]
   set pin ""
   for {set depth 0} {$depth < 16} {incr depth} {
+    if {[sink_count $net] != 1} {
+      break
+    }
     set driver [driver_of $net]
     if {$driver eq "" || [lindex $driver 0] eq "port"} {
       break
     }
     set inst [[lindex $driver 1] getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^SDF[HL]x} $master]} {
-      return $pin
-    }
-    if {![regexp {^(BUF|INV|HB)} $master]} {
+    if {[regexp {^SDF[HL]x} $master] || ![regexp {^(BUF|INV|HB)} $master]} {
       break
     }
     set pin [$inst findITerm A]
     set net [$pin getNet]
   }
-  error "scan restitch: no buffer between scan_out\[$chain\] and a scan flop"
+  if {$pin eq ""} {
+    error "scan restitch: no buffer of its own between scan_out\[$chain\] and the chain"
+  }
+  return $pin
 }
 
 # the net on a unit's first clock pin is its leaf
