@@ -326,8 +326,10 @@ proc is_flop {inst} {
   regexp {^SDF[HL]x} [[$inst getMaster] getName]
 }
 
+# the repairs after routing may also use the kit's clock inverters (CKINVDC) on data nets, as
+# the shift check's tracer allows
 proc is_repeater {inst} {
-  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+  regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]
 }
 
 # the flop behind a D input through buffers and inverters only
