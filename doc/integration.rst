@@ -6,8 +6,9 @@ gathers in ``build/prc/handoff/``: the GDS, the abstract LEF, Liberty
 timing views at SS and FF, the routed netlist, its parasitics, the two
 constraint files and a power report for each workload. The modem carries
 two instances, one per carrier, and each needs its own
-``ring_station_id``. The figures below come from run 5 (see ``runs/``) and
-from ``make abstract-check`` on its hand-off.
+``ring_station_id``. The figures below come from run 7, the layout of
+release 1.1 (see ``runs/``), and from ``make abstract-check`` on its
+hand-off.
 
 Abstract and supplies
 ---------------------
@@ -122,7 +123,7 @@ parasitics, one corner loaded in each session, with the block's derate of
 clocks ahead of the registers. The mean is over the rising-edge registers,
 from which the port budgets count.
 
-.. list-table:: Insertion delay at the block's clock pins, run 5 (ps)
+.. list-table:: Insertion delay at the block's clock pins, run 7 (ps)
    :header-rows: 1
 
    * - clock
@@ -132,37 +133,44 @@ from which the port budgets count.
      - latest
    * - ``clk``
      - SS
-     - 228.4
-     - 258.8
-     - 299.4
+     - 146.6
+     - 262.1
+     - 303.1
    * - ``clk``
      - FF
-     - 134.0
-     - 155.2
-     - 178.9
+     - 93.2
+     - 157.5
+     - 182.8
    * - ``ring_clk``
      - SS
      - 136.3
-     - 147.3
-     - 159.1
+     - 147.6
+     - 160.4
    * - ``ring_clk``
      - FF
      - 82.0
-     - 90.0
+     - 90.2
      - 97.5
+
+The earliest ``clk`` arrival is at the two weight store macros. Release 1.1
+takes their clock from three buffer levels further up the tree than release
+1.0 did, and that of the other seven SRAMs from one level further up, so
+that the SRAMs' 50 ps input hold time needs no delay cells. In run 5 the
+earliest arrival was 228.4 ps at SS and 134.0 ps at FF; the mean and the
+latest moved by 4 ps or less.
 
 The layout figures of ``tests/layout_figures.sh``
 (``clock_insertion_bufx4_*``) time the same pins with the functional
 constraints as written, which drive every input, the clock ports included,
 from a ``BUFx4_ASAP7_75t_L``. Their insertion delay therefore counts that
-buffer's delay into the pin and its slower edge, and is 21 to 26 ps longer
+buffer's delay into the pin and its slower edge, and is 22 to 26 ps longer
 at SS and 9 to 10 ps longer at FF. Both sets below come from the final
-database of run 5: the first as ``make abstract-check`` prints it
+database of run 7: the first as ``make abstract-check`` prints it
 (``clk_insertion_slow_ps`` and the like), the second from
-``tests/layout_figures.sh``. Loading one corner or both in a session
-changes neither.
+``tests/layout_figures.sh``. On run 5's database, loading one corner or
+both in a session changed neither; that was not timed again on run 7.
 
-.. list-table:: Insertion delay with and without the input driving cell, run 5 (ps)
+.. list-table:: Insertion delay with and without the input driving cell, run 7 (ps)
    :header-rows: 1
 
    * - clock
@@ -171,20 +179,20 @@ changes neither.
      - from a BUFx4 at the pin
    * - ``clk``
      - SS
-     - 228.4 to 299.4
-     - 251.8 to 325.6
+     - 146.6 to 303.1
+     - 169.8 to 329.1
    * - ``clk``
      - FF
-     - 134.0 to 178.9
-     - 143.2 to 189.1
+     - 93.2 to 182.8
+     - 102.3 to 192.9
    * - ``ring_clk``
      - SS
-     - 136.3 to 159.1
-     - 157.6 to 183.1
+     - 136.3 to 160.4
+     - 158.1 to 184.9
    * - ``ring_clk``
      - FF
      - 82.0 to 97.5
-     - 90.6 to 107.2
+     - 90.8 to 107.3
 
 Timing views
 ------------
@@ -235,8 +243,41 @@ outputs are valid that long before the next edge at the neighbour.
   pins of its synchronizer, is not in the views.
 * ``scan_en`` and ``test_mode`` have no arc, because the functional
   constraints hold them low by case analysis. Shift-mode timing has no view.
-* The minimum periods at SS are 692.6 ps (``clk``) and 514.7 ps
-  (``ring_clk``).
+* The minimum periods at SS are 685.2 ps (``clk``) and 515.3 ps
+  (``ring_clk``), against 692.6 and 514.7 ps in run 5.
+
+The clock-to-output arcs of the views, from an ideal edge at the clock pin
+to the output pin, lie within the ranges below (run 7, as ``make
+abstract-check`` compares them with the block's own timing).
+
+.. list-table:: Clock-to-output in the timing views, run 7 (ps)
+   :header-rows: 1
+
+   * - outputs
+     - clock
+     - SS
+     - FF
+   * - ``ant_tdata``, ``ant_tuser``, ``ant_tlast``, ``ant_tvalid``
+     - ``clk``
+     - 382.5 to 547.0
+     - 218.5 to 299.2
+   * - ``layer_tready``
+     - ``clk``
+     - 425.6 to 541.7
+     - 239.2 to 300.5
+   * - ``csi_tready``
+     - ``clk``
+     - 397.2 to 534.3
+     - 228.1 to 293.9
+   * - ``ring_out_*``
+     - ``ring_clk``
+     - 247.8 to 458.7
+     - 141.8 to 243.7
+
+Each output still meets its budget with the block's derate. Against run 5
+the latest arcs at SS rose by 8.6 ps (``layer_tready``) to 37.8 ps
+(``ring_out_data``, whose worst path is now an ``INVx1`` driving the long
+wire to the output buffer where run 5 had an ``HB1xp67`` between them).
 
 Reset and configuration
 -----------------------
@@ -282,7 +323,7 @@ routed netlist with its extracted parasitics and the activity of 46,001
 cycles of the workload's window. The specification explains why the 40-PRB
 window stands for the 273-PRB carrier.
 
-.. list-table:: Power at TT, run 5 (mW)
+.. list-table:: Power at TT, run 7 (mW)
    :header-rows: 1
 
    * - workload
@@ -295,32 +336,34 @@ window stands for the 273-PRB carrier.
      - block
    * - idle
      - 2.16
-     - 1.16
-     - 0.12
-     - 3.45
+     - 1.17
+     - 0.10
+     - 3.43
      - 35.31
      - 31.50
-     - 70.26
+     - 70.24
    * - partial
-     - 3.34
-     - 3.93
-     - 4.94
-     - 12.21
+     - 3.33
+     - 3.91
+     - 4.80
+     - 12.04
      - 35.31
      - 31.50
-     - 79.03
+     - 78.85
    * - sustained
-     - 6.80
-     - 13.29
-     - 22.00
-     - 42.09
+     - 6.76
+     - 13.14
+     - 21.44
+     - 41.35
      - 35.32
      - 31.50
-     - 108.90
+     - 108.16
 
-Leakage is included in each group (0.17 to 0.18 mW of standard cells in
-all). Standard-cell power in idle is 8.2% and in partial 29.0% of
-sustained, against the specification's 15% and 45%.
+Leakage is included in each group (0.15 to 0.16 mW of standard cells in
+all). Standard-cell power in idle is 8.3% and in partial 29.1% of
+sustained, against the specification's 15% and 45%. Against run 5 the
+standard cells take 0.74 mW (1.8%) less in the sustained workload, 0.56 mW
+of it in the combinational group, where the hold buffers are counted.
 
 Abstract check
 --------------
@@ -333,7 +376,7 @@ blocks' M7 pins, and times both instances at SS and FF. It compares them
 with the block's own timing of the same port paths on the routed database
 and its SPEF, one corner a session.
 
-.. list-table:: Abstract check of the run 5 hand-off
+.. list-table:: Abstract check of the run 7 hand-off
    :header-rows: 1
 
    * - item
@@ -351,7 +394,7 @@ and its SPEF, one corner a session.
    * - ports with an arc in each view
      - every timed port, and none on ``scan_en`` and ``test_mode``
    * - largest difference between view and block
-     - 0.42 ps at SS, 0.45 ps at FF (tolerance 3 ps)
+     - 0.43 ps at SS, 0.49 ps at FF (tolerance 3 ps)
 
 The tolerance of 3 ps lies well above the interpolation between table
 points and the derating of whole arcs at the top, and well below the errors
