@@ -59,6 +59,105 @@ foreach inst [$block getInsts] {
   }
 }
 
+# An SRAM clock buffer switches the macro's clock pin every cycle and is the strongest static load
+# on its rails. The M1 and M2 rails reach the M5 straps only where a strap crosses the row, every
+# 1.35 um; at a row's end beside a macro the last strap can lie before the end, so a cell there
+# hangs on the rail's loose end, and two such buffers on neighbouring rows share one rail. In
+# 7H the legalizer put both weight store buffers at a row end beside the macro, on one VSS
+# rail: sign-off read 2.83 mV (0.40%) there, against 1.27 mV (0.18%) for the whole block in
+# run 5, where they stood apart (runs/07-hold-recovery.rst). Each SRAM buffer therefore takes
+# the legal site nearest to its ideal point that lies at least 2.7 um (two strap pitches) from
+# its row's ends and from any fixed cell or hard blockage, and 2.7 um from the other SRAM
+# buffers in its own and the neighbouring rows, and stays there (FIRM): the legalizer moves
+# the cells around it.
+set sram_buffer_gap 2.7
+set placed_sram_buffers {}
+proc place_sram_buffer {buffer x y} {
+  global sram_buffer_gap placed_sram_buffers
+  set block [ord::get_db_block]
+  set units [$block getDefUnits]
+  set gap [expr {round($sram_buffer_gap * $units)}]
+  set master [$buffer getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set reach [expr {20 * $units}]
+  # fixed cells and hard blockages near the point
+  set obstacles {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] < $x - $reach || [$box xMin] > $x + $reach || \
+        [$box yMax] < $y - $reach || [$box yMin] > $y + $reach} {
+      continue
+    }
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      continue
+    }
+    set box [$blockage getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_y [$box yMin]
+    if {abs($row_y + $height / 2 - $y) > $reach || [$box dy] != $height} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set first [expr {[$box xMin] + $gap}]
+    set last [expr {[$box xMax] - $gap - $width}]
+    if {$last < $first} {
+      continue
+    }
+    set ideal [expr {[$box xMin] + round(double($x - $width / 2 - [$box xMin]) / $site) * $site}]
+    for {set step 0} {$step * $site <= $reach} {incr step} {
+      foreach cell_x [list [expr {$ideal - $step * $site}] [expr {$ideal + $step * $site}]] {
+        if {$cell_x < $first || $cell_x > $last} {
+          continue
+        }
+        set cost [expr {abs($cell_x + $width / 2 - $x) + abs($row_y + $height / 2 - $y)}]
+        if {$best ne "" && $cost >= [lindex $best 0]} {
+          continue
+        }
+        set clear 1
+        foreach obstacle $obstacles {
+          lassign $obstacle xl yl xh yh
+          if {$cell_x - $gap < $xh && $cell_x + $width + $gap > $xl && $row_y < $yh && \
+              $row_y + $height > $yl} {
+            set clear 0
+            break
+          }
+        }
+        foreach other $placed_sram_buffers {
+          lassign $other xl yl xh yh
+          if {abs($row_y - $yl) <= $height && $cell_x - $gap < $xh && $cell_x + $width + $gap > $xl} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} {
+          set best [list $cost $cell_x $row_y [$row getOrient]]
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no site for [$buffer getName] within 20 um of its point"
+  }
+  lassign $best cost cell_x row_y orient
+  $buffer setOrient $orient
+  $buffer setLocation $cell_x $row_y
+  $buffer setPlacementStatus FIRM
+  lappend placed_sram_buffers [list $cell_x $row_y [expr {$cell_x + $width}] [expr {$row_y + $height}]]
+  puts [format "cts: %s at (%.3f, %.3f), %.3f um from its point" [$buffer getName] \
+    [expr {double($cell_x) / $units}] [expr {double($row_y) / $units}] [expr {double($cost) / $units}]]
+}
+
 # each SRAM gets a buffer of its own near the leaf buffer nearest to it, driven one level above
 # that leaf, so its clock arrives one buffer before the flops' clock. that covers most of the
 # SRAM's input hold time, and its inputs come straight from flops with time to spare
@@ -97,8 +196,7 @@ foreach entry $sram_clocks {
   [$buffer findITerm Y] connect $net
   $pin connect $net
   lassign [centre_of [$best getBBox]] leaf_x leaf_y
-  $buffer setLocation [expr {($leaf_x + $x) / 2}] [expr {($leaf_y + $y) / 2}]
-  $buffer setPlacementStatus PLACED
+  place_sram_buffer $buffer [expr {($leaf_x + $x) / 2}] [expr {($leaf_y + $y) / 2}]
   puts "cts: [$sram getName] clocked from [$branch getName], beside [$best getName]"
   lappend sram_buffers [list $sram $buffer]
   incr count

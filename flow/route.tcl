@@ -10,9 +10,13 @@ estimate_parasitics -global_routing
 # Hold is repaired to 2 ps and no further from here on. Sign-off's timer read run 5's worst hold
 # end at FF 0.7 ps below this flow's extraction (4.6 against 5.3 ps), so the routed stages keep
 # 2 ps; -hold_missed_only leaves ends that meet it unpadded.
+# Setup is repaired to 20 ps. Without a margin the repair stops once no end misses 0, and where
+# it stops is chance: the lane multiplier paths came out at +20 ps in 7H and at +9 ps in
+# attempt 7I, whose only change was the place of two SRAM clock buffers
+# (runs/07-hold-recovery.rst). Release 1.0 signed off at +23.3 ps.
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -hold_margin 2 -hold_missed_only
+repair_timing -setup -hold -setup_margin 20 -hold_margin 2 -hold_missed_only
 detailed_placement
 global_route -end_incremental
 
