@@ -18,7 +18,8 @@ VSS are 38 and 39 vertical M7 straps, 0.544 um wide at a 5.4 um pitch, and
 the top joins them from its M8 and M9 grid. The 3% static drop budget of
 each rail is split between the levels: 1.5% inside the block, fed at its M7
 pins, and 1.5% for the top's grid from the bumps to those pins. The block
-drops 0.18% (1.27 mV) at TT in the sustained workload (sign-off, run 5).
+drops 0.17% (1.17 mV, VSS; VDD 0.16%) at TT in the sustained workload
+(sign-off, run 7).
 
 Pins
 ----
@@ -133,31 +134,31 @@ from which the port budgets count.
      - latest
    * - ``clk``
      - SS
-     - 146.6
-     - 262.1
-     - 303.1
+     - 144.1
+     - 263.8
+     - 313.5
    * - ``clk``
      - FF
-     - 93.2
-     - 157.5
-     - 182.8
+     - 91.0
+     - 158.2
+     - 189.0
    * - ``ring_clk``
      - SS
-     - 136.3
-     - 147.6
-     - 160.4
+     - 135.8
+     - 146.8
+     - 158.5
    * - ``ring_clk``
      - FF
-     - 82.0
-     - 90.2
-     - 97.5
+     - 81.6
+     - 89.6
+     - 96.9
 
-The earliest ``clk`` arrival is at the two weight store macros. Release 1.1
-takes their clock from three buffer levels further up the tree than release
-1.0 did, and that of the other seven SRAMs from one level further up, so
-that the SRAMs' 50 ps input hold time needs no delay cells. In run 5 the
-earliest arrival was 228.4 ps at SS and 134.0 ps at FF; the mean and the
-latest moved by 4 ps or less.
+The earliest ``clk`` arrival is at a weight store macro. Release 1.1
+takes the weight stores' clock from two and three buffer levels further up
+the tree than release 1.0 did, and that of the other seven SRAMs from one
+level further up, so that the SRAMs' 50 ps input hold time needs no delay
+cells. In run 5 the earliest arrival was 228.4 ps at SS and 134.0 ps at FF,
+the mean 258.8 ps and the latest 299.4 ps at SS.
 
 The layout figures of ``tests/layout_figures.sh``
 (``clock_insertion_bufx4_*``) time the same pins with the functional
@@ -179,20 +180,20 @@ both in a session changed neither; that was not timed again on run 7.
      - from a BUFx4 at the pin
    * - ``clk``
      - SS
-     - 146.6 to 303.1
-     - 169.8 to 329.1
+     - 144.1 to 313.5
+     - 167.5 to 339.6
    * - ``clk``
      - FF
-     - 93.2 to 182.8
-     - 102.3 to 192.9
+     - 91.0 to 189.0
+     - 100.3 to 199.3
    * - ``ring_clk``
      - SS
-     - 136.3 to 160.4
-     - 158.1 to 184.9
+     - 135.8 to 158.5
+     - 157.4 to 182.9
    * - ``ring_clk``
      - FF
-     - 82.0 to 97.5
-     - 90.8 to 107.3
+     - 81.6 to 96.9
+     - 90.4 to 106.8
 
 Timing views
 ------------
@@ -243,7 +244,7 @@ outputs are valid that long before the next edge at the neighbour.
   pins of its synchronizer, is not in the views.
 * ``scan_en`` and ``test_mode`` have no arc, because the functional
   constraints hold them low by case analysis. Shift-mode timing has no view.
-* The minimum periods at SS are 685.2 ps (``clk``) and 515.3 ps
+* The minimum periods at SS are 686.8 ps (``clk``) and 515.5 ps
   (``ring_clk``), against 692.6 and 514.7 ps in run 5.
 
 The clock-to-output arcs of the views, from an ideal edge at the clock pin
@@ -259,25 +260,28 @@ abstract-check`` compares them with the block's own timing).
      - FF
    * - ``ant_tdata``, ``ant_tuser``, ``ant_tlast``, ``ant_tvalid``
      - ``clk``
-     - 382.5 to 547.0
-     - 218.5 to 299.2
+     - 384.0 to 533.0
+     - 219.5 to 295.5
    * - ``layer_tready``
      - ``clk``
-     - 425.6 to 541.7
-     - 239.2 to 300.5
+     - 424.5 to 535.6
+     - 238.8 to 301.6
    * - ``csi_tready``
      - ``clk``
-     - 397.2 to 534.3
-     - 228.1 to 293.9
+     - 401.4 to 530.2
+     - 228.5 to 295.6
    * - ``ring_out_*``
      - ``ring_clk``
-     - 247.8 to 458.7
-     - 141.8 to 243.7
+     - 246.3 to 442.5
+     - 140.7 to 234.2
 
-Each output still meets its budget with the block's derate. Against run 5
-the latest arcs at SS rose by 8.6 ps (``layer_tready``) to 37.8 ps
-(``ring_out_data``, whose worst path is now an ``INVx1`` driving the long
-wire to the output buffer where run 5 had an ``HB1xp67`` between them).
+Each output still meets its budget with the block's derate (sign-off's
+output setup slack at SS is positive in both modes). Against run 5, rebuilt
+from release 1.0.1 and checked the same way, the latest arcs at SS rose by
+2.5 ps (``layer_tready``), 8.4 ps (``csi_tready``), 4.6 to 20.6 ps
+(``ant_*``) and up to 35.2 ps (``ring_out_addr``, 301.6 to 336.8 ps; 21.6 ps
+on ``ring_out_data``). The paths behind the rises were not read for this
+release.
 
 Reset and configuration
 -----------------------
@@ -335,35 +339,37 @@ window stands for the 273-PRB carrier.
      - SRAM read estimate
      - block
    * - idle
-     - 2.16
-     - 1.17
+     - 2.17
+     - 1.19
      - 0.10
-     - 3.43
+     - 3.45
      - 35.31
      - 31.50
-     - 70.24
+     - 70.26
    * - partial
-     - 3.33
-     - 3.91
-     - 4.80
-     - 12.04
+     - 3.34
+     - 3.96
+     - 4.79
+     - 12.09
      - 35.31
      - 31.50
-     - 78.85
+     - 78.90
    * - sustained
-     - 6.76
-     - 13.14
-     - 21.44
-     - 41.35
+     - 6.77
+     - 13.34
+     - 21.42
+     - 41.53
      - 35.32
      - 31.50
-     - 108.16
+     - 108.35
 
-Leakage is included in each group (0.15 to 0.16 mW of standard cells in
+Leakage is included in each group (0.16 to 0.17 mW of standard cells in
 all). Standard-cell power in idle is 8.3% and in partial 29.1% of
-sustained, against the specification's 15% and 45%. Against run 5 the
-standard cells take 0.74 mW (1.8%) less in the sustained workload, 0.56 mW
-of it in the combinational group, where the hold buffers are counted.
+sustained, against the specification's 15% and 45%. Against run 5 (rebuilt
+from release 1.0.1, the same reports) the standard cells take 0.56 mW (1.3%)
+less in the sustained workload, 0.58 mW of it in the combinational group,
+where the hold buffers are counted, and 0.12 mW less in the partial one;
+idle stays at 3.45 mW.
 
 Abstract check
 --------------
@@ -394,7 +400,7 @@ and its SPEF, one corner a session.
    * - ports with an arc in each view
      - every timed port, and none on ``scan_en`` and ``test_mode``
    * - largest difference between view and block
-     - 0.43 ps at SS, 0.49 ps at FF (tolerance 3 ps)
+     - 0.47 ps at SS, 0.46 ps at FF (tolerance 3 ps)
 
 The tolerance of 3 ps lies well above the interpolation between table
 points and the derating of whole arcs at the top, and well below the errors

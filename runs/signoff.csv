@@ -4,16 +4,16 @@ prc,bench_cycles_per_re,8
 prc,bench_latency_cycles,19
 prc,bench_window_end_ns,36696.4
 prc,bench_window_start_ns,4081.71
-prc,cell_area_um2,13815
+prc,cell_area_um2,13168.7
 prc,core_area_um2,33213.5
 prc,die_area_um2,34820.3
 prc,excepted_endpoints,500
 prc,exceptions,15
-prc,hold_slack_ns,0.004577
+prc,hold_slack_ns,0.001307
 prc,max_delays_ns,8.848
 prc,period_ns,0.709
-prc,power_mw,108.477
-prc,setup_slack_ns,0.023314
+prc,power_mw,107.931
+prc,setup_slack_ns,0.021227
 prc,synth_cells,72004
 prc,timed_endpoints,73834
-prc,wire_length_um,504349
+prc,wire_length_um,502099
