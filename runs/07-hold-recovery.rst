@@ -281,6 +281,15 @@ and FF); buffers by cause as the run 5 table counts them.
      - 3.04%
      - +22.2, +2.4
      - the layout of release 1.1 (run 7)
+   * - 7K
+     - 7J with the site rule eased: no clearance from tap cells, SRAM
+       buffers two rows apart allowed (tree stage only)
+     -
+     -
+     -
+     -
+     -
+     - the SRAM buffers moved by 0.1 um; stopped and taken back, 7J stands
 
 A whole sign-off of 7G from a clean checkout (commit 6f3f565, with
 ``--record``) passed lock, size, placement, structure, design, bench, grid,

@@ -5,7 +5,11 @@ Each row is one run of the flow on the full block. The worst setup slack
 and TNS are at SS and the hold slack at FF, from sign-off where a run was
 signed off and from the flow's final report otherwise. Area is the placed
 standard-cell area from the flow's final report. A run that decided
-something has a record beside this file.
+something has a record beside this file. The attempts 7A to 7I were judged
+by their hold buffers and slack (the flow's final report, except 7G and 7H,
+whose slack is sign-off's); the overflow, DRC and area of 7A to 7G
+were not kept, since their build folders were not kept, and 7C and 7K
+stopped after the clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -120,3 +124,114 @@ something has a record beside this file.
      - 0
      - 13,964
      - ``06-release-1.0.1.rst``
+   * - 7A
+     - run 5's placement, chains stitched by leaf, margins 5 and 10 ps
+     - GDS
+     - +17.8
+     - 0
+     - +7.7
+     - not kept
+     - not kept
+     - not kept
+     - ``07-hold-recovery.rst``
+   * - 7B
+     - 7A with 3 ps at the tree and in shift
+     - GDS
+     - +14.5
+     - 0
+     - +6.9
+     - not kept
+     - not kept
+     - not kept
+     - ``07-hold-recovery.rst``
+   * - 7C
+     - 7B without the new stitch
+     - clock tree
+     - -
+     - -
+     - -
+     - not kept
+     - not kept
+     - not kept
+     - ``07-hold-recovery.rst``
+   * - 7D
+     - 7B with ``-hold_missed_only``, 2 ps on the routed stages
+     - GDS
+     - +13.5
+     - 0
+     - +2.2
+     - not kept
+     - not kept
+     - not kept
+     - ``07-hold-recovery.rst``
+   * - 7E
+     - 7D with the SRAM clocks up the tree
+     - GDS
+     - +15.7
+     - 0
+     - +2.5
+     - not kept
+     - not kept
+     - not kept
+     - ``07-hold-recovery.rst``
+   * - 7F
+     - 7E with SLVT recovery in batches (taken back)
+     - ECO
+     - -25 (after the first batch)
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - ``07-hold-recovery.rst``
+   * - 7G
+     - 7E with SLVT recovery cell by cell, commit 8b03b76
+     - sign-off, FAIL (equivalence), stopped there
+     - +21.4
+     - 0
+     - +2.3
+     - not kept
+     - not kept
+     - not kept
+     - ``07-hold-recovery.rst``
+   * - 7H
+     - 7G with the chain tail mended, commit 6715c66
+     - sign-off without mutants and faults, FAIL (record: cell area); static
+       drop 0.40%
+     - +23.6
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 13,298
+     - ``07-hold-recovery.rst``
+   * - 7I
+     - 7H with the SRAM clock buffers on sites apart
+     - GDS
+     - +9.0
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 13,278
+     - ``07-hold-recovery.rst``
+   * - 7K
+     - 7J with the site rule eased (trial, taken back)
+     - clock tree
+     - -
+     - -
+     - -
+     -
+     -
+     - not kept
+     - ``07-hold-recovery.rst``
+   * - 7
+     - RTL of release 1.0, flow of commit a3a8ed8 (7J), clean checkout
+     - RUN7_STAGE
+     - +21.2
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 13,316
+     - ``07-hold-recovery.rst``
