@@ -548,3 +548,97 @@ slack (-2.1 ps), hold slack (-3.3 ps), power (-0.5%) and wire length
 (-0.4%) stayed within their bands; the bench, synthesis, area of die and
 core, and the exception figures did not move.
 
+Sign-off of run 7
+-----------------
+
+Run 7 is one ``make signoff`` call in a clean checkout of commit ea18184
+(the flow of commit a3a8ed8 and the renewed ``runs/signoff.csv``) with an
+empty build folder: synthesis, the layout to GDS, the hand-off and its
+power reports, the whole sign-off and the own checks, in 51 minutes, exit 0.
+Its final DEF is byte-identical to the one that the record run above was
+made on, and to CI's of the next commit. The sign-off's summary lines::
+
+    PASS  lock         3 of 3 items passed
+    PASS  size         2 of 2 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  design       14 of 14 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  crossings    8 of 8 items passed
+    PASS  coverage     6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  power        4 of 4 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  goals        2 of 2 items passed
+    PASS  faults       10 of 10 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS prc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Items behind the figures above::
+
+    setup/func/SS   0.021227 ns, ant_tready to u_precoder.u_output_stage.ant_tuser[2]$_SDFFE_PP0P_/D
+    hold/func/FF    0.001307 ns, u_precoder.u_layer_buffer.bank_address[2][4]$_DFF_P_/QN
+                    to u_precoder.u_layer_buffer.g_bank[2].u_bank.u_macro/addr_in[4]
+    hold/shift/FF   0.001307 ns, the same path
+    port_skew/func/SS/clk  0.028929 ns (at most 0.03545), u_coef_store.held_q[18]$_SDFFE_PP0P_/CLK
+    drop/VDD        0.15929 % (at most 1.5), 1.11 mV at clkbuf_leaf_1_clk
+    drop/VSS        0.16757 % (at most 1.5), 1.17 mV at rebuffer652
+    mutants all     29 of 30 caught; control 19 of 20 caught (2 others proved equivalent)
+
+The two survivors are those of release 1.0.1 (the channel store's slot grant,
+which the ports cannot reach, and ``sum_valid`` of lane 6 held at 1, which
+only ``tests/lane_gates.sh`` catches). The RTL check notes 1,803 of 54,383
+compare points resting on 20,000 random cycles (1,798 in run 6). The own
+checks that ``make signoff`` runs after the sign-off passed: floorplan and
+scan checks on the final database (37 of 37), scan shift (16 of 16 chains
+intact), four-state outputs, the lane clock gates, the layout figures
+(SLVT 3.04%, latency 19), the bench at 4 and 6 lanes, the 273-PRB slot at 8
+lanes and the abstract check; the power ratio check ran with the hand-off's
+power reports (8.3% and 29.1%).
+
+The release run, ``signoff run signoff/prc.toml --release`` on the same
+layout in the same checkout, with its reports outside the project, took
+41 minutes::
+
+    PASS  mutants      2 of 2 items passed
+    PASS  faults       11 of 11 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS prc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with every other group passing as in the run above. Each of the eleven
+faults failed its check (the lane clock gates held open at release among
+them).
+
+What was not run
+----------------
+
+* The attempts 7A to 7G were judged by the flow's reports, the layout
+  figures and the hold path tables; only 7G (stopped at equivalence) and
+  7H (all groups but mutants and faults) went through sign-off. Their
+  build folders were not kept.
+* The paths behind the rise of the port register figure (19.6 to 28.9 ps)
+  and of the clock-to-output arcs (up to 35.2 ps at SS on
+  ``ring_out_addr``) were not read.
+* The hold path tables of 7J are of shift mode at FF only. In run 5 the
+  two modes gave equal slack at 36,135 of 36,192 ends; for 7J the
+  functional table was not written, and sign-off's hold slack at FF is the
+  same in both modes.
+* Run 5's power reports, abstract figures and flow drop analysis used here
+  come from release 1.0.1 rebuilt in a clean build folder; its sign-off
+  figures come from its own record.

@@ -226,8 +226,8 @@ stopped after the clock tree.
      - not kept
      - ``07-hold-recovery.rst``
    * - 7
-     - RTL of release 1.0, flow of commit a3a8ed8 (7J), clean checkout
-     - RUN7_STAGE
+     - RTL of release 1.0, flow of commit a3a8ed8 (7J), clean checkout of ea18184
+     - sign-off, PASS; release 1.1
      - +21.2
      - 0
      - +1.3
