@@ -220,7 +220,9 @@ A compute reset (``rst_n`` low) empties the pipeline, the layer buffer and
 the output FIFO, clears the allocation tables, every record pointer, the
 pending beam searches, the weight-loader valid flag and every status
 counter. While it lasts ``layer_tready``, ``csi_tready`` and ``ant_tvalid``
-are low. The ring domain is not disturbed. When it ends, the compute domain
+are low. The ring domain is not disturbed, and its copies of the counters
+keep the counts last copied until the cleared counts arrive (see `Status
+reads after a reset`_). When it ends, the compute domain
 requests the held configuration over the configuration handshake (see
 `Configuration`_) and starts no slot before that copy has arrived. The
 request stays up until a transfer has arrived, so an apply already in
@@ -233,8 +235,9 @@ the held copy to its default and clears the handshake. It creates no apply,
 so the compute domain keeps its shadow configuration until the next apply.
 While it lasts ``ring_out_valid`` is low and packets that arrive are lost.
 The compute domain is not disturbed, and status counts continue. The ring
-domain's copies of the counters are not cleared, so a status read in the
-first ``ring_clk`` cycle after a ring reset returns the counts last copied.
+domain's copies of the counters are cleared, so status reads return 0 from
+the first ``ring_clk`` cycle after a ring reset until the compute domain's
+counts arrive.
 
 In the first cycle after either reset ends, the ports behind it accept
 transfers again.
@@ -701,11 +704,70 @@ unchanged.
      - allocations for slots already output
 
 Counters are 16 bits, saturate, and are cleared only by a compute reset.
-They are copied into the ring domain over a handshake, so a count is
-visible on the ring within 16 ``ring_clk`` cycles of its event. The ring
-copies have no reset of their own: the reset value 0 holds once the compute
-domain has sent its counts after a compute reset, and a status read before
-the first counts after power-up returns an undefined value.
+The compute domain captures them into a hold register and sends that over a
+four-phase handshake which repeats without pause, and the ring domain copies
+each transfer into the registers that status reads return. A count is
+visible on the ring within 16 ``ring_clk`` cycles of its event.
+
+Status reads after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ring reset clears the ring copies. A compute reset clears the counters but
+leaves the hold register and the ring copies as they are. Cycles below are
+``ring_clk`` cycles, and cycle 1 is the first in which the logic behind the
+reset is out of reset. For a compute reset, cycle 1 is the first
+``ring_clk`` cycle that begins after the compute domain has left reset. A
+read falls in cycle ``k`` when its packet is at ``ring_in_*`` in that cycle,
+and its answer leaves in cycle ``k + 1``.
+
+.. list-table:: Status reads (0x010 to 0x014) after each reset
+   :header-rows: 1
+
+   * - reset
+     - from cycle 1 until the counts arrive
+     - the counts have arrived from cycle
+   * - power-up, both resets applied in either order, either released first
+     - 0 from cycle 1 after the ring reset
+     - 20 after the later of the two resets
+   * - ring reset alone
+     - 0
+     - 20
+   * - compute reset alone
+     - the counts last copied before the reset
+     - 20
+   * - both resets, overlapping
+     - 0 from cycle 1 after the ring reset
+     - 20 after the later of the two resets
+
+The counts that arrive are captured after the reset has ended. After a
+compute reset they are those of the events counted since, so 0 when there
+were none. After a ring reset alone they are the running counts, and no new
+counted event is needed. A status read never returns an undefined value
+once the ring reset has been applied after power-up.
+
+The ring domain does not copy the first transfer that it sees after its own
+reset. That transfer may be the one that the compute domain sends first
+after its own reset, before it captures the counters, and after power-up its
+hold register has not yet captured anything. The compute domain captures only
+between transfers, after a whole handshake has followed its reset, and
+neither reset changes the hold register. A transfer cut short by a compute
+reset can therefore still be copied, but it copies a whole earlier capture.
+
+The bound follows from the handshake. A level crosses a two-flop synchronizer
+in at most three edges of the receiving clock, and the compute domain answers
+each edge of the acknowledge within five ``clk`` cycles, well inside one
+``ring_clk`` cycle. A transfer therefore takes at most eight ``ring_clk``
+cycles. After a ring reset the first request reaches the ring side by cycle
+5, the second eight cycles later, and the copy loads on the following edge,
+in cycle 14. After a compute reset alone the ring side may still hold the
+acknowledge of a request cut short, which falls by cycle 4. The transfer
+without a capture that the compute domain sends first then takes eight
+cycles and the captured one reaches the copy five cycles later, in cycle 17.
+Cycle 20 leaves three cycles of margin.
+
+In release 1.1 the ring copies had no reset. A status read before the first
+counts after power-up returned an undefined value, and a read after a ring
+reset returned the counts last copied.
 
 Writes to ``N_PRB``, ``OUT_SHIFT`` and ``SOURCE`` change only the ring
 domain's registers. A write to ``APPLY`` copies them into the held copy and
@@ -785,6 +847,15 @@ Shared resources
    * - ring
      - a packet during a compute reset alone
      - served; status reads return the last counts copied, then zero once the reset has cleared them
+   * - status copy
+     - a status read in the first ``ring_clk`` cycle after a ring reset
+     - returns 0; the counts arrive by cycle 20
+   * - status copy
+     - a compute reset during a status transfer
+     - the transfer is copied whole or not at all, and it carries the capture made before the reset
+   * - status copy
+     - a ring reset during a status transfer
+     - the copies are cleared, and that transfer is the first after the reset, so it is not copied
 
 Scan and test
 -------------
