@@ -161,3 +161,5 @@ ci-function:
 .PHONY: abstract-check
 abstract-check:
 	tests/abstract/check.sh $(BUILD)
+
+include eco/eco.mk
