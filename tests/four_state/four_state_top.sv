@@ -11,6 +11,11 @@ module four_state_top;
   int samples = 0;
   int unknown = 0;
   string first_unknown = "";
+  bit scan_chains = 1'b0;
+
+  // the stitched chains drive scan_out from flops with no reset value
+  initial
+    scan_chains = $test$plusargs("scan_chains");
 
   // each domain counts from the moment its reset has acted, and stays checked to the end
   always @(posedge bench.clk)
@@ -21,12 +26,70 @@ module four_state_top;
     if (ring_edges > 0 || !bench.ring_rst_n)
       ring_edges <= ring_edges + 1;
 
-  task automatic sample(input string name, input logic [15:0] value);
+  // status reads, by the ring_clk cycle after the last reset in which the block takes them.
+  // cycle 1 after a compute reset is the first ring_clk cycle that begins after the clk edge on
+  // which that domain leaves reset
+  int compute_release = 0;
+  int ring_release = 0;
+  bit compute_left = 1'b0;
+  realtime compute_left_time = 0;
+  longint ring_count = 0;
+  longint reset_base = 0;
+  string last_reset = "power-up";
+  longint status_answer = 0;
+  int status_reads = 0;
+  int first_cycle_reads = 0;
+
+  always @(posedge bench.clk)
+    if (!bench.rst_n)
+      compute_release = 0;
+    else if (compute_release < 2) begin
+      compute_release++;
+      if (compute_release == 2) begin
+        compute_left = 1'b1;
+        compute_left_time = $realtime;
+      end
+    end
+
+  always @(posedge bench.ring_clk) begin
+    longint ended_cycle;
+    bit running;
+    bit ring_leaves;
+    bit compute_begins;
+    ring_count++;
+    ended_cycle = ring_count - reset_base;
+    running = bench.ring_rst_n && ring_release == 2;
+    if (!bench.ring_rst_n)
+      ring_release = 0;
+    else if (ring_release < 2)
+      ring_release++;
+    ring_leaves = !running && ring_release == 2;
+    compute_begins = compute_left && $realtime > compute_left_time;
+    if (compute_begins)
+      compute_left = 1'b0;
+    if (ring_leaves || compute_begins) begin
+      reset_base = ring_count;
+      last_reset = ring_leaves ? "ring reset" : "compute reset";
+      ended_cycle = 0;
+    end
+
+    status_answer = 0;
+    if (running && bench.dut.ring_in_valid === 1'b1 && bench.dut.ring_in_write === 1'b0
+        && bench.dut.ring_in_addr[15:12] === bench.dut.ring_station_id
+        && bench.dut.ring_in_addr[11:0] >= 12'h010 && bench.dut.ring_in_addr[11:0] <= 12'h014) begin
+      status_answer = ended_cycle;
+      status_reads++;
+      if (ended_cycle == 1)
+        first_cycle_reads++;
+    end
+  end
+
+  task automatic sample(input string name, input logic [31:0] value);
     samples++;
     if ($isunknown(value)) begin
       unknown++;
       if (first_unknown == "")
-        first_unknown = $sformatf("%s = %b at %0t ps", name, value, $time);
+        first_unknown = $sformatf("%s = %b at %0t ps", name, value, $realtime);
     end
   endtask
 
@@ -38,7 +101,8 @@ module four_state_top;
       sample("ant_tvalid", bench.dut.ant_tvalid);
       sample("ant_tlast", bench.dut.ant_tlast);
       sample("ant_tuser", bench.dut.ant_tuser);
-      sample("scan_out[14:0]", bench.dut.scan_out[14:0]);
+      if (!scan_chains)
+        sample("scan_out[14:0]", bench.dut.scan_out[14:0]);
     end
 
   always @(negedge bench.ring_clk)
@@ -47,7 +111,13 @@ module four_state_top;
       sample("ring_out_write", bench.dut.ring_out_write);
       sample("ring_out_done", bench.dut.ring_out_done);
       sample("ring_out_addr", bench.dut.ring_out_addr);
-      sample("scan_out[15]", bench.dut.scan_out[15]);
+      if (status_answer > 0)
+        sample($sformatf("ring_out_data of a status read in ring_clk cycle %0d after the %s", status_answer, last_reset),
+               bench.dut.ring_out_data);
+      else
+        sample("ring_out_data", bench.dut.ring_out_data);
+      if (!scan_chains)
+        sample("scan_out[15]", bench.dut.scan_out[15]);
     end
 
   // a deliberate fault for trying the check: one output unknown for a ring_clk cycle
@@ -63,6 +133,7 @@ module four_state_top;
         "ant_tvalid": force bench.dut.ant_tvalid = 1'bx;
         "ant_tlast": force bench.dut.ant_tlast = 1'bx;
         "ring_out_valid": force bench.dut.ring_out_valid = 1'bx;
+        "ring_out_data": force bench.dut.ring_out_data = 'x;
         default: $fatal(1, "four_state_top: cannot force %s", forced_output);
       endcase
       repeat (2)
@@ -72,10 +143,12 @@ module four_state_top;
       release bench.dut.ant_tvalid;
       release bench.dut.ant_tlast;
       release bench.dut.ring_out_valid;
+      release bench.dut.ring_out_data;
     end
 
   final begin
     $display("FOUR_STATE samples %0d unknown %0d", samples, unknown);
+    $display("FOUR_STATE status reads %0d, %0d in the first ring_clk cycle after a reset", status_reads, first_cycle_reads);
     if (unknown > 0)
       $display("FOUR_STATE first unknown: %s", first_unknown);
   end
