@@ -36,17 +36,17 @@ judge() {
 }
 
 bench_files() {
-  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))'
+  python3 -c 'import json, os; print("\n".join(json.load(open(os.environ.get("DESIGN_JSON", "design.json")))["bench"]["files"]))'
   echo tb/prc_gate_monitor.sv
 }
 
 # every bench run on the RTL
 {
-  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'
+  python3 -c 'import json, os; print("\n".join(json.load(open(os.environ.get("DESIGN_JSON", "design.json")))["files"]))'
   bench_files
 } > "$work/rtl.f"
 tests/run_bench.sh -o "$work/rtl" -f "$work/rtl.f" > "$work/rtl.log" 2>&1 || true
-mapfile -t rtl_runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+mapfile -t rtl_runs < <(python3 -c 'import json, os; print("\n".join(json.load(open(os.environ.get("DESIGN_JSON", "design.json")))["bench"]["plusargs"]))')
 for entry in "${rtl_runs[@]}"; do
   name=$(sed 's/^+//; s/ +/,/g' <<< "$entry")
   judge rtl "$name" "$work/rtl/${name//[^A-Za-z0-9_.=,-]/_}.log"
@@ -54,7 +54,7 @@ done
 
 # the synthesized netlist of the current sources and the final netlist, where the layout has
 # resized the gates
-if ! make -s --no-print-directory BUILD="$build" synth-netlist > "$work/synth.log" 2>&1; then
+if ! make -s --no-print-directory BUILD="$build" DESIGN_JSON="${DESIGN_JSON:-design.json}" synth-netlist > "$work/synth.log" 2>&1; then
   tail -n 20 "$work/synth.log"
   echo "$check: synthesis failed"
   finish 1

@@ -34,7 +34,8 @@ fi
 grep '^FIGURE ' "$work/figures.log" > "$work/figures.txt"
 
 # latency from every bench run that measures it
-python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > "$work/rtl.f"
+python3 -c 'import json, os; print("\n".join(json.load(open(os.environ.get("DESIGN_JSON", "design.json")))["files"]))' > "$work/rtl.f"
+bench=$(python3 -c 'import json, os; print(json.load(open(os.environ.get("DESIGN_JSON", "design.json")))["bench"]["files"][0])')
 read -ra sim <<< "$(flow_variable SIM)"
 runs=$(grep -l '^latency' tests/cases/*/events.txt | xargs -n 1 dirname | xargs -n 1 basename)
 if [ -z "$runs" ]; then
@@ -44,7 +45,7 @@ fi
 for run in $runs; do
   log=$work/latency_$run.log
   "${sim[@]}" --threads "$(flow_variable THREADS)" --top prc_tb -f "$work/rtl.f" tests/models/*.v \
-    tb/prc_tb.sv "+case=$run" > "$log" 2>&1 || true
+    "$bench" "+case=$run" > "$log" 2>&1 || true
   cycles=$(sed -n 's/^FIGURE latency_cycles //p' "$log" | head -n 1)
   if ! grep -q '^BENCH PASS' "$log" || [ -z "$cycles" ]; then
     echo "$check: the run $run gave no latency, see $log"

@@ -23,7 +23,8 @@ need_file "$netlist"
 need_file "$build/final.odb"
 need_file "$build/final.spef"
 
-python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > "$work/rtl.f"
+python3 -c 'import json, os; print("\n".join(json.load(open(os.environ.get("DESIGN_JSON", "design.json")))["files"]))' > "$work/rtl.f"
+bench=$(python3 -c 'import json, os; print(json.load(open(os.environ.get("DESIGN_JSON", "design.json")))["bench"]["files"][0])')
 python3 tests/gatesim/cell_models.py --kit "$(flow_variable PLATFORM_DIR)/verilog/stdcell" \
   --out "$work/cells.v" "$netlist"
 read -ra sim <<< "$(flow_variable SIM)"
@@ -37,7 +38,7 @@ figure() {
 declare -A start_ns end_ns
 for workload in idle partial sustained; do
   log=$work/${workload}_rtl.log
-  "${sim[@]}" --threads "$threads" --top prc_tb -f "$work/rtl.f" tests/models/*.v tb/prc_tb.sv \
+  "${sim[@]}" --threads "$threads" --top prc_tb -f "$work/rtl.f" tests/models/*.v "$bench" \
     "+case=$workload" > "$log" 2>&1 || true
   if ! grep -q '^BENCH PASS' "$log"; then
     tail -n 5 "$log"
@@ -57,7 +58,7 @@ for workload in idle partial sustained; do
   stop_ns=$(python3 -c "print(${end_ns[$workload]} + 0.001)")
   "${sim[@]}" -nospecify --threads 1 --top power_top \
     "$work/cells.v" "$netlist" tests/models/fakeram_256x128.v tests/models/fakeram_256x64.v \
-    tb/prc_tb.sv tests/power/power_top.sv "+case=$workload" "+stop_ns=$stop_ns" \
+    "$bench" tests/power/power_top.sv "+case=$workload" "+stop_ns=$stop_ns" \
     --activity "$work/$workload.saif" --activity-from "$start_ps" --activity-scope power_top.bench.dut \
     > "$work/${workload}_netlist.log" 2>&1 &
   pids+=($!)

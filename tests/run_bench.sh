@@ -23,10 +23,11 @@ timescale=1ns/1ps
 sources=()
 options=()
 plusargs=()
-if [ -f design.json ]; then
+design_json=${DESIGN_JSON:-design.json}
+if [ -f "$design_json" ]; then
   read_design() {
     python3 -c 'import json, sys
-design = json.load(open("design.json"))
+design = json.load(open(sys.argv[2]))
 bench = design.get("bench") or {}
 key = sys.argv[1]
 if key == "top":
@@ -52,7 +53,7 @@ elif key == "options":
 elif key == "plusargs":
     for entry in bench.get("plusargs") or []:
         print(entry)
-' "$1"
+' "$1" "$design_json"
   }
   bench_top=$(read_design top)
   period_ns=$(read_design period)
