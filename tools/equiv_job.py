@@ -30,7 +30,7 @@ def netlist_without_physical_cells(text):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--hints", required=True)
+    parser.add_argument("--hints", required=True, action="append")
     parser.add_argument("--folder", required=True)
     parser.add_argument("--budget", type=int, default=3600)
     parser.add_argument("--threads", type=int, default=4)
@@ -46,7 +46,13 @@ def main():
     with open(os.path.join(inputs, "net.v"), "w") as target:
         target.write(netlist)
 
-    shutil.copytree(os.path.realpath(args.hints), os.path.join(inputs, "hints"), dirs_exist_ok=True)
+    # a layout changed by an ECO keeps the structure of the synthesis before the change, so the
+    # hints of both synthesis runs guide the search
+    hint_folders = []
+    for index, hints in enumerate(args.hints):
+        name = "hints" if index == 0 else "hints%d" % index
+        shutil.copytree(os.path.realpath(hints), os.path.join(inputs, name), dirs_exist_ok=True)
+        hint_folders.append("'in/%s'" % name)
 
     # An x, an undriven net or a case pragma of the RTL leaves the value free, so the job must
     # let any value of the netlist pass there.
@@ -74,7 +80,7 @@ def main():
         "clock: ['clk', 'ring_clk']",
         "control_rule: off",
         "constants: {scan_en: 0}",
-        "hints: ['in/hints']",
+        "hints: [%s]" % ", ".join(hint_folders),
         "budget_wall_s: %d" % args.budget,
         "threads: %d" % args.threads,
         "report_json: report.json",

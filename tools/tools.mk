@@ -47,6 +47,7 @@ EQUIV = eqcheck
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_DIR ?= $(BUILD)/equiv
 EQUIV_BUDGET_S ?= 3600
+EQUIV_HINTS ?= $(BUILD)/synth_hints
 
 .PHONY: equiv
 equiv: $(EQUIV_NETLIST) $(SYNTH_FILES)
@@ -54,6 +55,6 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_FILES)
 	mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH) ref --top prc --threads $(THREADS) $(addprefix --lib ,$(CELL_LIBS) $(SRAM_LIBS)) \
 	  --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
-	python3 tools/equiv_job.py --netlist $(EQUIV_NETLIST) --hints $(BUILD)/synth_hints \
+	python3 tools/equiv_job.py --netlist $(EQUIV_NETLIST) $(addprefix --hints ,$(EQUIV_HINTS)) \
 	  --folder $(EQUIV_DIR) --budget $(EQUIV_BUDGET_S) --threads $(THREADS) $(CELL_LIBS) $(SRAM_LIBS)
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml
