@@ -717,8 +717,9 @@ leaves the hold register and the ring copies as they are. Cycles below are
 ``ring_clk`` cycles, and cycle 1 is the first in which the logic behind the
 reset is out of reset. For a compute reset, cycle 1 is the first
 ``ring_clk`` cycle that begins after the compute domain has left reset. A
-read falls in cycle ``k`` when its packet is at ``ring_in_*`` in that cycle,
-and its answer leaves in cycle ``k + 1``.
+read falls in cycle ``k`` when the block takes its packet on the rising edge
+that ends cycle ``k``, and its answer leaves in cycle ``k + 1``. The copies
+clear on the ``ring_clk`` edges that release the ring reset.
 
 .. list-table:: Status reads (0x010 to 0x014) after each reset
    :header-rows: 1
@@ -733,13 +734,16 @@ and its answer leaves in cycle ``k + 1``.
      - 0
      - 20
    * - compute reset alone
-     - the counts last copied before the reset
+     - the counts last captured before the reset
      - 20
    * - both resets, overlapping
      - 0 from cycle 1 after the ring reset
      - 20 after the later of the two resets
 
-The counts that arrive are captured after the reset has ended. After a
+After a compute reset alone, the counts last captured are those last copied,
+unless the reset cut a transfer short, which may still be copied and carries
+a capture that the ring had not yet seen. The counts that arrive are captured
+after the reset has ended. After a
 compute reset they are those of the events counted since, so 0 when there
 were none. After a ring reset alone they are the running counts, and no new
 counted event is needed. A status read never returns an undefined value
@@ -846,7 +850,7 @@ Shared resources
      - lost, ``ring_out_valid`` low
    * - ring
      - a packet during a compute reset alone
-     - served; status reads return the last counts copied, then zero once the reset has cleared them
+     - served; status reads return the counts last captured, then the cleared counts (0 plus the events counted since) by cycle 20
    * - status copy
      - a status read in the first ``ring_clk`` cycle after a ring reset
      - returns 0; the counts arrive by cycle 20
