@@ -1,6 +1,6 @@
 include tools/tools.mk
 
-export BUILD THREADS PLATFORM_DIR SDC_FUNC SDC_SHIFT SYNTH_NETLIST
+export BUILD THREADS PLATFORM_DIR SDC_FUNC SDC_SHIFT SYNTH_NETLIST DESIGN_JSON
 
 STAMP = flow/stamp.sh
 STAMPS = $(BUILD)/stamps
@@ -123,12 +123,13 @@ check-final: $(BUILD)/final.def
 check-resets:
 	$(LAYOUT) -log $(BUILD)/check_resets.log tests/check_resets.tcl
 
-# the whole sign-off, then the project's own checks of what it does not measure. the hand-off
-# comes first, because a fault of the sign-off damages its views, and its power reports run
-# the power ratio check
-signoff: handoff
+# the whole sign-off of release 1.1 and of the status ECO on its layout, each followed by the
+# project's own checks of what it does not measure. the hand-off comes first, because a fault of
+# the sign-off damages its views, and its power reports run the power ratio check
+signoff: handoff eco-handoff
 	signoff run signoff/prc.toml
 	$(MAKE) check-final
+	$(MAKE) check-resets CHECK_STAGE=final
 	tests/scan_shift.sh $(BUILD)
 	tests/four_state.sh $(BUILD)
 	tests/lane_gates.sh $(BUILD)
@@ -136,6 +137,8 @@ signoff: handoff
 	tests/run_lanes.sh
 	tests/run_carrier.sh
 	$(MAKE) abstract-check
+	signoff run signoff/prc_eco.toml
+	$(MAKE) eco-checks
 
 clean:
 	rm -rf $(BUILD)
@@ -143,7 +146,7 @@ clean:
 # continuous integration: the README's test command
 SIGNOFF_CI = build/signoff
 ci:
-	$(MAKE) -j 2 ci-function final
+	$(MAKE) -j 3 ci-function eco-ci-function final
 	signoff run signoff/prc.toml --early $(BUILD)/2_place.def --out $(SIGNOFF_CI)/ci_early
 	$(MAKE) check check-final
 	tests/check_route.sh $(BUILD)
@@ -151,6 +154,10 @@ ci:
 	tests/lane_gates.sh $(BUILD)
 	tests/run_carrier.sh
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final.v
+	$(MAKE) status-eco
+	tests/check_route.sh $(ECO_BUILD)
+	tests/four_state.sh -d $(ECO_DESIGN) -n $(ECO_BUILD)/final.v -o $(ECO_BUILD)/checks/four_state_final $(ECO_BUILD)
+	$(MAKE) eco-equiv
 
 # the sign-off groups that need only the sources, beside the layout in make ci
 .PHONY: ci-function

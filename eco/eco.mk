@@ -11,7 +11,7 @@ ECO_LAYOUT = BUILD=$(ECO_BUILD) ECO_START=$(BUILD) ECO_PATCH=$(ECO_BUILD)/eco_pa
 # the sub-makes below run the flow's own rules in the change's build folder
 ifneq ($(BUILD),$(ECO_BUILD))
 
-.PHONY: status-eco eco-src eco-synth eco-handoff eco-equiv
+.PHONY: status-eco eco-src eco-synth eco-handoff eco-equiv eco-checks eco-ci-function
 
 status-eco: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds
 
@@ -85,6 +85,26 @@ eco-handoff: status-eco
 # the routed netlist of the change against the patched RTL
 eco-equiv: $(ECO_BUILD)/final.def
 	$(MAKE) --no-print-directory equiv BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN) \
-	  EQUIV_NETLIST=$(ECO_BUILD)/final.v -o $(ECO_BUILD)/synth.v
+	  EQUIV_NETLIST=$(ECO_BUILD)/final.v EQUIV_HINTS="$(ECO_BUILD)/synth_hints $(BUILD)/synth_hints"
+
+# the project's own checks on the changed layout, with the patched sources
+eco-checks:
+	$(MAKE) --no-print-directory check-final BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/final.def
+	$(MAKE) --no-print-directory check-resets BUILD=$(ECO_BUILD) CHECK_STAGE=final
+	tests/scan_shift.sh $(ECO_BUILD)
+	tests/four_state.sh -d $(ECO_DESIGN) $(ECO_BUILD)
+	tests/four_state.sh -d $(ECO_DESIGN) -n $(ECO_BUILD)/final.v -o $(ECO_BUILD)/checks/four_state_final $(ECO_BUILD)
+	DESIGN_JSON=$(ECO_DESIGN) tests/lane_gates.sh $(ECO_BUILD)
+	DESIGN_JSON=$(ECO_DESIGN) tests/layout_figures.sh $(ECO_BUILD)
+	tests/abstract/check.sh $(ECO_BUILD)
+	sed '/^  OBS/,/^  END$$/d' $(BUILD)/handoff/prc.lef > $(ECO_BUILD)/checks/lef_release_1.1.txt
+	sed '/^  OBS/,/^  END$$/d' $(ECO_BUILD)/handoff/prc.lef > $(ECO_BUILD)/checks/lef_release_1.2.txt
+	cmp $(ECO_BUILD)/checks/lef_release_1.1.txt $(ECO_BUILD)/checks/lef_release_1.2.txt
+	@echo "abstract: size, pins and supply pins equal to release 1.1's; obstructions differ by $$(diff $(BUILD)/handoff/prc.lef $(ECO_BUILD)/handoff/prc.lef | grep -c '^[<>]') lines"
+
+# the sign-off groups of the change that need only its sources, beside release 1.1's in make ci
+eco-ci-function: $(ECO_DESIGN)
+	signoff run signoff/prc_eco.toml --only lock,design,bench --out $(SIGNOFF_CI)/ci_eco_function
 
 endif
+

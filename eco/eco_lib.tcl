@@ -384,3 +384,9 @@ proc legalize_new {keep} {
   }
   check_placement -verbose
 }
+
+# the marks go before the database is written, since global_connect skips marked supply nets
+proc release_protection {} {
+  unset_dont_touch [get_cells *]
+  unset_dont_touch [get_nets *]
+}

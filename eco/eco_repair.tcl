@@ -19,4 +19,5 @@ legalize_new $added
 estimate_parasitics -placement
 tee -append -file $report {report_worst_slack -max}
 tee -append -file $report {report_worst_slack -min}
+release_protection
 save_stage e2_repair

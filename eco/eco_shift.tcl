@@ -14,4 +14,5 @@ repair_timing -hold -hold_margin 3 -hold_missed_only
 legalize_new $added
 estimate_parasitics -placement
 tee -append -file $report {report_worst_slack -min}
+release_protection
 save_stage e2_shift
