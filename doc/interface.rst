@@ -713,13 +713,14 @@ Status reads after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A ring reset clears the ring copies. A compute reset clears the counters but
-leaves the hold register and the ring copies as they are. Cycles below are
-``ring_clk`` cycles, and cycle 1 is the first in which the logic behind the
-reset is out of reset. For a compute reset, cycle 1 is the first
-``ring_clk`` cycle that begins after the compute domain has left reset. A
-read falls in cycle ``k`` when the block takes its packet on the rising edge
-that ends cycle ``k``, and its answer leaves in cycle ``k + 1``. The copies
-clear on the ``ring_clk`` edges that release the ring reset.
+leaves the hold register and the ring copies as they are. The ring domain
+copies only a transfer that the compute domain has captured since its last
+reset. Cycles below are ``ring_clk`` cycles, and cycle 1 is the first in
+which the logic behind the reset is out of reset. For a compute reset, cycle
+1 is the first ``ring_clk`` cycle that begins after the compute domain has
+left reset. A read falls in cycle ``k`` when the block takes its packet on
+the rising edge that ends cycle ``k``, and its answer leaves in cycle
+``k + 1``. After back-to-back resets, cycles count from the last.
 
 .. list-table:: Status reads (0x010 to 0x014) after each reset
    :header-rows: 1
@@ -740,34 +741,43 @@ clear on the ``ring_clk`` edges that release the ring reset.
      - 0 from cycle 1 after the ring reset
      - 20 after the later of the two resets
 
-After a compute reset alone, the counts last captured are those last copied,
-unless the reset cut a transfer short, which may still be copied and carries
-a capture that the ring had not yet seen. The counts that arrive are captured
-after the reset has ended. After a
+The counts that arrive are captured after the reset has ended. After a
 compute reset they are those of the events counted since, so 0 when there
 were none. After a ring reset alone they are the running counts, and no new
-counted event is needed. A status read never returns an undefined value
-once the ring reset has been applied after power-up.
+counted event is needed. After a compute reset alone, the counts last
+captured are those last copied, unless the reset cut a transfer short, which
+may still be copied and carries a capture that the ring had not yet seen.
 
-The ring domain does not copy the first transfer that it sees after its own
-reset. That transfer may be the one that the compute domain sends first
-after its own reset, before it captures the counters, and after power-up its
-hold register has not yet captured anything. The compute domain captures only
-between transfers, after a whole handshake has followed its reset, and
-neither reset changes the hold register. A transfer cut short by a compute
-reset can therefore still be copied, but it copies a whole earlier capture.
+A status read never returns an undefined value once both resets have acted
+after power-up. At power-up each reset must be applied with its clock
+running, and both must be applied before either is released; they may be
+asserted and released in either order. The bound of 20 cycles holds at the
+functional clock frequencies, and ``scan_en`` must be low, as ``test_mode``
+must, in functional operation.
+
+The compute domain sets a captured flag at its first capture after a reset,
+and its reset clears the flag. Before that capture its first transfer
+carries a hold register that may still hold its power-up value. The flag
+crosses into ``ring_clk`` through a two-flop synchronizer, and the copy loads
+one ``ring_clk`` cycle after the ring side has seen the request, so that the
+flag, which rises with the request, has crossed as well. The hold register
+changes only at a capture, which follows the fall of the acknowledge, and
+neither reset changes it. A transfer cut short by a compute reset can
+therefore still be copied, but it copies a whole earlier capture, and a flag
+that the reset clears during a transfer decides only whether that whole
+capture is copied.
 
 The bound follows from the handshake. A level crosses a two-flop synchronizer
 in at most three edges of the receiving clock, and the compute domain answers
 each edge of the acknowledge within five ``clk`` cycles, well inside one
 ``ring_clk`` cycle. A transfer therefore takes at most eight ``ring_clk``
-cycles. After a ring reset the first request reaches the ring side by cycle
-5, the second eight cycles later, and the copy loads on the following edge,
-in cycle 14. After a compute reset alone the ring side may still hold the
-acknowledge of a request cut short, which falls by cycle 4. The transfer
-without a capture that the compute domain sends first then takes eight
-cycles and the captured one reaches the copy five cycles later, in cycle 17.
-Cycle 20 leaves three cycles of margin.
+cycles. After a ring reset alone the first request reaches the ring side by
+cycle 5 and the copy loads two edges later, in cycle 7. After a compute reset
+alone the ring side may still hold the acknowledge of a request cut short,
+which falls by cycle 4. The transfer without a capture that the compute
+domain sends first then takes eight cycles, and the captured one reaches the
+copy six cycles later, in cycle 18. After power-up the later reset dominates,
+and the copy loads by cycle 15. Cycle 20 leaves two cycles of margin.
 
 In release 1.1 the ring copies had no reset. A status read before the first
 counts after power-up returned an undefined value, and a read after a ring
@@ -859,7 +869,7 @@ Shared resources
      - the transfer is copied whole or not at all, and it carries the capture made before the reset
    * - status copy
      - a ring reset during a status transfer
-     - the copies are cleared, and that transfer is the first after the reset, so it is not copied
+     - the copies are cleared, and the transfer in flight is not copied
 
 Scan and test
 -------------
