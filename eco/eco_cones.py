@@ -366,8 +366,12 @@ def main():
     for name in added:
         master, pins = new.cells[name]
         clock_net = pins.get("CLK", "")
+        # registers on the same clock net, of the same block where there are such
+        scope = name.split(".")[0] + "."
         siblings = sorted(old.by_base[base_name(load)] for load, pin in new.loads[clock_net]
-                          if pin == "CLK" and base_name(load) in old.by_base)[:64]
+                          if pin == "CLK" and base_name(load) in old.by_base
+                          and old.cells[old.by_base[base_name(load)]][0].startswith("DFF"))
+        siblings = [sibling for sibling in siblings if sibling.startswith(scope)] or siblings[:64]
         lines.append(" ".join(["flop", tcl_word(name), master, tcl_word(" ".join(tcl_word(s) for s in siblings))]))
     for name in cells:
         master, pins = new.cells[name]

@@ -111,13 +111,16 @@ proc signal_copies {candidates} {
         set own [lrange $own 1 end]
       }
       lappend copies {*}$own
-    } else {
+    } elseif {[dict exists $::by_name [string map {\\ ""} $name]]} {
+      # the layout's repair may have removed a gate of the old netlist; another copy serves
       set net [[[find_old_inst $name] findITerm $pin] getNet]
-      if {$net eq "NULL"} {
-        error "eco: $name/$pin drives no net"
+      if {$net ne "NULL"} {
+        lappend copies {*}[buffered_copies $net]
       }
-      lappend copies {*}[buffered_copies $net]
     }
+  }
+  if {[llength $copies] == 0} {
+    error "eco: the database has none of the signals $candidates"
   }
   return $copies
 }
@@ -300,14 +303,29 @@ proc read_scan_chains {file} {
   return $chains
 }
 
-# a new flop goes into its clock's chain behind the nearest member that is neither the tail
-# nor a synchronizer's first stage, which its second stage must follow
+# a new flop goes into a chain of its clock, one of the shortest, behind the nearest member that
+# is neither the tail nor a synchronizer's first stage, which its second stage must follow
 proc insert_in_chain {chains flop sibling} {
+  set ring_chain ""
   dict for {chain members} $chains {
-    if {$sibling ni $members} {
+    if {$sibling in $members} {
+      set ring_chain [expr {$chain == 15}]
+    }
+  }
+  if {$ring_chain eq ""} {
+    error "eco: no chain holds [$sibling getName]"
+  }
+  set shortest ""
+  dict for {chain members} $chains {
+    if {($chain == 15) == $ring_chain && ($shortest eq "" || [llength $members] < $shortest)} {
+      set shortest [llength $members]
+    }
+  }
+  set best ""
+  dict for {chain members} $chains {
+    if {($chain == 15) != $ring_chain || [llength $members] != $shortest} {
       continue
     }
-    set best ""
     for {set index 0} {$index < [llength $members] - 1} {incr index} {
       set member [lindex $members $index]
       set next [lindex $members [expr {$index + 1}]]
@@ -316,19 +334,34 @@ proc insert_in_chain {chains flop sibling} {
       }
       set gap [distance [centre $member] [centre $flop]]
       if {$best eq "" || $gap < $best_gap} {
-        set best $index
+        set best [list $chain $index]
         set best_gap $gap
       }
     }
-    set next [lindex $members [expr {$best + 1}]]
-    set link [[$next findITerm SI] getNet]
-    [$flop findITerm SI] connect $link
-    [$next findITerm SI] disconnect
-    [$next findITerm SI] connect [[$flop findITerm QN] getNet]
-    puts "eco: [$flop getName] joins chain $chain behind [[lindex $members $best] getName]"
-    return [dict set chains $chain [linsert $members [expr {$best + 1}] $flop]]
   }
-  error "eco: no chain holds [$sibling getName]"
+  link_behind $chains {*}$best $flop
+}
+
+# the flop goes between the chain's member at this index and the one after it
+proc link_behind {chains chain index flop} {
+  set members [dict get $chains $chain]
+  set next [lindex $members [expr {$index + 1}]]
+  set link [[$next findITerm SI] getNet]
+  [$flop findITerm SI] connect $link
+  [$next findITerm SI] disconnect
+  [$next findITerm SI] connect [[$flop findITerm QN] getNet]
+  puts "eco: [$flop getName] joins chain $chain behind [[lindex $members $index] getName]"
+  dict set chains $chain [linsert $members [expr {$index + 1}] $flop]
+}
+
+proc chain_place {chains flop} {
+  dict for {chain members} $chains {
+    set index [lsearch -exact $members $flop]
+    if {$index >= 0} {
+      return [list $chain $index]
+    }
+  }
+  error "eco: [$flop getName] is on no chain"
 }
 
 proc write_change_list {file added removed} {

@@ -144,14 +144,35 @@ foreach root $roots {
 }
 
 # new registers: the clock leaf and scan enable of the nearest register of their clock, and a
-# place in that clock's chain
+# place in a chain of that clock. the second stage of a new synchronizer follows its first
 set chains [read_scan_chains $::env(ECO_START)/scan_chains.txt]
+set new_flops [lmap entry [dict values $flops] {lindex $entry 0}]
+set follower [dict create]
+set nearest [dict create]
 dict for {name entry} $flops {
   lassign $entry flop siblings
   set sibling [nearest_of [lmap name $siblings {find_old_inst $name}] $flop]
   [$flop findITerm CLK] connect [[$sibling findITerm CLK] getNet]
   [$flop findITerm SE] connect [[$sibling findITerm SE] getNet]
-  set chains [insert_in_chain $chains $flop $sibling]
+  dict set nearest $flop $sibling
+  foreach load [loads_ahead [[$flop findITerm QN] getNet]] {
+    lassign $load inst pin
+    if {$pin eq "D" && $inst in $new_flops
+        && [clock_root [$flop findITerm CLK]] eq [clock_root [$inst findITerm CLK]]} {
+      dict set follower $flop $inst
+    }
+  }
+}
+foreach flop $new_flops {
+  if {$flop in [dict values $follower]} {
+    continue
+  }
+  set chains [insert_in_chain $chains $flop [dict get $nearest $flop]]
+  while {[dict exists $follower $flop]} {
+    set second [dict get $follower $flop]
+    set chains [link_behind $chains {*}[chain_place $chains $flop] $second]
+    set flop $second
+  }
 }
 write_scan_chains $chains
 
