@@ -41,8 +41,8 @@ reason = "ring-side request and acknowledge levels of the configuration, fetch a
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.config_ack_q", "u_control.fetch_req_q", "u_control.status_req_q"]
-reason = "compute-side acknowledge and request levels of the same handshakes, each into a two-flop synchronizer on ring_clk"
+from = ["u_control.config_ack_q", "u_control.fetch_req_q", "u_control.status_req_q", "u_control.status_valid_q"]
+reason = "compute-side acknowledge and request levels of the same handshakes, and the status capture flag, each into a two-flop synchronizer on ring_clk"
 
 [[crossing]]
 scheme = "qualified"
@@ -52,7 +52,7 @@ reason = "the held configuration changes only while the handshake is idle, and t
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.status_hold_q"]
-reason = "the held status counts change only between transfers, and the ring-side copy loads them under a clock gate enabled by the synchronized request"
+reason = "the held status counts change only between transfers, and the ring-side copy loads them under a clock gate enabled by the synchronized request and capture flag"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -81,14 +81,14 @@ text = ["if (settle != '0) begin"]
 reason = "at eight lanes SETTLE is 1, so settle is loaded with zero and never counts down"
 
 # release 1.1's final layout, as its DEF: the sign-off's reader does not take the layout tool's
-# newer database schema. The exceptions are the cells of the change: the new register, which
-# joins the ring_clk tree, and the gates of the old cones that the sweep removes (eco_cells.txt
+# newer database schema. The exceptions are the cells of the change: the new registers, which
+# join the clock trees, and the gates of the old cones that the sweep removes (eco_cells.txt
 # of the change's build folder lists them). New gates add no start cell and need no entry.
 [frozen]
 start = "build/prc/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "u_control.status_seen_q*",
+  "u_control.status_copy_load_q*", "u_control.status_valid_q*", "u_control.u_status_valid_sync.*",
   "u_control._1061_", "u_control._1062_", "u_control._1063_", "u_control._1065_",
   "u_control._1066_", "u_control._1067_", "u_control._1069_", "u_control._1070_",
   "u_control._1071_", "u_control._1073_", "u_control._1074_", "u_control._1075_",
@@ -110,12 +110,12 @@ except = [
   "u_control._1446_", "u_control._1447_", "u_control._1470_", "u_control._1471_",
   "u_control._1473_", "u_control._1474_", "u_control._1475_", "u_control.u_status_copy_gate._02_"
 ]
-reason = "the status-read change: a register added on ring_clk, and the inverters that drove the status copy and its clock gate, which the new cones replace"
+reason = "the status-read change: registers added on ring_clk and clk, and the inverters that drove the status copy and its clock gate, which the new cones replace"
 
 # the change's own bounds, derived in runs/08-status-eco.rst before its sign-off: the cones hold
-# 83 cells (80 NOR2, an OAI21, an AOI21 and the register) and replace 81 inverters at most, the
-# repair may add up to 8 buffers, and 172 nets change their pins, with the router's rip-up of
-# their neighbours on top
+# 89 cells (81 NOR2, an OAI21, an OA21, two inverters and four registers) and replace 81
+# inverters at most, the repair may add up to 8 buffers, and 183 nets change their pins, with
+# the router's rip-up of their neighbours on top
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -126,7 +126,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 91
+max = 97
 
 [[goal]]
 figure = "cells_removed"
