@@ -30,7 +30,8 @@ def netlist_without_physical_cells(text):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--hints", required=True, action="append")
+    parser.add_argument("--hints", action="append", default=[])
+    parser.add_argument("--golden", help="a netlist in place of the RTL's reference")
     parser.add_argument("--folder", required=True)
     parser.add_argument("--budget", type=int, default=3600)
     parser.add_argument("--threads", type=int, default=4)
@@ -45,9 +46,14 @@ def main():
         netlist = netlist_without_physical_cells(netlist_without_scan_out(source.read()))
     with open(os.path.join(inputs, "net.v"), "w") as target:
         target.write(netlist)
+    golden = "in/ref.v"
+    if args.golden:
+        with open(args.golden) as source:
+            reference = netlist_without_physical_cells(netlist_without_scan_out(source.read()))
+        with open(os.path.join(inputs, "gold.v"), "w") as target:
+            target.write(reference)
+        golden = "in/gold.v"
 
-    # a layout changed by an ECO keeps the structure of the synthesis before the change, so the
-    # hints of both synthesis runs guide the search
     hint_folders = []
     for index, hints in enumerate(args.hints):
         name = "hints" if index == 0 else "hints%d" % index
@@ -64,12 +70,12 @@ def main():
                 kind = line.split()[0] if line.split() else ""
                 if kind in ("x", "undriven", "full_case", "parallel_case", "z"):
                     loose.add(kind)
-    golden_x = "dont_care" if loose else "free"
+    golden_x = "dont_care" if loose and not args.golden else "free"
 
     libs = ", ".join("'%s'" % os.path.realpath(lib) for lib in args.libs)
     job = [
         "input_paths:",
-        "  - ['in/ref.v', 'in/ref.v.boxes']",
+        "  - ['%s', 'in/ref.v.boxes']" % golden,
         "  - ['in/net.v', 'in/ref.v.boxes']",
         "verilog_design1_top: 'prc'",
         "verilog_design2_top: 'prc'",
@@ -80,7 +86,10 @@ def main():
         "clock: ['clk', 'ring_clk']",
         "control_rule: off",
         "constants: {scan_en: 0}",
-        "hints: [%s]" % ", ".join(hint_folders),
+    ]
+    if hint_folders:
+        job.append("hints: [%s]" % ", ".join(hint_folders))
+    job += [
         "budget_wall_s: %d" % args.budget,
         "threads: %d" % args.threads,
         "report_json: report.json",
@@ -88,7 +97,7 @@ def main():
     ]
     with open(os.path.join(folder, "job.yaml"), "w") as target:
         target.write("\n".join(job) + "\n")
-    if loose:
+    if loose and not args.golden:
         print("equiv_job: golden_x dont_care for the RTL's %s" % ", ".join(sorted(loose)))
 
 

@@ -58,3 +58,18 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_FILES)
 	python3 tools/equiv_job.py --netlist $(EQUIV_NETLIST) $(addprefix --hints ,$(EQUIV_HINTS)) \
 	  --folder $(EQUIV_DIR) --budget $(EQUIV_BUDGET_S) --threads $(THREADS) $(CELL_LIBS) $(SRAM_LIBS)
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml
+
+# equivalence of a netlist with another netlist, such as a routed netlist with the synthesized
+# one that it was changed to; the reference of the RTL gives the boxes of the macros
+EQUIV_GOLDEN ?= $(SYNTH_NETLIST)
+
+.PHONY: equiv-netlists
+equiv-netlists: $(EQUIV_NETLIST) $(EQUIV_GOLDEN) $(SYNTH_FILES)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH) ref --top prc --threads $(THREADS) $(addprefix --lib ,$(CELL_LIBS) $(SRAM_LIBS)) \
+	  --remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
+	python3 tools/equiv_job.py --netlist $(EQUIV_NETLIST) --golden $(EQUIV_GOLDEN) \
+	  --folder $(EQUIV_DIR) --budget $(EQUIV_BUDGET_S) --threads $(THREADS) $(CELL_LIBS) $(SRAM_LIBS)
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml
+
