@@ -147,6 +147,10 @@ clean:
 SIGNOFF_CI = build/signoff
 ci:
 	$(MAKE) -j 3 ci-function eco-ci-function final
+	$(MAKE) -j 2 ci-checks eco-ci
+
+.PHONY: ci-checks
+ci-checks:
 	signoff run signoff/prc.toml --early $(BUILD)/2_place.def --out $(SIGNOFF_CI)/ci_early
 	$(MAKE) check check-final
 	tests/check_route.sh $(BUILD)
@@ -154,10 +158,6 @@ ci:
 	tests/lane_gates.sh $(BUILD)
 	tests/run_carrier.sh
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/final.v
-	$(MAKE) status-eco
-	tests/check_route.sh $(ECO_BUILD)
-	tests/four_state.sh -d $(ECO_DESIGN) -n $(ECO_BUILD)/final.v -o $(ECO_BUILD)/checks/four_state_final $(ECO_BUILD)
-	$(MAKE) eco-equiv
 
 # the sign-off groups that need only the sources, beside the layout in make ci
 .PHONY: ci-function

@@ -11,7 +11,7 @@ ECO_LAYOUT = BUILD=$(ECO_BUILD) ECO_START=$(BUILD) ECO_PATCH=$(ECO_BUILD)/eco_pa
 # the sub-makes below run the flow's own rules in the change's build folder
 ifneq ($(BUILD),$(ECO_BUILD))
 
-.PHONY: status-eco eco-src eco-synth eco-handoff eco-equiv eco-checks eco-ci-function
+.PHONY: status-eco eco-src eco-synth eco-handoff eco-equiv eco-checks eco-ci-function eco-before eco-ci
 
 status-eco: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds
 
@@ -82,10 +82,16 @@ eco-handoff: status-eco
 	$(MAKE) --no-print-directory handoff BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN) \
 	  -o $(ECO_BUILD)/final.def -o $(ECO_BUILD)/final.gds
 
-# the routed netlist of the change against the patched RTL
+# the routed netlist of the change against the patched RTL, in two proofs: the synthesized
+# netlist against the RTL, then the routed netlist against the synthesized one. one proof of
+# the routed netlist against the RTL ended undecided after 15 minutes, since that netlist keeps
+# release 1.1's structure, which the hints of the new synthesis do not describe
 eco-equiv: $(ECO_BUILD)/final.def
 	$(MAKE) --no-print-directory equiv BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN) \
-	  EQUIV_NETLIST=$(ECO_BUILD)/final.v EQUIV_HINTS="$(ECO_BUILD)/synth_hints $(BUILD)/synth_hints"
+	  EQUIV_NETLIST=$(ECO_BUILD)/synth.v EQUIV_DIR=$(ECO_BUILD)/equiv_synth -o $(ECO_BUILD)/synth.v
+	$(MAKE) --no-print-directory equiv-netlists BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN) \
+	  EQUIV_GOLDEN=$(ECO_BUILD)/synth.v EQUIV_NETLIST=$(ECO_BUILD)/final.v \
+	  EQUIV_DIR=$(ECO_BUILD)/equiv_final -o $(ECO_BUILD)/synth.v
 
 # the project's own checks on the changed layout, with the patched sources
 eco-checks:
@@ -105,6 +111,27 @@ eco-checks:
 # the sign-off groups of the change that need only its sources, beside release 1.1's in make ci
 eco-ci-function: $(ECO_DESIGN)
 	signoff run signoff/prc_eco.toml --only lock,design,bench --out $(SIGNOFF_CI)/ci_eco_function
+
+# the change through its detailed routing in make ci, beside release 1.1's checks
+eco-ci: status-eco
+	tests/check_route.sh $(ECO_BUILD)
+	tests/four_state.sh -d $(ECO_DESIGN) -n $(ECO_BUILD)/final.v -o $(ECO_BUILD)/checks/four_state_final $(ECO_BUILD)
+	$(MAKE) eco-equiv
+
+# the change's tests on release 1.1: the patched bench and four-state runs on the unpatched RTL
+# and on release 1.1's routed netlist must fail
+ECO_BEFORE = $(ECO_BUILD)/before
+eco-before: $(ECO_DESIGN) $(BUILD)/final.def
+	mkdir -p $(ECO_BEFORE)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  design["files"] = json.load(open("design.json"))["files"]; \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_DESIGN) $(ECO_BEFORE)/design.json
+	! DESIGN_JSON=$(ECO_BEFORE)/design.json tests/run_bench.sh -o $(ECO_BEFORE)/bench \
+	  > $(ECO_BEFORE)/bench.log 2>&1
+	grep -h 'BENCH FAIL' $(ECO_BEFORE)/bench/*.log | sort -u | head -n 5
+	! tests/four_state.sh -d $(ECO_BEFORE)/design.json -n $(BUILD)/final.v \
+	  -o $(ECO_BEFORE)/four_state $(BUILD) > $(ECO_BEFORE)/four_state.log 2>&1
+	grep '^FAIL' $(ECO_BEFORE)/four_state.log
 
 endif
 
