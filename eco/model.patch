@@ -1,8 +1,6 @@
-diff --git a/model/prc_model.py b/model/prc_model.py
-index 2b02415..b24aa49 100644
 --- a/model/prc_model.py
 +++ b/model/prc_model.py
-@@ -430,7 +430,7 @@ EVENT_CYCLES = {
+@@ -430,7 +430,7 @@
      "apply": 3000, "ant_ready": 1, "layer_rate": 1, "layer_hold": 1,
      "layer_release": 1, "window_start": 1, "window_end": 1,
      "expect_cycles_per_re": 0, "check_first_cycle_layer": 0,
@@ -11,7 +9,7 @@ index 2b02415..b24aa49 100644
  }
  UNBOUNDED = 1 << 40
  
-@@ -439,6 +439,13 @@ UNBOUNDED = 1 << 40
+@@ -439,6 +439,13 @@
  # search runs or waits. Contention on the record writes only makes it later.
  SEARCH_CHECK_CYCLES = 1452
  
@@ -25,7 +23,7 @@ index 2b02415..b24aa49 100644
  
  class TimingError(Exception):
      """The outcome of the event order depends on timing the model does not fix."""
-@@ -585,6 +592,9 @@ class Block:
+@@ -585,6 +592,9 @@
          self.base_high = 0
          self.layer_position = 0
          self.counter_time = -UNBOUNDED
@@ -35,7 +33,7 @@ index 2b02415..b24aa49 100644
          self.ant_ready = 100
          self.layer_rate = 100
          self.layer_held = False
-@@ -1056,7 +1066,9 @@ class Block:
+@@ -1056,7 +1066,9 @@
          elif address == ADDRESS_APPLY:
              self._apply()
  
@@ -46,7 +44,7 @@ index 2b02415..b24aa49 100644
          if address == ADDRESS_ID:
              return REGISTER_ID
          if address == ADDRESS_N_PRB:
-@@ -1066,11 +1078,32 @@ class Block:
+@@ -1066,11 +1078,32 @@
          if address == ADDRESS_SOURCE:
              return self.registers.source
          if address in COUNTER_ADDRESSES:
@@ -82,7 +80,7 @@ index 2b02415..b24aa49 100644
              raise TimingError("counter read too soon after a counted event")
          if name == "late_allocations" and (self.late_uncertain or self.possible_stops - self.stops):
              raise TimingError("late allocations depend on timing here")
-@@ -1090,6 +1123,18 @@ class Block:
+@@ -1090,6 +1123,18 @@
              return 0
          return slot.re_layer_position[(count - slot.first_beat - 1) // 2]
  
@@ -101,7 +99,7 @@ index 2b02415..b24aa49 100644
      def _reset_compute(self):
          high = self._high()
          if self._pending() and high + 64 >= self._materialized_end():
-@@ -1104,7 +1149,6 @@ class Block:
+@@ -1104,7 +1149,6 @@
          self.base_high += min(high, self._materialized_end()) + RESET_SLACK_BEATS
          self.lines.append(("M",))
          self._reset_compute_state()
@@ -109,7 +107,7 @@ index 2b02415..b24aa49 100644
  
      def _reset_ring(self):
          self.registers = Config()
-@@ -1117,6 +1161,8 @@ class Block:
+@@ -1117,6 +1161,8 @@
          ring_read."""
          kind = event[0]
          resolved = event
@@ -118,7 +116,7 @@ index 2b02415..b24aa49 100644
          if kind == "csi":
              self._advance(EVENT_CYCLES[kind])
              self._csi(event[1], event[2])
-@@ -1137,23 +1183,45 @@ class Block:
+@@ -1137,23 +1183,62 @@
              self._ring_write(event[1], event[2])
          elif kind == "ring_read":
              self._advance(EVENT_CYCLES[kind], 20)
@@ -149,6 +147,21 @@ index 2b02415..b24aa49 100644
              self._advance(12 * event[1] + 24, 11 * event[1])
 +            self.status_reset = self.now
 +            self.status_cycle = 1
++        elif kind == "reset_compute_at":
++            # asserted in ring_clk cycle event[1] after the last reset
++            least = max(0, self.status_reset + RING_CYCLE_LOW * (event[1] - 1) - self.now)
++            self._advance(max(RING_CYCLE_HIGH * (event[1] + 1), least), least)
++            self._status_reset(False)
++            self._reset_compute()
++            self._advance(event[2] + 4, event[2])
++            self.status_reset = self.now
++        elif kind == "reset_ring_pulse":
++            # released before the next ring_clk edge, then two edges of the synchronizer
++            self._status_reset(True)
++            self._reset_ring()
++            self._advance(3 * RING_CYCLE_HIGH, 2 * RING_CYCLE_LOW)
++            self.status_reset = self.now
++            self.status_cycle = 1
          elif kind == "reset_both":
 +            self._status_reset(True)
              self._reset_ring()
@@ -161,33 +174,37 @@ index 2b02415..b24aa49 100644
 +                raise ValueError("power_up must come first, or after scan_reset")
 +            if event[1] not in ("ring", "compute"):
 +                raise ValueError("power_up takes ring or compute, not %s" % event[1])
++            if len(event) > 2 and event[2] < 0:
++                raise ValueError("power_up takes a gap of 0 or more ring_clk cycles")
 +            self.status_cycle = 1 if event[1] == "compute" else None
          elif kind == "latency":
              self._advance(UNBOUNDED, 64)
          elif kind == "ant_ready":
-@@ -1198,12 +1266,13 @@ def run_block(events, layer_beats, lanes=8):
+@@ -1198,12 +1283,16 @@
  
      Events are tuples named as the testbench's commands, with integers:
      ("csi", tlast, data), ("idle", cycles), ("wait_beats", beats),
 -    ("ring_write", address, data), ("ring_read", address) whose value the
 -    model fills in, ("apply",), ("reset_compute", cycles),
+-    ("reset_ring", cycles), ("reset_both", ring_cycles), ("latency", cycles), ("ant_ready", percent),
 +    ("ring_write", address, data), ("ring_read", address) and
 +    ("ring_read_at", cycle, address) whose value the model fills in,
 +    ("apply",), ("reset_compute", cycles),
-     ("reset_ring", cycles), ("reset_both", ring_cycles), ("latency", cycles), ("ant_ready", percent),
++    ("reset_ring", cycles), ("reset_both", ring_cycles),
++    ("reset_compute_at", ring_cycle, cycles), ("reset_ring_pulse", ns),
++    ("latency", cycles), ("ant_ready", percent),
      ("layer_rate", percent), ("layer_hold",), ("layer_hold_at", beat),
 -    ("layer_release",), ("scan_reset", ring_cycles), which only the
 -    power-up sees, and ("end",). The configuration before the first allocation is given by
-+    ("layer_release",), ("scan_reset", ring_cycles) and ("power_up", first),
++    ("layer_release",), ("scan_reset", ring_cycles) and ("power_up", first)
++    or ("power_up", first, ring_cycles),
 +    which only the power-up sees, and ("end",). The configuration before the first allocation is given by
      ring writes and an apply, as on the ring."""
      block = Block(layer_beats, lanes)
      for event in events:
-diff --git a/model/test_prc_model.py b/model/test_prc_model.py
-index c8f8edb..8795dfc 100644
 --- a/model/test_prc_model.py
 +++ b/model/test_prc_model.py
-@@ -538,5 +538,97 @@ class BlockModel(unittest.TestCase):
+@@ -538,5 +538,110 @@
          self.assertEqual(block.ring_value(m.ADDRESS_N_PRB), 273)
  
  
@@ -274,6 +291,19 @@ index c8f8edb..8795dfc 100644
 +        with self.assertRaises(m.TimingError):
 +            self.read_at(run, 1)
 +        self.assertEqual(self.read_at(run, 20), 0)
++
++    def test_ring_reset_pulse(self):
++        run = self.dropped()
++        run.block.feed(("reset_ring_pulse", 3.0))
++        self.assertEqual(self.read_at(run, 1), 0)
++        self.assertEqual(self.read_at(run, 20), 1)
++
++    def test_second_compute_reset_at_power_up(self):
++        block = m.Block([])
++        block.feed(("power_up", "ring", 130))
++        block.feed(("reset_compute_at", 4, 48))
++        for cycle in (1, 2, 4, 8, 12, 20):
++            self.assertEqual(block.feed(("ring_read_at", cycle, 0x010))[3], 0)
 +
 +    def test_event_after_a_ring_reset(self):
 +        run = self.dropped()
