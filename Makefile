@@ -124,7 +124,8 @@ check-resets:
 	$(LAYOUT) -log $(BUILD)/check_resets.log tests/check_resets.tcl
 
 # the whole sign-off of release 1.1 and of the status ECO on its layout, each followed by the
-# project's own checks of what it does not measure. the hand-off comes first, because a fault of
+# project's own checks of what it does not measure. ECO_SIGNOFF_FLAGS=--record writes the ECO's
+# first figures into runs/signoff.csv, where its record check finds none yet. the hand-off comes first, because a fault of
 # the sign-off damages its views, and its power reports run the power ratio check
 signoff: handoff eco-handoff
 	signoff run signoff/prc.toml
@@ -137,7 +138,7 @@ signoff: handoff eco-handoff
 	tests/run_lanes.sh
 	tests/run_carrier.sh
 	$(MAKE) abstract-check
-	signoff run signoff/prc_eco.toml
+	signoff run signoff/prc_eco.toml $(ECO_SIGNOFF_FLAGS)
 	$(MAKE) eco-checks
 
 clean:

@@ -80,7 +80,7 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def
 # hand-off views of the changed layout, by the rules of release 1.1
 eco-handoff: status-eco
 	$(MAKE) --no-print-directory handoff BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN) \
-	  -o $(ECO_BUILD)/final.def -o $(ECO_BUILD)/final.gds
+	  -o $(ECO_BUILD)/stamps/final.sha
 
 # the routed netlist of the change against the patched RTL, in two proofs: the synthesized
 # netlist against the RTL, then the routed netlist against the synthesized one. one proof of

@@ -119,6 +119,7 @@ foreach root $roots {
 place_by_neighbours $new_insts $fixed $peers $sources
 
 # inputs of the new gates, each on the nearest copy of its signal
+set new_loads [dict create]
 foreach gate $gates {
   lassign $gate inst fields
   foreach field $fields {
@@ -126,8 +127,40 @@ foreach gate $gates {
     if {[llength $field] == 2 && [llength $reference] == 1} {
       continue
     }
-    [$inst findITerm $pin] connect [resolve $reference $inst]
+    set net [resolve $reference $inst]
+    if {[lindex $reference 0] eq "old"} {
+      dict lappend new_loads $net [$inst findITerm $pin]
+    } else {
+      [$inst findITerm $pin] connect $net
+    }
   }
+}
+
+# An old signal that gains many new loads reaches them through a buffer of its own. The ring
+# reset gains the whole status copy, and without the buffer the ring_out_valid arc of the
+# timing views, which runs through that net, rose by 94 ps at SS.
+set buffered 0
+dict for {net iterms} $new_loads {
+  if {[llength $iterms] < 8} {
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    continue
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] "eco_buffer_$buffered"]
+  set output [odb::dbNet_create $block "eco_buffer_net_$buffered"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $iterms {
+    $iterm connect $output
+  }
+  set points [lmap iterm $iterms {centre [$iterm getInst]}]
+  lassign [mean_of $points {0 0}] x y
+  $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] [expr {$y - [[$buffer getMaster] getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  lappend new_insts $buffer
+  puts "eco: [$net getName] reaches [llength $iterms] new loads through [$buffer getName]"
+  incr buffered
 }
 
 # the changed pins move to the new cones; what then drives nothing is swept

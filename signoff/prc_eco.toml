@@ -114,8 +114,9 @@ reason = "the status-read change: registers added on ring_clk and clk, and the i
 
 # the change's own bounds, derived in runs/08-status-eco.rst before its sign-off: the cones hold
 # 89 cells (81 NOR2, an OAI21, an OA21, two inverters and four registers) and replace 81
-# inverters at most, the repair may add up to 8 buffers, and 183 nets change their pins, with
-# the router's rip-up of their neighbours on top
+# inverters at most, the ring reset reaches the new loads through two buffers of the change,
+# the repair may add up to 6 more, and 184 nets change their pins, with the router's rip-up of
+# their neighbours on top
 [[goal]]
 figure = "cells_moved"
 max = 0
