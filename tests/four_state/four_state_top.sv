@@ -51,6 +51,10 @@ module four_state_top;
       end
     end
 
+  // a ring reset pulse can fall between two rising edges
+  always @(negedge bench.ring_rst_n)
+    ring_release = 0;
+
   always @(posedge bench.ring_clk) begin
     longint ended_cycle;
     bit running;
