@@ -312,11 +312,20 @@ or on a model, that expects the other outcome.
        alone could return the last count, zero until a new copy, or zero
        until the next event.
      - low
-     - The ring copies are not cleared by a ring reset, so the read returns
-       the last count copied. They have no reset at all, so a read before
-       the first copy after power-up is undefined.
-     - ``ring_reset``: ``CSI_DROPS`` read first after each ring reset. It
-       fails when 0 is expected
+     - Release 1.1: the ring copies are not cleared by a ring reset, so the
+       read returns the last count copied. They have no reset at all, so a
+       read before the first copy after power-up is undefined. Release 1.2
+       (the status ECO): a ring reset clears the copies, and only transfers
+       captured since the last compute reset are copied, so a read returns
+       0 until the counts arrive, by cycle 20 (Interface and behaviour,
+       section Status reads after a reset).
+     - ``ring_reset`` and ``compute_reset`` of release 1.2: the five
+       counters read 0 at power-up in both release orders, ``CSI_DROPS``
+       read in cycles 1 and 20 after each ring reset and each compute
+       reset alone. On release 1.1 the ``ring_reset`` run fails at the
+       first read after a ring reset, and the four-state check finds
+       ``ring_out_data`` unknown at the first status read after power-up
+       (``make eco-before``)
    * - C12
      - A beam search queued just before an allocation's last beat: the
        combiner pass could use the new record or the previous one.
@@ -415,3 +424,104 @@ Lane clock gates
      - ``tests/lane_gates.sh`` (``make ci``, ``make signoff``), which fails
        every run on the mutant at the second rising edge after the power-up
        reset ends; patch ``tests/faults/lane_gate_open.patch``
+
+Status ECO review
+-----------------
+
+The logic of the status ECO (release 1.2) was reviewed by working cases of
+reset order and timing through the interface document and the RTL patch
+alone, with a cycle model of both handshake sides. The first patch skipped
+the first transfer after a ring reset instead of sending a captured flag;
+S1 and S2 are the failures that this review found in it, and the flag is
+their fix. The other rows answer the document's gaps, and S4 is a weakness
+of release 1.1's handshake that the ECO leaves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - finding
+     - severity
+     - answer
+     - covered by
+   * - S1
+     - A second compute reset after power-up, before the compute domain's
+       first capture: the ring side had already skipped the first transfer
+       after its reset, so it copied the next uncaptured one, and reads
+       returned the power-up value of the hold register for several
+       cycles.
+     - high
+     - The compute domain sets a captured flag at its first capture after
+       each reset and the ring copies only flagged transfers, so no
+       transfer before the first capture since power-up is copied.
+     - ``ring_reset`` of release 1.2 (``reset_compute_at 4 48`` after the
+       power-up with the ring first): the five counters read 0 in cycles
+       1, 2, 4, 8, 12 and 20 after the second release. On the first patch
+       the four-state check finds ``ring_out_data`` unknown in cycle 8
+   * - S2
+     - Power-up with the ring released before the compute reset acts (the
+       compute reset applied later, or its clock not yet running): the
+       unreset compute logic could use up the ring's skip.
+     - high
+     - The captured flag replaces the skip. Unreset compute logic can still
+       send anything, so the interface document now requires both resets
+       to be applied with their clocks running before either is released.
+     - rule (Interface and behaviour, section Status reads after a reset);
+       power-up cases of ``ring_reset`` and ``compute_reset``
+   * - S3
+     - After a compute reset alone a read can return a capture that the
+       reset cut short in transfer, newer than the counts last copied, so
+       "the counts last copied" was wrong.
+     - medium
+     - The document names the counts last captured, and the cleared counts
+       (0 plus the events counted since) by cycle 20.
+     - ``compute_reset``: the counts settle before each reset, and cycle
+       20 reads the cleared counts
+   * - S4
+     - A compute reset shorter than the request's way through the ring's
+       synchronizer can leave three transitions circulating, so that the
+       handshake runs about three times faster and the hold register
+       changes about 13 ns before a copy edge. The copy still takes whole
+       values, since each capture follows a ring edge through the
+       acknowledge synchronizer.
+     - medium
+     - Left as in release 1.1, whose handshake it is, and listed as a
+       weakness. The ECO's copy loads one ``ring_clk`` cycle later than
+       before, which adds a cycle to that margin. Holding the first
+       request after a compute reset until the acknowledge has been low
+       for some 50 ``clk`` cycles would remove it, in the compute domain.
+     - no case: the bench cannot place ``rst_n`` pulses of a few ns against
+       the handshake
+   * - S5
+     - The bound's derivation rested on unstated conditions: the compute
+       domain answers within one ``ring_clk`` cycle (``clk`` above about
+       625 MHz), cycles count from the last of back-to-back resets.
+     - low
+     - Both are stated, with the worst cases 7, 18 and 15 cycles for a
+       ring reset, a compute reset and power-up.
+     - the cycle-20 reads of ``ring_reset`` and ``compute_reset``
+   * - S6
+     - A ring reset shorter than one ``ring_clk`` period, and ring resets in
+       each phase of the handshake.
+     - low
+     - No failure: the copies clear on the edges that release the reset.
+     - ``ring_reset`` of release 1.2 (``reset_ring_pulse 3``): ``CSI_DROPS``
+       reads 0 in cycle 1 and 1 in cycle 20
+   * - S7
+     - Power-up with the ring released long before or long after the
+       compute domain.
+     - low
+     - No failure: reads are 0 from cycle 1 and the counts arrive by cycle
+       15 after the later release.
+     - ``compute_reset`` (``power_up compute 130``) and ``idle``
+       (``power_up ring 130``) of release 1.2: the counters read 0 in every
+       cycle from 1 to 20 after the later release, over 1 us after the
+       other
+   * - S8
+     - Scan: with ``scan_en`` high the copy's clock gate opens every cycle,
+       and the document required only ``test_mode`` low.
+     - low
+     - The document requires ``scan_en`` low in functional operation too.
+     - rule (Interface and behaviour, section Status reads after a reset)
+
