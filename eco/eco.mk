@@ -114,7 +114,7 @@ eco-ci-function: $(ECO_DESIGN)
 
 # the change through its detailed routing in make ci, beside release 1.1's checks
 eco-ci: status-eco
-	tests/check_route.sh $(ECO_BUILD)
+	tests/check_route.sh $(ECO_BUILD) $(ECO_BUILD)/e3_route_drc.rpt
 	tests/four_state.sh -d $(ECO_DESIGN) -n $(ECO_BUILD)/final.v -o $(ECO_BUILD)/checks/four_state_final $(ECO_BUILD)
 	$(MAKE) eco-equiv
 

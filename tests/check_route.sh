@@ -1,5 +1,6 @@
 #!/bin/bash
 # routed layout: router DRC, unrouted nets and slack, unless signoff/pending lists the miss
+# usage: tests/check_route.sh [BUILD_DIR] [ROUTER_REPORT]    (default build/prc, its 4_route_drc.rpt)
 set -euo pipefail
 
 check=check_route
@@ -8,7 +9,7 @@ cd "$root"
 build=${1:-build/prc}
 pending=signoff/pending
 report=$build/final.rpt
-drc=$build/4_route_drc.rpt
+drc=${2:-$build/4_route_drc.rpt}
 failed=0
 
 listed() {
