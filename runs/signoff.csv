@@ -17,3 +17,21 @@ prc,setup_slack_ns,0.021227
 prc,synth_cells,72004
 prc,timed_endpoints,73834
 prc,wire_length_um,502099
+prc-eco,bench_cycles,56643
+prc-eco,bench_cycles_per_re,8
+prc-eco,bench_latency_cycles,19
+prc-eco,bench_window_end_ns,36696.4
+prc-eco,bench_window_start_ns,4081.71
+prc-eco,cell_area_um2,13173.2
+prc-eco,core_area_um2,33213.5
+prc-eco,die_area_um2,34820.3
+prc-eco,excepted_endpoints,504
+prc-eco,exceptions,15
+prc-eco,hold_slack_ns,0.001313
+prc-eco,max_delays_ns,8.848
+prc-eco,period_ns,0.709
+prc-eco,power_mw,107.934
+prc-eco,setup_slack_ns,0.020112
+prc-eco,synth_cells,71760
+prc-eco,timed_endpoints,73850
+prc-eco,wire_length_um,502373
