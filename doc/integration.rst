@@ -10,6 +10,32 @@ two instances, one per carrier, and each needs its own
 release 1.1 (see ``runs/``), and from ``make abstract-check`` on its
 hand-off.
 
+Release 1.2
+-----------
+
+Release 1.2 changes what a status read returns after a reset (Interface
+and behaviour, section Status reads after a reset) by an ECO on release
+1.1's routed layout, and ``make eco-handoff`` gathers its views in
+``build/prc_eco/handoff/``. For the top:
+
+* Status reads (0x010 to 0x014) return 0 from the first ``ring_clk`` cycle
+  after a ring reset until the counts arrive, by cycle 20, and never an
+  undefined value once both resets have acted after power-up. Both resets
+  must be applied with their clocks running before either is released.
+* The LEF keeps the outline, the signal pins and the supply pins of release
+  1.1 (``make eco-checks`` compares the LEF without its obstructions). Only
+  obstruction shapes differ where the ECO's wires run, in 373 lines of the
+  diff.
+* Of the 900 arcs of each timing view, the clock-to-output arc of
+  ``ring_out_valid``, which passes the ring reset, rose from 630.7 to 646.6
+  ps at SS and from 331.3 to 339.3 ps at FF, and the minimum period of
+  ``ring_clk`` from 515.5 to 540.6 ps at SS and from 285.0 to 297.8 ps at
+  FF. No other arc moved by more than 2.0 ps (``ring_out_data[6]``, 2.0 ps
+  earlier at SS). The port budgets of the ring are 3.6 ns.
+* The four new registers sit on existing leaves of the two trees. The mean
+  clock arrival of the registers moved by 0.2 ps at most (``ring_clk`` at
+  SS, 170.9 to 171.1 ps), and the supplies and pins are release 1.1's.
+
 Abstract and supplies
 ---------------------
 

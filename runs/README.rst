@@ -5,7 +5,9 @@ Each row is one run of the flow on the full block. The worst setup slack
 and TNS are at SS and the hold slack at FF, from sign-off where a run was
 signed off and from the flow's final report otherwise. Area is the placed
 standard-cell area from the flow's final report. A run that decided
-something has a record beside this file. The attempts 7A to 7I were judged
+something has a record beside this file. Runs 8A to 8G are the attempts of
+the status ECO on run 7's layout, judged by the ECO's stages and the flow's
+final report of the changed layout; 8D is sign-off's. The attempts 7A to 7I were judged
 by their hold buffers and slack (the flow's final report, except 7G and 7H,
 whose slack is sign-off's); the overflow, DRC and area of 7A to 7G
 were not kept, since their build folders were not kept, and 7C and 7K
@@ -235,3 +237,83 @@ stopped after the clock tree.
      - 0
      - 13,316
      - ``07-hold-recovery.rst``
+   * - 8A
+     - release 1.1 layout, first status patch, first cone copy (trial)
+     - ECO netlist stage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - not kept
+     - ``08-status-eco.rst``
+   * - 8B
+     - 8A with the new gates on the ring reset (trial)
+     - ECO repair
+     - -3,018.6 (mixed constraints)
+     - -
+     - -
+     - -
+     - -
+     - not kept
+     - ``08-status-eco.rst``
+   * - 8C
+     - 8B with repair on extracted wires (trial)
+     - ECO repair, refused by the extractor
+     - -
+     - -
+     - -
+     - -
+     - -
+     - not kept
+     - ``08-status-eco.rst``
+   * - 8D
+     - first status patch, commit 81f7f50
+     - sign-off, FAIL (bench on the old cases, grid: fill supplies unconnected, record)
+     - +20.0
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 13,172
+     - ``08-status-eco.rst``
+   * - 8E
+     - 8D, equivalence of the routed netlist with the RTL in one proof
+     - equivalence, undecided (three tries)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``08-status-eco.rst``
+   * - 8F
+     - second status patch (captured flag), commit ebb896b
+     - ECO final
+     - +22.2 (flow)
+     - 0
+     - +2.4 (flow)
+     - 0
+     - 0
+     - not kept
+     - ``08-status-eco.rst``
+   * - 8G
+     - 8F with two buffers on the ring reset, commit 720b664
+     - ECO final
+     - +22.2 (flow)
+     - 0
+     - +2.4 (flow)
+     - 0
+     - 0
+     - not kept
+     - ``08-status-eco.rst``
+   * - 8
+     - status ECO on run 7 (8G), clean checkout of 5584218
+     - sign-off, PASS; release 1.2
+     - +20.1
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 13,173
+     - ``08-status-eco.rst``
