@@ -228,7 +228,9 @@ copy of the LEF with ``ring_out_valid`` moved by one M5 track (48 nm).
 Release 1.1 also ran the bench at 4 and 6 lanes and the 273-PRB slot. The
 ECO's record figures were compared with release 1.1's in the table below
 before they were committed. ``make ci`` (``.ci/run`` with an empty HOME)
-passed on commit 4ceb91a in 28 minutes 53 seconds, beside this sign-off.
+passed on commit 4ceb91a in 28 minutes 53 seconds, beside this sign-off,
+and on commit 343e502, which adds only this record and the README, in 18
+minutes 44 seconds alone.
 The figures were then committed (commit 76005a1), and ``signoff run
 signoff/prc_eco.toml --release`` on the same layout ended::
 
