@@ -1,6 +1,3 @@
-# Procedures and findings shared by the scan stitch after the first placement and the
-# clock-aware stitch after the clock tree: each scan flop's clock domain, and the synchronizer
-# first stages that must be followed in their chain by their second stage.
 set db [ord::get_db]
 set block [ord::get_db_block]
 
@@ -21,7 +18,7 @@ proc driver_of {net} {
   return ""
 }
 
-# clock port behind buffers, inverters and clock gates
+# clock port of a clock pin
 proc clock_root {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -46,7 +43,7 @@ proc clock_root {iterm} {
   return ""
 }
 
-# the flop whose QN reaches this net through buffers and inverters only
+# flop behind a net
 proc flop_behind {net} {
   for {set depth 0} {$depth < 8} {incr depth} {
     set driver [driver_of $net]
@@ -66,7 +63,7 @@ proc flop_behind {net} {
   return ""
 }
 
-# pins that this net reaches through buffers and inverters, as instance and pin name
+# loads beyond buffers
 proc loads_ahead {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -88,7 +85,7 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# units of one flop, or a synchronizer pair, with their places
+# placed flops and synchronizer pairs
 proc units_of {flops} {
   set units {}
   foreach inst $flops {
@@ -107,7 +104,7 @@ proc units_of {flops} {
 proc find_scan_domains {} {
   global block domains follower followers domain_of
   array unset domain_of
-  # every chain shifts on rising edges, so a falling-edge flop would need a lockup latch
+  # chains shift on rising edges, and a falling-edge flop would need a lockup latch
   set domains [dict create clk {} ring_clk {}]
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -125,15 +122,14 @@ proc find_scan_domains {} {
     set domain_of($inst) $root
   }
 
-  # a synchronizer's first stage takes a foreign flop's output and feeds one flop only. it is
-  # followed in its chain by that second stage, so that its output reaches no other flop
+  # synchronizer first stages
   set follower [dict create]
   foreach inst [concat {*}[dict values $domains]] {
     set source [flop_behind [[$inst findITerm D] getNet]]
     if {$source eq "" || $domain_of($source) eq $domain_of($inst)} {
       continue
     }
-    # scan inputs don't count: once stitched, the second stage's SI hangs on the same net
+    # skip SI loads, since a stitched chain puts the second stage's SI on this net
     set loads {}
     foreach load [loads_ahead [[$inst findITerm QN] getNet]] {
       if {[lindex $load 1] ne "SI"} {
@@ -157,7 +153,7 @@ proc output_net {inst} {
   return $net
 }
 
-# the chains, each a list of flops from scan_in to scan_out, as the shift check reads them
+# chain list for the shift check
 proc write_scan_chains {chains} {
   set written [open $::env(BUILD)/scan_chains.txt w]
   dict for {chain flops} $chains {

@@ -1,29 +1,9 @@
-# Clock-aware scan order, sourced by cts.tcl once the tree stands and before any repair.
-#
-# The stitch after the first placement orders each chain by position, before the tree exists,
-# so most neighbours in a chain sit on different clock leaves. Run 5's hold paths at FF showed
-# what that costs: a link between flops on one leaf keeps about 19 ps of hold slack without any
-# delay, because the whole clock path is common and the clock-to-QN (32 ps) exceeds the SI hold
-# time (5 ps) and the 8 ps uncertainty, while a link between leaves kept only 9 ps on average
-# and 1,490 of them missed, since the uncommon part of the two clock paths carries skew and the
-# 5% derates (runs/07-hold-recovery.rst). Here every chain is stitched again, leaf by leaf:
-# - the flops of each domain are taken in groups by the net that clocks them (their leaf),
-# - the groups are sorted by their centre from west to east and cut into stripes of equal flop
-#   count, 15 on clk and one on ring_clk, so a stripe splits at most one group at each cut,
-# - each stripe is a serpentine of groups, down the west half and up the east half, so both
-#   chain ends stay near the scan pins on the north edge, and the stripes take the scan pin
-#   pairs from west to east as before,
-# - inside a group the flops follow one another by nearest neighbour from the previous flop.
-# A synchronizer pair stays one unit, clocked as its first stage, so its first stage is always
-# followed by its second and never ends a chain. Chains keep their scan_in net (behind the port
-# buffer) and the pin that feeds scan_out.
 source [file dirname [info script]]/scan_lib.tcl
 find_scan_domains
 
 set compute_chains 15
 
-# the net behind each scan_in port that the chain's first SI pin sits on, and the input pin
-# behind each scan_out port that takes the chain's last QN
+# net of the first SI pin
 proc chain_head {chain} {
   set net [[$::block findBTerm "scan_in\[$chain\]"] getNet]
   foreach load [loads_ahead $net] {
@@ -35,10 +15,7 @@ proc chain_head {chain} {
   error "scan restitch: no scan input behind scan_in\[$chain\]"
 }
 
-# Walking back from scan_out, only through buffers and inverters whose output feeds nothing
-# else: the repair may have left the last flop's QN behind a buffer that also drives functional
-# loads, and that buffer must stay with the flop it serves. The pin returned is the input of the
-# last buffer that serves the scan output alone.
+# loads on a net
 proc sink_count {net} {
   set count [llength [$net getBTerms]]
   foreach iterm [$net getITerms] {
@@ -49,6 +26,8 @@ proc sink_count {net} {
   return $count
 }
 
+# walk back from scan_out only through buffers that feed nothing else. a repair buffer
+# behind the last QN can also drive logic and must stay with its flop
 proc chain_tail {chain} {
   set net [[$::block findBTerm "scan_out\[$chain\]"] getNet]
   set pin ""
@@ -74,12 +53,12 @@ proc chain_tail {chain} {
   return $pin
 }
 
-# the net on a unit's first clock pin is its leaf
+# leaf of a unit
 proc leaf_of {unit} {
   [[[lindex $unit 2 0] findITerm CLK] getNet] getName
 }
 
-# groups of units by leaf, each with its centre, sorted from west to east
+# leaf groups west to east
 proc leaf_groups {units} {
   set members [dict create]
   foreach unit $units {
@@ -99,7 +78,7 @@ proc leaf_groups {units} {
   lsort -real -index 0 $groups
 }
 
-# units in nearest-neighbour order from a point
+# nearest-neighbour order
 proc nearest_order {units x y} {
   set order {}
   while {[llength $units]} {
@@ -122,8 +101,7 @@ proc nearest_order {units x y} {
   return $order
 }
 
-# groups of one stripe down the west half and up the east half, flops within each group by
-# nearest neighbour, starting at the stripe's north end
+# serpentine through one stripe
 proc serpentine_groups {groups top} {
   set groups [lsort -real -index 0 $groups]
   set count 0
@@ -158,7 +136,7 @@ proc serpentine_groups {groups top} {
   return $flops
 }
 
-# stripes of equal flop count from west to east, cut inside a group where the count falls
+# stripes of equal flop count
 proc stripes_of {groups chains total} {
   set stripes {}
   set stripe {}
@@ -189,7 +167,7 @@ proc stripes_of {groups chains total} {
 
 set top [[$block getCoreArea] yMax]
 
-# scan pin pairs from west to east, as the first stitch gave them
+# scan pin pairs west to east
 set pin_order {}
 for {set chain 0} {$chain < $compute_chains} {incr chain} {
   set x 0
@@ -200,6 +178,7 @@ for {set chain 0} {$chain < $compute_chains} {incr chain} {
   lappend pin_order [list $chain $x]
 }
 
+# chains by stripe
 set compute_groups [leaf_groups [units_of [dict get $domains clk]]]
 set stripes [stripes_of $compute_groups $compute_chains [llength [dict get $domains clk]]]
 set chains [dict create]
@@ -209,7 +188,7 @@ foreach pins [lsort -integer -index 1 $pin_order] stripe $stripes {
 set ring_groups [leaf_groups [units_of [dict get $domains ring_clk]]]
 dict set chains $compute_chains [serpentine_groups $ring_groups $top]
 
-# the count of links between flops of different leaves before and after
+# links between leaves
 proc cross_leaf_links {chains} {
   set cross 0
   dict for {chain flops} $chains {
@@ -225,8 +204,7 @@ proc cross_leaf_links {chains} {
   return $cross
 }
 
-# the chains of the first stitch, traced from their scan_in nets, for the count of links between
-# leaves
+# chains of the first stitch
 proc trace_chain {chain} {
   set flops {}
   set net [chain_head $chain]
@@ -250,7 +228,7 @@ dict for {chain flops} $chains {
   dict set first $chain [trace_chain $chain]
 }
 
-# the ends of every chain before any SI pin moves
+# chain ends, found before any SI pin moves
 set heads [dict create]
 set tails [dict create]
 dict for {chain flops} $chains {
@@ -258,6 +236,7 @@ dict for {chain flops} $chains {
   dict set tails $chain [chain_tail $chain]
 }
 
+# relink every chain
 dict for {chain flops} $chains {
   set previous [dict get $heads $chain]
   foreach inst $flops {
@@ -272,7 +251,7 @@ dict for {chain flops} $chains {
   puts "scan restitch: chain $chain, [llength $flops] flops"
 }
 
-# buffers and inverters left without a load once the links moved
+# buffers left without a load
 set removed 0
 set again 1
 while {$again} {

@@ -1,14 +1,4 @@
-# Threshold recovery on the routed design, sourced by eco.tcl after its repair.
-#
-# Before detailed routing the setup repair sizes all cells together, and most of its threshold
-# swaps land on paths that already met. Run 5 did not show this, because its hold repair took
-# thousands of SLVT cells back to LVT for delay; with the hold buffers gone, the SLVT share rose
-# from 6.6% to 9.3% (runs/07-hold-recovery.rst). Here every SLVT cell off the clock network whose
-# paths keep enough setup slack at SS goes back to its LVT twin, which has the same footprint and
-# pins, so no wire moves. Cells are taken one at a time from the most slack down, and a cell
-# goes to LVT only if the worst setup slack at its outputs, read again after the swap and after
-# every earlier swap, stays at KEEP or more, above the worst slack of the design. LVT is
-# slower, so hold only gains.
+# SLVT cells back to LVT
 proc recover_vt {keep} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -37,6 +27,7 @@ proc recover_vt {keep} {
     }
     lappend candidates [list $inst $master $twin $slack]
   }
+  # one cell at a time from the most slack down, because swaps in batches broke long paths
   set candidates [lsort -real -decreasing -index 3 $candidates]
   set swapped 0
   foreach entry $candidates {
@@ -55,7 +46,7 @@ proc recover_vt {keep} {
     $swapped [llength $candidates] [sta::worst_slack -max] $floor]
 }
 
-# the worst setup slack at a cell's outputs, in ps
+# worst setup slack at the outputs, ps
 proc output_slack {inst} {
   set slack 1e9
   foreach iterm [$inst getITerms] {
