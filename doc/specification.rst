@@ -395,6 +395,395 @@ arrival. The SRAM clock pins hang on the register tree.
 An interface's budget holds in both directions, so ``layer_tready`` leaves
 with 285 ps to spare and ``ant_tready`` arrives 355 ps after the clock.
 
+The 1.5 GHz grade
+-----------------
+
+Release 2.0 is a faster grade of the block, with ``clk`` at 666 ps
+(1.5 GHz) at SS, 0.63 V, 100 C, and the RTL, outline and pins of release
+1.2. The port budgets keep their values in ps. The setup and hold
+uncertainty (25 and 8 ps), the derates (5%, and 10% on the typical view of
+the SRAMs), the SLVT limit of 25% of cells and the power ratios at TT (15%
+and 45% of sustained) stay as above, and the port registers must sit within
+5% of the new period (33.3 ps) of the mean arrival. Neither the uncertainty
+nor the derates shrink with the period, and a single-cycle path or a port
+path of ``clk`` therefore loses the whole 43 ps.
+
+The grade is budgeted from the routed layouts of the earlier releases,
+before any run at 666 ps. The figures below are read at SS with the flow's
+extraction, in run 8 (release 1.2) unless another run is named, and a slack
+at 666 ps is the slack of run 8 less 43 ps. Sign-off reads the worst path
+of run 8 at +20.1 ps (into ``ant_tuser[2]``), 0.4 ps above the flow's
+extraction.
+
+Path classes
+~~~~~~~~~~~~
+
+In run 8, 1,083 ends of ``clk`` have less than 43 ps of setup slack at SS
+and would miss at 666 ps, 47 of them below 25 ps and 1,036 from 25 to
+43 ps. The table gives the worst path of each class. Cells are counted from
+the start to the end, without the launching register and with the input
+buffer of a port.
+
+.. list-table:: Worst setup paths by class, run 8 at SS
+   :header-rows: 1
+
+   * - class
+     - start
+     - end
+     - cells
+     - slack at 709 ps
+     - slack at 666 ps
+   * - lane multiply
+     - ``sample_operand[25]``, lane 2
+     - ``product_iq_high[23]``
+     - 19
+     - +22.2
+     - -20.8
+   * - lane accumulate
+     - ``acc_first``, lane 3
+     - ``g_acc[0].g_used.value_i[35]``
+     - 17
+     - +25.2
+     - -17.8
+   * - weight word into the lanes
+     - ``u_weight_loader.weight_word[9]``
+     - ``g_weight_layer[2].g_weight_port[1].g_used.value[9]``, lane 0
+     - 3
+     - +364.6
+     - +321.6
+   * - lane gate enables, reset
+     - ``u_reset_sync.release_stage[1]``
+     - ``u_lane_gate`` enable, lane 5
+     - 6
+     - +82.4
+     - +39.4
+   * - lane gate enables, start
+     - ``u_precoder.track[1]``
+     - ``u_lane_gate`` enable, lane 5
+     - 4
+     - +99.8
+     - +56.8
+   * - combiner pair sums
+     - ``term1[1][0]``
+     - ``pair2[0][34]``
+     - 16
+     - +26.7
+     - -16.3
+   * - combiner four-term sum
+     - ``pair2[0][0]``
+     - ``sum3[35]``
+     - 16
+     - +26.5
+     - -16.5
+   * - SRAM read
+     - layer buffer bank 2, ``rd_out[124]``
+     - ``u_layer_buffer.read_data[124]``
+     - 2
+     - +263.3
+     - +220.3
+   * - SRAM inputs
+     - ``u_layer_buffer.input_data[1]``
+     - layer buffer bank 2, ``wd_in[1]``
+     - 4
+     - +136.4
+     - +93.4
+   * - ends left at the recovery margin
+     - 1,036 ends
+     -
+     -
+     - +25 to +43
+     - -18 to 0
+   * - ready into the output registers
+     - ``ant_tready``
+     - ``ant_tuser[1]``
+     - 9
+     - +19.7
+     - -23.3
+   * - ready into the output gate
+     - ``ant_tready``
+     - ``u_out_gate`` enable
+     - 6
+     - +28.5
+     - -14.5
+   * - output registers to the ports
+     - ``out_valid``
+     - ``ant_tvalid``
+     - 4
+     - +47.3
+     - +4.3
+
+The SRAM read starts at the clock pin of the macro and includes its 240 ps
+(218 ps in the typical view, with the 10% derate). None of the fixes below
+changes the RTL or relaxes a target.
+
+.. list-table:: Fixes by class
+   :header-rows: 1
+
+   * - class
+     - fix
+     - reason
+   * - lane multiply and accumulate
+     - synthesis at 666 ps with a lower SLVT price, repair margins set for
+       666 ps
+     - The accumulate is a one-cycle 36-bit add with clear by the
+       architecture, and the stages must be built for the period. With
+       SLVT on all cells of the failing paths the lane products of run 8
+       reach only +43.1 ps, and sizing and structure must come from
+       synthesis as well.
+   * - weight word into the lanes
+     - none
+     - The word reaches the lane weight registers through three cells. The
+       selection of a weight into the operand register after them keeps
+       24.0 ps at 666 ps.
+   * - lane gate enables
+     - lane gates placed beside their registers
+     - A lane gate gets its clock 120 to 177 ps ahead of the registers of
+       its lane, and its enables lose that time. The class keeps 39.4 ps at
+       666 ps as it stands, and the move gives margin rather than closure.
+   * - combiner sums
+     - synthesis at 666 ps with a lower SLVT price
+     - The 36-bit and 37-bit adds each fill a stage, like the lane
+       accumulate. The phase lookup ahead of them keeps 24.2 ps at 666 ps.
+   * - SRAM read and inputs
+     - the SRAM clock rule kept, with its floor of 100 ps of input setup
+     - Reads keep 220.3 ps and inputs 93.4 ps at 666 ps. Layer buffer
+       bank 0, whose inputs kept 112.5 ps after its climb at the tree stage
+       of run 7, would stop one level lower at 666 ps, and its inputs would
+       take hold buffers again as in run 5.
+   * - ends left at the recovery margin
+     - the SLVT recovery keeps its 25 ps at 666 ps
+     - The recovery of run 7 took cells back to LVT down to 25 ps at
+       709 ps, which is the band that the grade takes away.
+   * - output stage
+     - a shorter ``ant_tready`` net and fan-out, and no useful skew
+     - Given in the next section.
+
+Output stage
+~~~~~~~~~~~~
+
+The output stage is one class with three ends, because one register both
+captures ``ant_tready`` and drives a port. In run 8 these registers
+(``ant_tuser``, ``ant_tlast``, ``out_valid``, ``out_zero`` and ``took``)
+stand at x = 74 to 79 um with the entry FIFO beside them, while the
+``ant_tready`` pin is at x = 212.0 um. The ready path crosses 137 um to
+reach them, and the output path crosses about as far back.
+
+``ant_tready`` enters through one input buffer (``BUFx12f``, SLVT). Its
+cone holds 105 logic cells, which drive 289 input pins and end at 14 pins
+(the D pins of 13 registers and the enable of ``u_out_gate``). After the
+buffer the signal passes an inverter and an ``AND2x6`` with two loads, and
+then spreads to 18 cells at the fifth level and 52 at the sixth. The ends
+lie 6 to 10 cells from the pin. On the worst path the first five cells take
+147.2 ps of the 234.7 ps from the pin to ``ant_tuser[1]``. SLVT holds 16 of
+the 105 cells (15%) and 6 of the 9 on the worst path.
+
+.. list-table:: Both sides of the tightest output registers, run 8 at SS (ps)
+   :header-rows: 1
+
+   * - register
+     - ready side
+     - port side
+     - both
+     - both at 666 ps
+   * - ``ant_tuser[8]``
+     - +21.3
+     - +61.0
+     - +82.3
+     - -3.7
+   * - ``ant_tuser[4]``
+     - +20.1
+     - +64.7
+     - +84.8
+     - -1.2
+   * - ``ant_tlast``
+     - +19.9
+     - +70.4
+     - +90.4
+     - +4.4
+   * - ``ant_tuser[1]``
+     - +19.7
+     - +79.9
+     - +99.6
+     - +13.6
+   * - ``out_valid``
+     - +55.2
+     - +47.3
+     - +102.6
+     - +16.6
+
+A clock offset on one of these registers only moves slack from one side to
+the other, and the grade takes 86 ps from the two sides together. No offset
+can close ``ant_tuser[8]`` or ``ant_tuser[4]``. These registers take no
+useful skew, and the paths themselves must shorten.
+
+``u_out_gate`` clocks the 256 ``ant_tdata`` registers. Its clock comes at
+about 187.5 ps, 97 ps ahead of their mean arrival of 284.5 ps, and its
+enable runs from the pin west to x = 128 um and back to the gate at
+x = 203 um. On the port side, ``out_valid`` reaches ``ant_tvalid`` through
+two ``BUFx3`` (101.5 ps), and ``layer_tready`` and ``csi_tready`` keep at
+least +85.0 ps (+42.0 ps at 666 ps). In the timing views of run 7 the
+clock-to-output arcs at SS reach 533.0 ps on ``ant_*`` and 535.6 ps on
+``layer_tready`` (Integration notes, section Timing views).
+
+A timing session of run 8 with the 89 LVT cells of the cone swapped to SLVT
+put the registers at +36.1 ps and the gate at +36.7 ps, still 6.9 and
+6.3 ps short at 666 ps. SLVT alone is not enough, and the length must go as
+well. The fixes are:
+
+* The registers that capture ``ant_tready`` or drive ``ant_*``,
+  ``layer_tready`` and ``csi_tready`` are placed toward their pins, which
+  shortens the ready path and the output path together.
+* SLVT on the ``ant_tready`` tree, worth 16.4 ps on the registers in run 8.
+* Clones of ``u_out_gate`` beside their registers, each on a leaf of the
+  tree, so that a clone gets its clock later and its enable gains the
+  difference.
+* The input buffer is sized with the tree, but little is counted on from
+  it, because it is already a ``BUFx12f`` in SLVT (19.4 ps).
+
+Ends left at the recovery margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SLVT recovery of run 7 took about 8,300 cells back to LVT wherever the
+slack at their outputs stayed at 25 ps or more. Run 8 has 1,036 ends from
+25 to 43 ps at SS, against 350 in run 6, before the recovery.
+
+.. list-table:: Ends of run 8 below 43 ps at SS, by unit
+   :header-rows: 1
+
+   * - unit
+     - 25 to 43 ps
+     - below 25 ps
+   * - lanes
+     - 697
+     - 33
+   * - beam search
+     - 209
+     - 4
+   * - output stage
+     - 64
+     - 10
+   * - combiner
+     - 33
+     - 0
+   * - allocation table
+     - 28
+     - 0
+   * - layer buffer
+     - 2
+     - 0
+   * - CSI intake
+     - 2
+     - 0
+   * - channel store
+     - 1
+     - 0
+   * - total
+     - 1,036
+     - 47
+
+In the lanes the band holds 563 multiply ends, 88 accumulator ends and 46
+product-sum ends. In a timing session of run 8 the LVT cells on the worst
+paths of these 1,083 ends were swapped to SLVT, and again for the ends that
+fell below 43 ps after each round. After 5,131 swaps (SLVT from 3.04% to
+9.67% of cells) all ends outside the output stage reached 43 ps or more,
+the lane products with 0.1 ps to spare, and only the five ready paths were
+left. These sessions swapped cells in the timer alone, on the sizes and
+parasitics of run 8, and hold at FF was not read after them.
+
+Cost of SLVT
+~~~~~~~~~~~~
+
+Weighted by the cell mix of run 8, an SLVT cell leaks 17.60 nW at TT
+against 1.736 nW for its LVT twin, 10.1 times as much (the TT views of the
+kit). Run 8 has 2,352 SLVT cells among 77,416 (3.04%), and the views give
+its cells 0.191 mW of leakage. At 25% SLVT in the same mix a cell leaks
+``0.75 * 1.736 + 0.25 * 17.60 = 5.70`` nW, and the cells together 0.441 mW,
+2.31 times as much as in run 8.
+
+At 666 ps the cycles of a workload take 666/709 of the time. The dynamic
+power of the power reports of run 8 (TT) therefore rises by
+``709 / 666 = 1.0646``, and their leakage is scaled by 2.31. SLVT is taken
+to switch with the same energy as LVT.
+
+.. list-table:: Standard-cell power at TT, run 8 and the grade at 25% SLVT (mW)
+   :header-rows: 1
+
+   * - workload
+     - run 8, dynamic and leakage
+     - 666 ps at 25% SLVT
+   * - idle
+     - ``3.288 + 0.165 = 3.454``
+     - ``3.288 * 1.0646 + 0.165 * 2.31 = 3.500 + 0.381 = 3.881``
+   * - partial
+     - ``11.931 + 0.167 = 12.097``
+     - ``11.931 * 1.0646 + 0.167 * 2.31 = 12.701 + 0.386 = 13.087``
+   * - sustained
+     - ``41.373 + 0.160 = 41.533``
+     - ``41.373 * 1.0646 + 0.160 * 2.31 = 44.044 + 0.369 = 44.414``
+
+Idle comes to 8.7% of sustained and partial to 29.5% (8.3% and 29.1% in
+run 8), against limits of 15% and 45%. With all cells SLVT the idle ratio
+would still be 10.3%. The share of SLVT is bounded by the limit of 25% of
+cells, not by the power ratios.
+
+Port registers
+~~~~~~~~~~~~~~
+
+Sign-off put the port registers within 19.6 ps of the mean arrival in run 5
+and run 6 and within 28.9 ps in run 7 (29.2 ps in run 8), at SS. Against
+the limit of 33.3 ps at 666 ps, 4.1 ps is left.
+
+In both layouts the registers farthest from the mean are the two ends of
+scan chain 8, hold registers of the coefficient store (``u_coef_store.held_q``)
+behind its pass gate. Their clock runs through ``clkbuf_leaf_0_clk``,
+``clkbuf_leaf_3_clk``, ``clkbuf_leaf_11_clk`` and ``clkbuf_leaf_22_clk``.
+In run 7 the SRAM clock buffers climbed the tree. Those of the coefficient
+and channel stores moved from ``clknet_leaf_22_clk`` to
+``clknet_leaf_11_clk``, and the two of the weight store moved to
+``clknet_leaf_3_clk`` and ``clknet_leaf_0_clk``, all three nets on the way
+to these registers. Each buffer stayed beside its macro, and the net that
+it joined gained its wire as well as its pin.
+
+.. list-table:: Clock nets above the hold registers of the coefficient store, SS
+   :header-rows: 1
+
+   * - net
+     - load in run 6 (fF)
+     - load in run 7 (fF)
+     - arrival at its driver, run 7 against run 6 (ps)
+   * - ``clknet_leaf_0_clk``
+     - 13.2
+     - 19.2
+     - +1.2
+   * - ``clknet_leaf_3_clk``
+     - 20.9
+     - 31.1
+     - +10.1
+   * - ``clknet_leaf_11_clk``
+     - 16.9
+     - 29.7
+     - +24.4
+   * - ``clknet_leaf_22_clk``
+     - 20.5
+     - 6.5
+     - +18.5
+
+Arrivals are taken midway between early and late, as sign-off takes them,
+and with the flow's extraction. ``clkbuf_leaf_22_clk`` lost the five SRAM
+buffers and won back 6 ps of the delay above it. The hold registers came
+14.1 ps later (``held_q[18]``, 302.6 to 316.7 ps), while the mean of the
+17,434 ``clk`` registers moved 4.9 ps (283.6 to 288.6 ps), mostly from the
+4,166 registers below ``clkbuf_leaf_3_clk``, whose branches came 13 to 26 ps
+later on average. The chain ends thus moved from 19.4 to 28.2 ps off the
+mean in the flow's extraction.
+
+The hold repair and the new stitch did not cause the rise. Apart from the
+nine SRAM buffers no clock cell moved by more than 0.22 um between the two
+layouts, and chain 8 now begins and ends at other bits of the same hold
+registers (``held_q[26]`` and ``held_q[18]`` in place of ``held_q[11]`` and
+``held_q[21]``), on the same two leaves. The grade keeps the SRAM clock
+rule, and any further climb onto these three nets moves the same registers.
+
 Latency
 -------
 
