@@ -6,6 +6,13 @@ set platform $::env(PLATFORM_DIR)
 
 set_thread_count $threads
 
+# the design's settings, release 1.1's unless a grade's are named
+set settings_file settings/prc.tcl
+if {[info exists ::env(DESIGN_SETTINGS)]} {
+  set settings_file $::env(DESIGN_SETTINGS)
+}
+source $settings_file
+
 # libraries
 # LVT and SLVT cells at the slow corner, LVT first because the first file sets the units (ps,
 # fF). The SRAM views, which exist only at the typical corner, come last.
@@ -19,7 +26,7 @@ read_lef -library $platform/lef/fakeram_256x128.lef $platform/lef/fakeram_256x64
 
 # cells kept out
 # DFFHQx4 has no scan twin, so the scan swap in layout could not replace it.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7_75t_*}
+set_dont_use $synthesis_dont_use
 
 # sources
 set rtl_files {}
@@ -49,7 +56,7 @@ set_keep_hierarchy -all -across
 # cell as 30% larger than its LVT twin (4% by default) keeps it to the paths that need it: about
 # 5% of the cells, against 16% at the default. Paths between registers are also built 5% longer
 # than the SDC says, as room for what placement and the clock tree lose.
-set_layout_estimate -figures {leak_price 0.3 derate 0.05}
+set_layout_estimate -figures [list leak_price $synthesis_slvt_price derate $synthesis_derate]
 
 read_sdc -read_dir /opt/signoff $sdc
 

@@ -3,6 +3,7 @@ THREADS ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SDC_FUNC ?= constraints/prc_func.sdc
 SDC_SHIFT ?= constraints/prc_shift.sdc
+DESIGN_SETTINGS ?= settings/prc.tcl
 
 # libraries
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -18,7 +19,7 @@ SYNTH_FILES = $(BUILD)/rtl.f
 SYNTH_NETLIST = $(BUILD)/synth.v
 DESIGN_JSON ?= design.json
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
-SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(SDC_FUNC) $(DESIGN_SETTINGS) $(SYNTH_SCRIPT) tools/tools.mk
 SYNTH_RUN = PLATFORM_DIR=$(PLATFORM_DIR) CELL_LIBS="$(CELL_LIBS)" SRAM_LIBS="$(SRAM_LIBS)" \
             $(SYNTH) --run-record $(BUILD)/synth.run.json $(SYNTH_SCRIPT) \
             $(BUILD) $(SYNTH_FILES) $(SDC_FUNC) $(THREADS) > $(BUILD)/synth.log 2>&1
