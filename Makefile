@@ -1,15 +1,15 @@
 include tools/tools.mk
 
-export BUILD THREADS PLATFORM_DIR SDC_FUNC SDC_SHIFT SYNTH_NETLIST DESIGN_JSON
+export BUILD THREADS PLATFORM_DIR SDC_FUNC SDC_SHIFT SYNTH_NETLIST DESIGN_JSON DESIGN_SETTINGS
 
 STAMP = flow/stamp.sh
 STAMPS = $(BUILD)/stamps
 OPENROAD ?= openroad -no_init -no_splash -exit -threads $(THREADS)
 KLAYOUT ?= klayout
 
-SETUP = flow/setup.tcl flow/reports.tcl
+SETUP = flow/setup.tcl flow/reports.tcl $(DESIGN_SETTINGS)
 FLOORPLAN_SCRIPTS = $(SETUP) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS = $(SETUP) flow/place.tcl flow/scan_lib.tcl flow/scan_stitch.tcl flow/regions.tcl
+PLACE_SCRIPTS = $(SETUP) flow/place.tcl flow/port_registers.tcl flow/scan_lib.tcl flow/scan_stitch.tcl flow/regions.tcl
 CTS_SCRIPTS = $(SETUP) flow/cts.tcl flow/scan_lib.tcl flow/scan_restitch.tcl flow/shift_hold.tcl
 ROUTE_SCRIPTS = $(SETUP) flow/route.tcl
 ECO_SCRIPTS = $(SETUP) flow/eco.tcl flow/vt_recover.tcl
@@ -90,18 +90,24 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
 HANDOFF = $(BUILD)/handoff
 views: $(BUILD)/prc.lef $(BUILD)/prc_slow.lib $(BUILD)/prc_fast.lib
 
-$(BUILD)/prc_%.lib: $(BUILD)/final.def $(SDC_FUNC) flow/views.tcl flow/setup.tcl
+# the constraints as one file each, with the design's period filled in
+$(BUILD)/constraints_%.sdc: $(SDC_FUNC) $(SDC_SHIFT) $(DESIGN_SETTINGS) constraints/prc_func.sdc \
+                            constraints/prc_shift.sdc flow/flat_sdc.py
+	python3 flow/flat_sdc.py $(DESIGN_SETTINGS) $(if $(filter func,$*),$(SDC_FUNC),$(SDC_SHIFT)) $@
+
+$(BUILD)/prc_%.lib: $(BUILD)/final.def $(BUILD)/constraints_func.sdc flow/views.tcl flow/setup.tcl
 	VIEW_CORNER=$* $(LAYOUT) -log $(BUILD)/views_$*.log flow/views.tcl
 
 $(BUILD)/prc.lef: $(BUILD)/prc_slow.lib
 
-handoff: views $(BUILD)/final.gds
+handoff: views $(BUILD)/final.gds $(BUILD)/constraints_func.sdc $(BUILD)/constraints_shift.sdc
 	mkdir -p $(HANDOFF)
 	cp $(BUILD)/final.gds $(HANDOFF)/prc.gds
 	cp $(BUILD)/prc.lef $(BUILD)/prc_slow.lib $(BUILD)/prc_fast.lib $(HANDOFF)/
 	cp $(BUILD)/final.v $(HANDOFF)/prc.v
 	cp $(BUILD)/final.spef $(HANDOFF)/prc.spef
-	cp $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF)/
+	cp $(BUILD)/constraints_func.sdc $(HANDOFF)/prc_func.sdc
+	cp $(BUILD)/constraints_shift.sdc $(HANDOFF)/prc_shift.sdc
 	tests/power/reports.sh $(BUILD) $(HANDOFF)
 
 # the README's picture of the final layout
@@ -123,11 +129,11 @@ check-final: $(BUILD)/final.def
 check-resets:
 	$(LAYOUT) -log $(BUILD)/check_resets.log tests/check_resets.tcl
 
-# the whole sign-off of release 1.1 and of the status ECO on its layout, each followed by the
-# project's own checks of what it does not measure. ECO_SIGNOFF_FLAGS=--record writes the ECO's
-# first figures into runs/signoff.csv, where its record check finds none yet. the hand-off comes first, because a fault of
-# the sign-off damages its views, and its power reports run the power ratio check
-signoff: handoff eco-handoff
+# the whole sign-off of release 1.1, of the status ECO on its layout and of the 1.5 GHz grade,
+# each followed by the project's own checks of what it does not measure. The hand-off comes
+# first, because a fault of the sign-off damages its views, and its power reports run the power
+# ratio check. GRADE_SIGNOFF_FLAGS=--record writes the grade's first figures into runs/signoff.csv
+signoff: handoff eco-handoff grade-handoff release-sums
 	signoff run signoff/prc.toml
 	$(MAKE) check-final
 	$(MAKE) check-resets CHECK_STAGE=final
@@ -140,6 +146,8 @@ signoff: handoff eco-handoff
 	$(MAKE) abstract-check
 	signoff run signoff/prc_eco.toml $(ECO_SIGNOFF_FLAGS)
 	$(MAKE) eco-checks
+	signoff run signoff/prc_1500.toml $(GRADE_SIGNOFF_FLAGS)
+	$(MAKE) grade-checks
 
 clean:
 	rm -rf $(BUILD)
@@ -147,8 +155,9 @@ clean:
 # continuous integration: the README's test command
 SIGNOFF_CI = build/signoff
 ci:
-	$(MAKE) -j 3 ci-function eco-ci-function final
-	$(MAKE) -j 2 ci-checks eco-ci
+	$(MAKE) -j 5 ci-function eco-ci-function grade-ci-function final grade
+	$(MAKE) -j 3 ci-checks eco-ci grade-ci
+	$(MAKE) release-sums
 
 .PHONY: ci-checks
 ci-checks:
@@ -171,3 +180,10 @@ abstract-check:
 	tests/abstract/check.sh $(BUILD)
 
 include eco/eco.mk
+
+# the final DEFs of releases 1.1 and 1.2 as a clean checkout of their last commit builds them
+.PHONY: release-sums
+release-sums: final status-eco
+	sha256sum --check tests/release_sums.sha256
+
+include flow/grade.mk

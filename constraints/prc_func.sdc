@@ -1,5 +1,9 @@
 # clocks
-create_clock -name clk -period 709 [get_ports clk]
+# the compute clock's period is the design's setting, release 1.1's unless a grade's was read first
+if {![info exists ::period_ps]} {
+  source settings/prc.tcl
+}
+create_clock -name clk -period $::period_ps [get_ports clk]
 create_clock -name ring_clk -period 8000 [get_ports ring_clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -88,9 +92,9 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[15]}]
 # Each reset is asserted asynchronously and released through a two-flop synchronizer of its own
 # clock. The test_mode bypass is built from kept cells, so case analysis removes it here, and
 # each reset has one path, to the clear pins of its synchronizer. That path gets the time that a
-# timed input of its clock has left after its 285 ps port budget (709 - 285 ps for rst_n, 8000 - 285 ps
-# for ring_rst_n).
-set_max_delay -ignore_clock_latency 424 -from [get_ports rst_n] -to [all_registers -async_pins]
+# timed input of its clock has left after its 285 ps port budget (the period less 285 ps for rst_n,
+# 8000 - 285 ps for ring_rst_n).
+set_max_delay -ignore_clock_latency [expr {$::period_ps - 285}] -from [get_ports rst_n] -to [all_registers -async_pins]
 set_max_delay -ignore_clock_latency 7715 -from [get_ports ring_rst_n] -to [all_registers -async_pins]
 # an asynchronous assertion has no hold requirement
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
@@ -99,11 +103,11 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # Configuration moves from ring_clk to clk as a held copy that a synchronized request qualifies,
 # so only the spread of its bits matters. It is bounded to one clk period, well inside the time
 # of the two-flop synchronizer.
-set_max_delay -ignore_clock_latency 709 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $::period_ps -from [get_clocks ring_clk] -to [get_clocks clk]
 # the clocks are unrelated, so the held data needs no hold check
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Status counts and the acknowledge move from clk to ring_clk as held words that a synchronized
 # acknowledge qualifies, under the same one-period bound.
-set_max_delay -ignore_clock_latency 709 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency $::period_ps -from [get_clocks clk] -to [get_clocks ring_clk]
 # the clocks are unrelated, so the held data needs no hold check
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

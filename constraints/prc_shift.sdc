@@ -60,13 +60,16 @@ set_output_delay {*}$compute -max 3000 [get_ports $compute_outputs]
 set_output_delay {*}$compute -min 0 [get_ports $compute_outputs]
 
 # clock domain crossings
+if {![info exists ::period_ps]} {
+  source settings/prc.tcl
+}
 # No chain crosses between the clocks, and the functional crossings carry held data that a
 # synchronized request or acknowledge qualifies, as in functional mode. They keep the
 # one-clk-period bound of that mode.
-set_max_delay -ignore_clock_latency 709 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $::period_ps -from [get_clocks ring_clk] -to [get_clocks clk]
 # the clocks are unrelated, so the held data needs no hold check
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # the same bound from clk to ring_clk
-set_max_delay -ignore_clock_latency 709 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency $::period_ps -from [get_clocks clk] -to [get_clocks ring_clk]
 # the clocks are unrelated, so the held data needs no hold check
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

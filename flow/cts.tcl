@@ -218,8 +218,6 @@ repair_clock_nets
 # buffer therefore climbs the tree, one buffer level at a time, until its inputs meet hold at FF
 # without delay cells, as long as its inputs keep 100 ps of setup at SS and its read data keeps
 # the hold margin. A climb that breaks either bound is taken back.
-set sram_hold_margin 3
-set sram_setup_floor 100
 proc sram_slacks {sram} {
   set name [$sram getName]
   set inputs {}
@@ -247,7 +245,7 @@ foreach entry $sram_buffers {
   set input [$buffer findITerm A]
   lassign [sram_slacks $sram] hold setup read_hold
   set climbed 0
-  while {$hold < $sram_hold_margin} {
+  while {$hold < $sram_hold_margin_ps} {
     set branch [$input getNet]
     set parent [driver_inst $branch]
     if {$parent eq "" || ![regexp {^BUF} [[$parent getMaster] getName]]} {
@@ -257,7 +255,7 @@ foreach entry $sram_buffers {
     $input connect [[$parent findITerm A] getNet]
     estimate_parasitics -placement
     lassign [sram_slacks $sram] new_hold new_setup new_read_hold
-    if {$new_setup < $sram_setup_floor || $new_read_hold < $sram_hold_margin} {
+    if {$new_setup < $sram_setup_floor_ps || $new_read_hold < $sram_hold_margin_ps} {
       $input disconnect
       $input connect $branch
       estimate_parasitics -placement
@@ -272,7 +270,7 @@ foreach entry $sram_buffers {
 # Hold is repaired to 3 ps and no further (-hold_missed_only: ends that meet the margin get no
 # padding). In run 5, 99% of the scan links lost less than 3.8 ps and 95% less than 1.4 ps from
 # this stage to the final layout; what the routes take later is repaired on the routed stages.
-repair_timing -setup -hold -hold_margin 3 -hold_missed_only
+repair_timing -setup -hold -hold_margin $tree_hold_margin_ps -hold_missed_only
 detailed_placement
 check_placement -verbose
 

@@ -40,11 +40,11 @@ unset_case_analysis $test_ports
 repair_design -slew_margin 10
 set_case_analysis 0 $test_ports
 # the hold margin of the routed stages (route.tcl)
-repair_timing -setup -hold -hold_margin 2 -hold_missed_only
+repair_timing -setup -hold -hold_margin $route_hold_margin_ps -hold_missed_only
 
 # SLVT cells with setup slack to spare go back to LVT
 source [file dirname [info script]]/vt_recover.tcl
-recover_vt 25
+recover_vt $vt_recovery_keep_ps
 
 # cells that kept their size are locked while the new and resized ones are legalized
 set locked {}

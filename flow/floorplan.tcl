@@ -32,6 +32,10 @@ set macro_step 2.16
 set core_height [expr {sqrt(($cell_area + $macro_area) / $utilization / $aspect)}]
 set core_height [expr {round($core_height / $macro_step) * $macro_step}]
 set core_width [expr {round($aspect * $core_height / $site_width) * $site_width}]
+# a grade keeps the outline of the release that it replaces
+if {[llength $core_size]} {
+  lassign $core_size core_width core_height
+}
 set margin $macro_step
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

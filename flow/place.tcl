@@ -2,13 +2,19 @@ source [file dirname [info script]]/setup.tcl
 load_stage 1_floorplan
 set block [ord::get_db_block]
 
+# a grade's port registers beside their pins
+source [file dirname [info script]]/port_registers.tcl
+if {[llength $port_register_ports]} {
+  place_port_registers $port_register_ports
+}
+
 # first placement, for the scan stitch
-set density 0.62
-global_placement -density $density
+global_placement -density $placement_density
 source [file dirname [info script]]/scan_stitch.tcl
 
 # timing-driven placement of the stitched netlist
-global_placement -timing_driven -density $density
+global_placement -timing_driven -density $placement_density
+release_port_registers
 source [file dirname [info script]]/regions.tcl
 report_regions $build/2_place_regions.rpt
 report_density $build/2_place_density.rpt 10.0
@@ -27,7 +33,7 @@ detailed_placement
 # that early here, so that the port paths into gates (ant_tready, layer_tvalid, csi_tvalid) are
 # built short before the tree, when cells can still move.
 set gate_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == CLK"]
-set_clock_latency -100 $gate_clock_pins
+set_clock_latency -$gate_clock_lead_ps $gate_clock_pins
 repair_timing -setup
 unset_clock_latency $gate_clock_pins
 detailed_placement

@@ -16,7 +16,8 @@ estimate_parasitics -global_routing
 # (runs/07-hold-recovery.rst). Release 1.0 signed off at +23.3 ps.
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -setup_margin 20 -hold_margin 2 -hold_missed_only
+repair_timing -setup -hold -setup_margin $route_setup_margin_ps -hold_margin $route_hold_margin_ps \
+  -hold_missed_only
 detailed_placement
 global_route -end_incremental
 

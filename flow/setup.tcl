@@ -2,6 +2,13 @@ set platform $::env(PLATFORM_DIR)
 set build $::env(BUILD)
 set_thread_count $::env(THREADS)
 
+# the design's settings, release 1.1's unless a grade's are named
+set settings_file settings/prc.tcl
+if {[info exists ::env(DESIGN_SETTINGS)]} {
+  set settings_file $::env(DESIGN_SETTINGS)
+}
+source $settings_file
+
 # SS for setup and FF for hold, each with LVT and SLVT, as synthesis mixes them. the SRAMs have
 # one view only, so both corners read it
 set lib_dir $platform/lib/NLDM
@@ -35,13 +42,13 @@ set lef_files [list \
 
 # the platform bars the weak and fractional drives. the hold buffers (HB*xp67) are freed again,
 # because each one does the work of several plain buffers on a hold path
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
-unset_dont_use {HB*xp67_ASAP7*}
+set_dont_use $layout_dont_use
+unset_dont_use $layout_freed
 
 # The DC clock gates need 60 to 70 ps of enable setup at SS, against 35 to 45 ps for ICGx1 to
 # ICGx5. The output gate's enable comes from ant_tready, and the sizer's choice of ICGx8DC cost
 # that path 23 ps.
-set_dont_use {ICG*DC_ASAP7*}
+set_dont_use $clock_gates_kept_out
 
 proc load_stage {stage {sdc ""}} {
   if {$sdc eq ""} {

@@ -11,7 +11,7 @@ if {[dict size $corner_tags] != 1 || [lindex $corner_tags 0] ne $corner} {
 # otherwise count into every arc. Each corner writes its own copy, so that the two sessions
 # can run side by side.
 set sdc_file $build/views_$corner.sdc
-set source [open $::env(SDC_FUNC)]
+set source [open $build/constraints_func.sdc]
 set target [open $sdc_file w]
 foreach line [split [read $source] "\n"] {
   if {![string match "set_driving_cell*" [string trim $line]]} {

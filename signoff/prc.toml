@@ -131,7 +131,8 @@ build = "tests/faults/views_both_corners.sh"
 command = "make abstract-check"
 says = "FAIL fast view"
 needs = ["build/prc/final.odb", "build/prc/final.spef", "build/prc/final.v", "build/prc/final.def",
-         "build/prc/handoff/prc.lef", "build/prc/handoff/prc_slow.lib", "build/prc/handoff/prc_fast.lib"]
+         "build/prc/constraints_func.sdc", "build/prc/handoff/prc.lef", "build/prc/handoff/prc_slow.lib",
+         "build/prc/handoff/prc_fast.lib", "build/prc/handoff/prc_func.sdc"]
 
 [[fault]]
 name = "unrouted_net"

@@ -25,7 +25,7 @@ foreach pin [all_registers -async_pins] {
   dict set async_pins [get_full_name $pin] 1
 }
 
-foreach {port synchronizer bound} {rst_n u_reset_sync 424 ring_rst_n u_ring_reset_sync 7715} {
+foreach {port synchronizer bound} [list rst_n u_reset_sync [expr {$period_ps - 285}] ring_rst_n u_ring_reset_sync 7715] {
   set paths [find_timing_paths -from [get_ports $port] -unconstrained -path_delay max \
     -group_path_count 100000 -endpoint_path_count 1]
   set ends {}

@@ -25,6 +25,7 @@ need_file "$build/final.spef"
 
 python3 -c 'import json, os; print("\n".join(json.load(open(os.environ.get("DESIGN_JSON", "design.json")))["files"]))' > "$work/rtl.f"
 bench=$(python3 -c 'import json, os; print(json.load(open(os.environ.get("DESIGN_JSON", "design.json")))["bench"]["files"][0])')
+period=+period_ns=$(python3 -c 'import json, os; print(json.load(open(os.environ.get("DESIGN_JSON", "design.json")))["clocks"][0]["period_ns"])')
 python3 tests/gatesim/cell_models.py --kit "$(flow_variable PLATFORM_DIR)/verilog/stdcell" \
   --out "$work/cells.v" "$netlist"
 read -ra sim <<< "$(flow_variable SIM)"
@@ -39,7 +40,7 @@ declare -A start_ns end_ns
 for workload in idle partial sustained; do
   log=$work/${workload}_rtl.log
   "${sim[@]}" --threads "$threads" --top prc_tb -f "$work/rtl.f" tests/models/*.v "$bench" \
-    "+case=$workload" > "$log" 2>&1 || true
+    "+case=$workload" "$period" > "$log" 2>&1 || true
   if ! grep -q '^BENCH PASS' "$log"; then
     tail -n 5 "$log"
     echo "$check: the RTL run of $workload failed"
@@ -58,7 +59,7 @@ for workload in idle partial sustained; do
   stop_ns=$(python3 -c "print(${end_ns[$workload]} + 0.001)")
   "${sim[@]}" -nospecify --threads 1 --top power_top \
     "$work/cells.v" "$netlist" tests/models/fakeram_256x128.v tests/models/fakeram_256x64.v \
-    "$bench" tests/power/power_top.sv "+case=$workload" "+stop_ns=$stop_ns" \
+    "$bench" tests/power/power_top.sv "+case=$workload" "$period" "+stop_ns=$stop_ns" \
     --activity "$work/$workload.saif" --activity-from "$start_ps" --activity-scope power_top.bench.dut \
     > "$work/${workload}_netlist.log" 2>&1 &
   pids+=($!)

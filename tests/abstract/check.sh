@@ -20,12 +20,12 @@ work=$(realpath -m "${work:-$build/checks/abstract}")
 mkdir -p "$work"
 rm -f "$work"/ports.tsv "$work"/*.sdc "$work"/*.log "$work"/comparison.*
 
-for file in "$views/prc.lef" "$views/prc_slow.lib" "$views/prc_fast.lib" \
+for file in "$views/prc.lef" "$views/prc_slow.lib" "$views/prc_fast.lib" "$views/prc_func.sdc" \
     "$build/final.v" "$build/final.def" "$build/final.odb" "$build/final.spef"; do
   need_file "$file"
 done
 platform=$(flow_variable PLATFORM_DIR)
-sdc=$(flow_variable SDC_FUNC)
+sdc=$views/prc_func.sdc
 threads=$(flow_variable THREADS)
 read -ra timer <<< "$(flow_variable TIMER)"
 liberty=("$views/prc_slow.lib" "$views/prc_fast.lib")

@@ -2,7 +2,7 @@
 import re
 import sys
 
-NETLIST = "build/prc/final.v"
+NETLIST = sys.argv[1] if len(sys.argv) > 1 else "build/prc/final.v"
 
 # the lane, product and sum clock gates of every lane held open. their registers then load
 # every cycle, which changes no output because the valid and use flags still steer the

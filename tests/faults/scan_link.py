@@ -2,8 +2,9 @@
 import re
 import sys
 
-NETLIST = "build/prc/final.v"
-CHAINS = "build/prc/scan_chains.txt"
+BUILD = sys.argv[1] if len(sys.argv) > 1 else "build/prc"
+NETLIST = f"{BUILD}/final.v"
+CHAINS = f"{BUILD}/scan_chains.txt"
 CHAIN = 5
 POSITION = 600
 

@@ -1,4 +1,5 @@
-read_db build/prc/final.odb
+set build [expr {[info exists ::env(FAULT_BUILD)] ? $::env(FAULT_BUILD) : "build/prc"}]
+read_db $build/final.odb
 set database [ord::get_db]
 set block [ord::get_db_block]
 
@@ -18,5 +19,5 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-write_db build/prc/final.odb
+write_db $build/final.odb
 puts "slvt_masters: $swapped cells moved to SLVT masters"

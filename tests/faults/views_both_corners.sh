@@ -10,7 +10,8 @@ cd "$root"
 build=${1:-build/prc}
 need_file "$build/handoff/prc_fast.lib"
 need_file "$build/final.odb"
+need_file "$build/constraints_func.sdc"
 
 read -ra timer <<< "$(flow_variable TIMER)"
 BUILD=$build THREADS=$(flow_variable THREADS) PLATFORM_DIR=$(flow_variable PLATFORM_DIR) \
-  SDC_FUNC=$(flow_variable SDC_FUNC) "${timer[@]}" tests/faults/views_both_corners.tcl
+  "${timer[@]}" tests/faults/views_both_corners.tcl

@@ -2,7 +2,7 @@
 source flow/setup.tcl
 
 set sdc_file $build/views_both_corners.sdc
-set source [open $::env(SDC_FUNC)]
+set source [open $build/constraints_func.sdc]
 set target [open $sdc_file w]
 foreach line [split [read $source] "\n"] {
   if {![string match "set_driving_cell*" [string trim $line]]} {

@@ -1,0 +1,69 @@
+# release 2.0: the 1.5 GHz grade, release 1.2's sources laid out anew at the grade's period on
+# release 1.2's outline and pins
+
+GRADE_BUILD = build/prc_1500
+GRADE_DESIGN = $(GRADE_BUILD)/design.json
+GRADE_SETTINGS = settings/prc_1500.tcl
+GRADE = BUILD=$(GRADE_BUILD) DESIGN_JSON=$(GRADE_DESIGN) DESIGN_SETTINGS=$(GRADE_SETTINGS) \
+        SDC_FUNC=constraints/prc_1500_func.sdc SDC_SHIFT=constraints/prc_1500_shift.sdc
+
+ifneq ($(BUILD),$(GRADE_BUILD))
+
+.PHONY: grade grade-handoff grade-checks grade-lef grade-figures grade-power grade-equiv grade-ci grade-ci-function
+
+# release 1.2's design description with the grade's period
+$(GRADE_DESIGN): $(ECO_DESIGN) $(GRADE_SETTINGS)
+	mkdir -p $(GRADE_BUILD)
+	python3 -c 'import json, re, sys; design = json.load(open(sys.argv[1])); \
+	  period = int(re.search(r"^set period_ps (\d+)$$", open(sys.argv[2]).read(), re.M).group(1)) / 1000; \
+	  design["clocks"][0].update(period_ns=period, target_ns=period); \
+	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(ECO_DESIGN) $(GRADE_SETTINGS) $@
+
+grade: $(GRADE_DESIGN)
+	$(MAKE) --no-print-directory final $(GRADE)
+
+grade-handoff: grade
+	$(MAKE) --no-print-directory handoff $(GRADE)
+
+# the routed netlist against release 1.2's patched RTL
+grade-equiv: grade
+	$(MAKE) --no-print-directory equiv $(GRADE) EQUIV_NETLIST=$(GRADE_BUILD)/final.v -o $(GRADE_BUILD)/final.v
+
+# the project's own checks on the grade's layout, and its abstract against release 1.2's
+grade-checks:
+	$(MAKE) --no-print-directory check-final $(GRADE) -o $(GRADE_BUILD)/final.def
+	$(MAKE) --no-print-directory check-resets $(GRADE) CHECK_STAGE=final
+	tests/scan_shift.sh $(GRADE_BUILD)
+	tests/four_state.sh -d $(GRADE_DESIGN) $(GRADE_BUILD)
+	tests/four_state.sh -d $(GRADE_DESIGN) -n $(GRADE_BUILD)/final.v -o $(GRADE_BUILD)/checks/four_state_final $(GRADE_BUILD)
+	$(GRADE) tests/lane_gates.sh $(GRADE_BUILD)
+	$(MAKE) --no-print-directory grade-figures
+	tests/abstract/check.sh $(GRADE_BUILD)
+	$(MAKE) --no-print-directory grade-lef
+
+# SLVT share, utilization, latency and the other layout figures
+grade-figures:
+	$(GRADE) tests/layout_figures.sh $(GRADE_BUILD)
+
+# idle and partial power over sustained, from netlist runs at the grade's period
+grade-power:
+	$(GRADE) tests/power_ratio.sh $(GRADE_BUILD)
+
+# the abstract without obstructions must equal release 1.2's: size, pins and supply pins
+grade-lef:
+	mkdir -p $(GRADE_BUILD)/checks
+	sed '/^  OBS/,/^  END$$/d' $(ECO_BUILD)/handoff/prc.lef > $(GRADE_BUILD)/checks/lef_release_1.2.txt
+	sed '/^  OBS/,/^  END$$/d' $(GRADE_BUILD)/handoff/prc.lef > $(GRADE_BUILD)/checks/lef_release_2.0.txt
+	cmp $(GRADE_BUILD)/checks/lef_release_1.2.txt $(GRADE_BUILD)/checks/lef_release_2.0.txt
+	@echo "abstract: size, pins and supply pins equal to release 1.2's"
+
+# the sign-off groups of the grade that need only its sources, beside the others in make ci
+grade-ci-function: $(GRADE_DESIGN)
+	signoff run signoff/prc_1500.toml --only lock,design,bench --out $(SIGNOFF_CI)/ci_grade_function
+
+# the grade through its routing and final stage in make ci, with its routing check and equivalence
+grade-ci: grade
+	tests/check_route.sh $(GRADE_BUILD) $(GRADE_BUILD)/5_eco_drc.rpt
+	$(MAKE) --no-print-directory equiv $(GRADE) EQUIV_NETLIST=$(GRADE_BUILD)/final.v -o $(GRADE_BUILD)/final.v
+
+endif
