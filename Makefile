@@ -41,7 +41,7 @@ $(BUILD)/synth.done: $(STAMPS)/synth.sha
 
 # layout stages
 $(STAMPS)/floorplan.sha: $(BUILD)/synth.done FORCE
-	@$(STAMP) $@ $(SYNTH_NETLIST) $(SDC_FUNC) $(FLOORPLAN_SCRIPTS)
+	@$(STAMP) $@ $(SYNTH_NETLIST) $(SDC_FUNC) $(FLOORPLAN_SCRIPTS) $(FLOORPLAN_INPUTS)
 
 $(BUILD)/1_floorplan.odb: $(STAMPS)/floorplan.sha
 	$(LAYOUT) -log $(BUILD)/floorplan.log flow/floorplan.tcl

@@ -525,3 +525,101 @@ of release 1.1's handshake that the ECO leaves.
      - The document requires ``scan_en`` low in functional operation too.
      - rule (Interface and behaviour, section Status reads after a reset)
 
+
+Review of the grade's budget
+----------------------------
+
+The budget of the 1.5 GHz grade (Specification, section The 1.5 GHz grade)
+was reviewed from the specification and the requirements alone, before any
+layout at 666 ps. No finding showed a class that cannot close as planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - finding
+     - severity
+     - answer
+     - covered by
+   * - G1
+     - Layer buffer bank 2 keeps 93.4 ps of input setup at 666 ps, below
+       the SRAM clock rule's floor of 100 ps, and only bank 0 was named as
+       dropping a level of the tree.
+     - medium
+     - The rule is applied at the tree stage of the grade's own layout, and
+       it only climbs while hold needs it. At 666 ps banks 1 to 3 climbed
+       no level (input hold 3.5, 5.4 and 22.0 ps), bank 0 one level, and
+       the worst input setup at the tree stage is 122.8 ps.
+     - ``cts.log`` of run 9, hold and setup of every SRAM pin in the
+       grade's sign-off (timing group)
+   * - G2
+     - Beam search has four ends below 25 ps in run 8 and no class or fix.
+     - medium
+     - Its ends are single-cycle paths under the same synthesis and repair
+       at 666 ps as the lanes.
+     - setup at SS in the grade's sign-off, and the end table of run 9
+   * - G3
+     - Hold at FF is not budgeted, though SLVT swaps, SRAM clock levels and
+       moved registers all change it.
+     - medium
+     - Hold is repaired at every stage with the release's margins and read
+       in both modes at FF.
+     - hold in functional and shift mode at FF in the grade's sign-off
+   * - G4
+     - The lane multiply, the largest class, has no closing figure: +0.1 ps
+       after SLVT swaps in the timer alone, and no synthesis or placement
+       at 666 ps.
+     - medium
+     - Synthesis and placement at 666 ps were run first (run 9, attempts 9A
+       and 9B) and are recorded with the slack by class, the SLVT share and
+       the utilization.
+     - run 9, attempts 9A and 9B
+   * - G5
+     - The leakage factor at 25% SLVT divided a per-cell model by the
+       views' leakage, two different bases.
+     - low
+     - The factor is 2.57 on one basis; idle 8.8% and partial 29.5% at 25%
+       SLVT.
+     - the grade's power reports at 666 ps (``make grade-power``)
+   * - G6
+     - That no clock offset can close the ready side of ``ant_tuser[8]``
+       and ``[4]`` holds only before SLVT.
+     - low
+     - The registers are placed beside their pins instead, and no useful
+       skew is used on port registers.
+     - port register spread in the grade's sign-off
+   * - G7
+     - Clones of ``u_out_gate`` on a tree leaf would delay their
+       ``ant_tdata`` registers against the mean by the clone's own delay.
+     - low
+     - No clone was needed: with the output registers beside their pins the
+       enable keeps its slack without one.
+     - run 9, attempt 9B
+   * - G8
+     - The register-to-register budget is not restated at 666 ps.
+     - low
+     - About 458 ps of logic per stage at 666 ps, with 33.3 ps of OCV.
+     - Specification, section The 1.5 GHz grade
+   * - G9
+     - Whether the SRAMs' 10% derate replaces the 5% OCV or adds to it.
+     - low
+     - It replaces it: a derate on a library cell overrides the design's,
+       so the read is 240 ps.
+     - timing group of the grade's sign-off, which reads the same
+       constraints
+   * - G10
+     - The synchronizers settle 43 ps less, and the SRAMs' minimum period
+       and pulse widths at 666 ps are not given.
+     - low
+     - The SRAMs' period and pulse widths are checked at 666 ps. The
+       kit's Liberty has no metastability figures, so no MTBF is computed;
+       the second stage still has a whole period to settle.
+     - minimum period and pulse width in the grade's sign-off; MTBF not
+       computed
+   * - G11
+     - The power section gave an RE without a layer two cycles, where the
+       data flow and the sizing give three.
+     - low
+     - Corrected to three cycles.
+     - Specification, section Modes, test and power management

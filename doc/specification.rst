@@ -210,7 +210,7 @@ extracted parasitics.
 The workloads run 40 PRBs, and the window covers the twelve data symbols of
 one slot. The figures stand for the 273-PRB carrier, because the block's
 work is set per RE and per subband rather than per carrier. A lane spends
-the lane time on every allocated RE, an RE without a layer takes two cycles,
+the lane time on every allocated RE, an RE without a layer takes three cycles,
 and the weight store is read at each subband change whatever ``N_PRB`` is,
 so each workload keeps its share of busy cycles at any carrier width and a
 wider carrier runs the same cycles for longer. Reports, soundings and beam
@@ -342,21 +342,27 @@ macro, 31.5 mW for the nine macros with every macro reading each cycle.
 Timing budgets
 --------------
 
-.. list-table:: Register-to-register budget at SS
+.. list-table:: Register-to-register budget at SS (ps)
    :header-rows: 1
 
    * - item
-     - ps
+     - release 1.x
+     - 1.5 GHz grade
    * - period
      - 709
+     - 666
    * - setup uncertainty
+     - 25
      - 25
    * - on-chip variation, 5% of a full-period path
      - 35
+     - 33
    * - scan flop clock-to-output and setup, about
+     - 150
      - 150
    * - logic per stage, about
      - 500
+     - 458
 
 Each pipeline stage gets at most about 500 ps of logic, so every stage
 holds at most one 16x16 multiply, one 36-bit add or compare, or one wide
@@ -697,12 +703,13 @@ Weighted by the cell mix of run 8, an SLVT cell leaks 17.60 nW at TT
 against 1.736 nW for its LVT twin, 10.1 times as much (the TT views of the
 kit). Run 8 has 2,352 SLVT cells among 77,416 (3.04%), and the views give
 its cells 0.191 mW of leakage. At 25% SLVT in the same mix a cell leaks
-``0.75 * 1.736 + 0.25 * 17.60 = 5.70`` nW, and the cells together 0.441 mW,
-2.31 times as much as in run 8.
+``0.75 * 1.736 + 0.25 * 17.60 = 5.70`` nW. The same model gives run 8's
+mix ``0.9696 * 1.736 + 0.0304 * 17.60 = 2.22`` nW, so leakage at 25% SLVT is
+2.57 times that of run 8 (design review G5).
 
 At 666 ps the cycles of a workload take 666/709 of the time. The dynamic
 power of the power reports of run 8 (TT) therefore rises by
-``709 / 666 = 1.0646``, and their leakage is scaled by 2.31. SLVT is taken
+``709 / 666 = 1.0646``, and their leakage is scaled by 2.57. SLVT is taken
 to switch with the same energy as LVT.
 
 .. list-table:: Standard-cell power at TT, run 8 and the grade at 25% SLVT (mW)
@@ -713,17 +720,17 @@ to switch with the same energy as LVT.
      - 666 ps at 25% SLVT
    * - idle
      - ``3.288 + 0.165 = 3.454``
-     - ``3.288 * 1.0646 + 0.165 * 2.31 = 3.500 + 0.381 = 3.881``
+     - ``3.288 * 1.0646 + 0.165 * 2.57 = 3.500 + 0.424 = 3.924``
    * - partial
      - ``11.931 + 0.167 = 12.097``
-     - ``11.931 * 1.0646 + 0.167 * 2.31 = 12.701 + 0.386 = 13.087``
+     - ``11.931 * 1.0646 + 0.167 * 2.57 = 12.701 + 0.429 = 13.130``
    * - sustained
      - ``41.373 + 0.160 = 41.533``
-     - ``41.373 * 1.0646 + 0.160 * 2.31 = 44.044 + 0.369 = 44.414``
+     - ``41.373 * 1.0646 + 0.160 * 2.57 = 44.046 + 0.411 = 44.457``
 
-Idle comes to 8.7% of sustained and partial to 29.5% (8.3% and 29.1% in
+Idle comes to 8.8% of sustained and partial to 29.5% (8.3% and 29.1% in
 run 8), against limits of 15% and 45%. With all cells SLVT the idle ratio
-would still be 10.3%. The share of SLVT is bounded by the limit of 25% of
+would still be 10.6%. The share of SLVT is bounded by the limit of 25% of
 cells, not by the power ratios.
 
 Port registers

@@ -151,6 +151,47 @@ set_io_pin_constraint -region top:$north_start-$die_right \
   -pin_names [get_ports {scan_* test_mode}]
 place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 1.0 -min_distance 2 -min_distance_in_tracks
 
+# a grade takes every signal pin from the layout of the release it replaces, because the pin
+# placer's choice follows the netlist
+proc copy_pins {def_file} {
+  set handle [open $def_file]
+  set text [read $handle]
+  close $handle
+  regexp {UNITS DISTANCE MICRONS (\d+)} $text -> def_units
+  set section [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]]
+  set block [ord::get_db_block]
+  set copied 0
+  foreach entry [regexp -all -inline {\n    - \S+ \+ NET [^;]*;} $section] {
+    if {[regexp {\+ SPECIAL} $entry]} {
+      continue
+    }
+    regexp {^\s*- (\S+)} $entry -> name
+    if {![regexp {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x0 y0 x1 y1] || \
+        ![regexp {PLACED \( (-?\d+) (-?\d+) \) N ;} $entry -> x y]} {
+      error "floorplan: pin $name of $def_file is not one placed shape"
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "floorplan: no port $name for the pin of $def_file"
+    }
+    foreach pin [$bterm getBPins] {
+      odb::dbBPin_destroy $pin
+    }
+    set pin [odb::dbBPin_create $bterm]
+    set box {}
+    foreach {offset corner} [list $x $x0 $y $y0 $x $x1 $y $y1] {
+      lappend box [ord::microns_to_dbu [expr {double($offset + $corner) / $def_units}]]
+    }
+    odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] {*}$box
+    $pin setPlacementStatus PLACED
+    incr copied
+  }
+  puts "floorplan: $copied pins copied from $def_file"
+}
+if {$pins_from ne ""} {
+  copy_pins $pins_from
+}
+
 source [file dirname [info script]]/scan_swap.tcl
 
 save_stage 1_floorplan

@@ -5,7 +5,8 @@ GRADE_BUILD = build/prc_1500
 GRADE_DESIGN = $(GRADE_BUILD)/design.json
 GRADE_SETTINGS = settings/prc_1500.tcl
 GRADE = BUILD=$(GRADE_BUILD) DESIGN_JSON=$(GRADE_DESIGN) DESIGN_SETTINGS=$(GRADE_SETTINGS) \
-        SDC_FUNC=constraints/prc_1500_func.sdc SDC_SHIFT=constraints/prc_1500_shift.sdc
+        SDC_FUNC=constraints/prc_1500_func.sdc SDC_SHIFT=constraints/prc_1500_shift.sdc \
+        FLOORPLAN_INPUTS=$(BUILD)/1_floorplan.def
 
 ifneq ($(BUILD),$(GRADE_BUILD))
 
@@ -19,7 +20,8 @@ $(GRADE_DESIGN): $(ECO_DESIGN) $(GRADE_SETTINGS)
 	  design["clocks"][0].update(period_ns=period, target_ns=period); \
 	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(ECO_DESIGN) $(GRADE_SETTINGS) $@
 
-grade: $(GRADE_DESIGN)
+# the pins come from release 1.1's floorplan, which release 1.2 keeps
+grade: $(GRADE_DESIGN) $(BUILD)/1_floorplan.odb
 	$(MAKE) --no-print-directory final $(GRADE)
 
 grade-handoff: grade

@@ -154,8 +154,8 @@ proc output_net {inst} {
 }
 
 # chain list for the shift check
-proc write_scan_chains {chains} {
-  set written [open $::env(BUILD)/scan_chains.txt w]
+proc write_scan_chains {chains {file scan_chains.txt}} {
+  set written [open $::env(BUILD)/$file w]
   dict for {chain flops} $chains {
     puts $written "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $flops]"
     foreach inst $flops {

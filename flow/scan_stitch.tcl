@@ -92,5 +92,7 @@ dict for {chain flops} $chains {
 }
 global_connect
 
-write_scan_chains $chains
+# the record of the placed chains has a name of its own, so that a placement redone alone leaves
+# the clock tree stage's record of the final chains in place
+write_scan_chains $chains 2_place_scan_chains.txt
 puts "scan stitch: [dict size $follower] synchronizer pairs kept together"

@@ -10,6 +10,9 @@ set synthesis_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7_75t_*}
 # an empty core size is taken from the synthesized area at 66% utilization
 set core_size {}
 
+# signal pins copied from another layout's DEF after the pin placer, when named
+set pins_from {}
+
 # cells kept out of layout
 set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
 set layout_freed {HB*xp67_ASAP7*}

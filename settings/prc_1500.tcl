@@ -10,6 +10,9 @@ set synthesis_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7_75t_*}
 # release 1.2's core, so that the grade is a drop-in
 set core_size {207.792 159.840}
 
+# signal pins copied from release 1.1's floorplan, which release 1.2 keeps
+set pins_from build/prc/1_floorplan.def
+
 # cells kept out of layout
 set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
 set layout_freed {HB*xp67_ASAP7*}
