@@ -167,7 +167,7 @@ proc copy_pins {def_file} {
     }
     regexp {^\s*- (\S+)} $entry -> name
     if {![regexp {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x0 y0 x1 y1] || \
-        ![regexp {PLACED \( (-?\d+) (-?\d+) \) N ;} $entry -> x y]} {
+        ![regexp {(PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $entry -> status x y]} {
       error "floorplan: pin $name of $def_file is not one placed shape"
     }
     set bterm [$block findBTerm $name]
@@ -183,7 +183,8 @@ proc copy_pins {def_file} {
       lappend box [ord::microns_to_dbu [expr {double($offset + $corner) / $def_units}]]
     }
     odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] {*}$box
-    $pin setPlacementStatus PLACED
+    # the database calls a fixed pin FIRM
+    $pin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : "PLACED"}]
     incr copied
   }
   puts "floorplan: $copied pins copied from $def_file"
