@@ -155,7 +155,7 @@ clean:
 # continuous integration: the README's test command
 SIGNOFF_CI = build/signoff
 ci:
-	$(MAKE) -j 5 ci-function eco-ci-function grade-ci-function final grade
+	$(MAKE) -j 6 ci-function eco-ci-function grade-ci-function final status-eco grade
 	$(MAKE) -j 3 ci-checks eco-ci grade-ci
 	$(MAKE) release-sums
 

@@ -1,6 +1,6 @@
 # clocks
-# the compute clock's period is the design's setting, release 1.1's unless a grade's was read first
 if {![info exists ::period_ps]} {
+  # the period of release 1.1, unless a grade's settings were read first
   source settings/prc.tcl
 }
 create_clock -name clk -period $::period_ps [get_ports clk]

@@ -61,6 +61,7 @@ set_output_delay {*}$compute -min 0 [get_ports $compute_outputs]
 
 # clock domain crossings
 if {![info exists ::period_ps]} {
+  # the period of release 1.1, unless a grade's settings were read first
   source settings/prc.tcl
 }
 # No chain crosses between the clocks, and the functional crossings carry held data that a

@@ -548,9 +548,11 @@ layout at 666 ps. No finding showed a class that cannot close as planned.
        dropping a level of the tree.
      - medium
      - The rule is applied at the tree stage of the grade's own layout, and
-       it only climbs while hold needs it. At 666 ps banks 1 to 3 climbed
-       no level (input hold 3.5, 5.4 and 22.0 ps), bank 0 one level, and
-       the worst input setup at the tree stage is 122.8 ps.
+       it only climbs while hold needs it. In run 9 bank 2 stayed on its
+       leaf (input hold 6.0 ps), the other banks and the coefficient stores
+       climbed one level, the channel store two and the weight stores
+       four, and the worst input setup after the climb was 265.6 ps
+       (weight store 1).
      - ``cts.log`` of run 9, hold and setup of every SRAM pin in the
        grade's sign-off (timing group)
    * - G2

@@ -18,6 +18,7 @@ $(GRADE_DESIGN): $(ECO_DESIGN) $(GRADE_SETTINGS)
 	python3 -c 'import json, re, sys; design = json.load(open(sys.argv[1])); \
 	  period = int(re.search(r"^set period_ps (\d+)$$", open(sys.argv[2]).read(), re.M).group(1)) / 1000; \
 	  design["clocks"][0].update(period_ns=period, target_ns=period); \
+	  design["flow"]["sdc"] = ["constraints/prc_1500_func.sdc"]; \
 	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(ECO_DESIGN) $(GRADE_SETTINGS) $@
 
 # the pins come from release 1.1's floorplan, which release 1.2 keeps

@@ -1,0 +1,118 @@
+Run 9: release 2.0, the 1.5 GHz grade
+======================================
+
+Release 2.0 is a faster grade of the block: ``clk`` at 666 ps at SS, with
+release 1.2's function, outline, pins, supply pins and port budgets in ps,
+so that the top can take either part in the same place. The budget by path
+class was written before any run (Specification, section The 1.5 GHz
+grade) and reviewed from the specification alone (design review, G1 to
+G11). The grade is laid out anew from release 1.2's sources
+(``make grade``, Layout of prc, section The 1.5 GHz grade), with its own
+settings file and constraints, and signed off by ``signoff/prc_1500.toml``
+(``prc-1500``).
+
+Shared scripts, and how releases 1.1 and 1.2 stay exact
+-------------------------------------------------------
+
+Before any shared file changed, a clean checkout of commit 2c5bf00 (release
+1.2's last) was built with ``make final status-eco`` in an empty build
+folder, in 19 minutes. Its final DEFs kept the MD5 sums recorded in run 8,
+and the SHA-256 sums of the final and routed DEFs of both releases went
+into ``tests/release_sums.sha256``::
+
+    b95a9b81...8fb44  build/prc/final.def
+    f67b8167...11e63  build/prc/4_route.def
+    cbabeda6...38b46  build/prc/5_eco.def
+    707f091a...c681  build/prc_eco/final.def
+    48039d14...c8c3  build/prc_eco/e3_route.def
+
+``make release-sums`` compares them in ``make ci`` and ``make signoff``.
+Every setting that the grade may change now stands in ``settings/prc.tcl``
+(release 1.1's values) and ``settings/prc_1500.tcl``, which the synthesis
+script, the constraints and every stage read; the steps of the grade alone
+are off in ``settings/prc.tcl``. With those changes, ``make release-sums``
+rebuilt all five files with equal sums.
+
+One rebuild did not: after the placement stage was redone with an unchanged
+result, the clock tree stage was not redone, and the placement's record of
+the scan chains had overwritten the clock tree stage's ``scan_chains.txt``.
+Release 1.1's DEFs kept their sums, but the status ECO, which reads that
+record, came out different in ``e3_route.def`` and ``final.def``. The
+placement now writes ``2_place_scan_chains.txt``, and all five sums were
+equal again on the next rebuild.
+
+Attempts
+--------
+
+Each attempt ran the whole flow at 666 ps from synthesis, on release 1.2's
+sources and core. Slack is the flow's own (SS setup, FF hold, extracted
+from routing on).
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - change
+     - after the tree
+     - routed
+     - final
+     - decided
+   * - 9A
+     - release 1.2's settings but the period and the fixed core
+     - -44.9 ps (``u_out_gate`` enable), lanes -21.6 ps
+     - -16.1 ps
+     - -3.4 ps (``u_out_gate`` enable), lanes +0.7 ps
+     - the output stage's registers sit far from their pins
+   * - 9B
+     - registers of the ``ant_*``, ``layer_tready`` and ``csi_tready``
+       ports placed beside their pins before global placement
+     - +24.5 ps
+     - +34.1 ps
+     - +20.4 ps, hold +2.2 ps
+     - closes, but ``place_pins`` put the pins elsewhere than release 1.2
+   * - 9C
+     - as 9B, with every signal pin copied from release 1.1's floorplan
+     - +12.7 ps (``ant_tuser[7]``)
+     - +32.3 ps
+     - +22.6 ps, hold +2.2 ps
+     - the layout of release 2.0
+
+9A: synthesis at 666 ps gave 75,408 cells (17,649 registers, 7.3% SLVT)
+against 71,769 at 709 ps, and claimed the period with 4 ps to spare. After
+the tree the worst path was ``ant_tready`` into the output clock gate's
+enable::
+
+    355.0  717.1 ^ input external delay
+    ...
+     24.4  840.9 ^ remap6753/Y (AND2x4_ASAP7_75t_SL)
+     17.4  858.2 v rebuffer6502/Y (INVx6_ASAP7_75t_SL)
+     26.8  885.0 ^ rebuffer6735/Y (INVx6_ASAP7_75t_SL)
+      5.4  890.4 ^ u_precoder.u_output_stage.u_out_gate.u_icg/ENA (ICGx2_ASAP7_75t_SL)
+    204.9  870.9   clock network delay (propagated)
+                -82.0   slack (VIOLATED)
+
+The gate's clock arrived 157 ps before the registers' mean (362 ps), and
+the port needed 170 ps to reach the enable through five buffers and
+inverters. ``ant_tuser[5]`` stood at (82.0, 101.8) um, 130 um west of its
+pin, with the entry table of the output stage: the placer had pulled the
+control registers toward their data, so ``ant_tready`` crossed the die to
+them and their outputs crossed back. The routed repair then stopped once
+the gate's enable was out of reach, and left the lane products at +0.7 ps
+with many LVT full adders on them.
+
+9B placed the 272 registers and clock gates that capture ``ant_tready`` or
+launch the ``ant_*``, ``layer_tready`` and ``csi_tready`` outputs at free
+sites beside their pins, fixed through both global placements
+(``flow/port_registers.tcl``). The port now reached the gate's enable in 82
+ps through one buffer and two gates, and the enable kept +36 ps after the
+tree. With that end no longer out of reach, the routed repair took the
+lanes to +34 ps. Its pins, however, were not release 1.2's: the pin placer
+follows the netlist, and 3,998 lines of the PINS section differed.
+
+9C copies every signal pin from release 1.1's floorplan (release 1.2 keeps
+them), after the pin placer. Its floorplan's PINS section equals that of
+release 1.2's final DEF byte for byte, and the hand-off LEF without
+obstructions equals release 1.2's (``make grade-lef``). The SRAM clock rule
+left layer buffer bank 2 on its leaf and took the others one to four levels
+up, with the worst input setup at 265.6 ps after the tree (weight store 1).
+The SLVT recovery took 11,703 of 13,810 SLVT cells back to LVT.
