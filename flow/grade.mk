@@ -6,7 +6,7 @@ GRADE_DESIGN = $(GRADE_BUILD)/design.json
 GRADE_SETTINGS = settings/prc_1500.tcl
 GRADE = BUILD=$(GRADE_BUILD) DESIGN_JSON=$(GRADE_DESIGN) DESIGN_SETTINGS=$(GRADE_SETTINGS) \
         SDC_FUNC=constraints/prc_1500_func.sdc SDC_SHIFT=constraints/prc_1500_shift.sdc \
-        FLOORPLAN_INPUTS=$(BUILD)/1_floorplan.def
+        FLOORPLAN_INPUTS=$(BUILD)/1_floorplan.def POWER_LIMITS=signoff/prc_1500.limits.toml
 
 ifneq ($(BUILD),$(GRADE_BUILD))
 

@@ -38,5 +38,6 @@ else
 fi
 
 status=0
-python3 tests/power/reports.py --build "$build" --work "$work" --out "$out" || status=1
+python3 tests/power/reports.py --build "$build" --work "$work" --out "$out" \
+  --limits "${POWER_LIMITS:-signoff/prc.limits.toml}" || status=1
 finish $status
