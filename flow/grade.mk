@@ -10,7 +10,7 @@ GRADE = BUILD=$(GRADE_BUILD) DESIGN_JSON=$(GRADE_DESIGN) DESIGN_SETTINGS=$(GRADE
 
 ifneq ($(BUILD),$(GRADE_BUILD))
 
-.PHONY: grade grade-handoff grade-checks grade-lef grade-figures grade-power grade-equiv grade-ci grade-ci-function
+.PHONY: grade grade-handoff grade-checks grade-lef grade-resets grade-figures grade-power grade-equiv grade-ci grade-ci-function
 
 # release 1.2's design description with the grade's period
 $(GRADE_DESIGN): $(ECO_DESIGN) $(GRADE_SETTINGS)
@@ -35,7 +35,7 @@ grade-equiv: grade
 # the project's own checks on the grade's layout, and its abstract against release 1.2's
 grade-checks:
 	$(MAKE) --no-print-directory check-final $(GRADE) -o $(GRADE_BUILD)/final.def
-	$(MAKE) --no-print-directory check-resets $(GRADE) CHECK_STAGE=final
+	$(MAKE) --no-print-directory grade-resets
 	tests/scan_shift.sh $(GRADE_BUILD)
 	tests/four_state.sh -d $(GRADE_DESIGN) $(GRADE_BUILD)
 	tests/four_state.sh -d $(GRADE_DESIGN) -n $(GRADE_BUILD)/final.v -o $(GRADE_BUILD)/checks/four_state_final $(GRADE_BUILD)
@@ -43,6 +43,10 @@ grade-checks:
 	$(MAKE) --no-print-directory grade-figures
 	tests/abstract/check.sh $(GRADE_BUILD)
 	$(MAKE) --no-print-directory grade-lef
+
+# the reset paths of functional mode on the grade's final layout, bounded at the grade's period
+grade-resets:
+	$(MAKE) --no-print-directory check-resets $(GRADE) CHECK_STAGE=final
 
 # SLVT share, utilization, latency and the other layout figures
 grade-figures:
@@ -70,3 +74,7 @@ grade-ci: grade
 	$(MAKE) --no-print-directory equiv $(GRADE) EQUIV_NETLIST=$(GRADE_BUILD)/final.v -o $(GRADE_BUILD)/final.v
 
 endif
+
+# the README's picture of the grade's final layout
+doc/prc_1500_layout.png: $(GRADE_BUILD)/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl

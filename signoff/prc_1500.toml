@@ -95,6 +95,13 @@ says = "differ"
 needs = ["build/prc_1500/handoff/prc.lef", "build/prc_eco/handoff/prc.lef"]
 
 [[fault]]
+name = "grade_reset_bound_1_41"
+patch = "tests/faults/reset_bound_1_41.patch"
+command = "make grade-resets"
+says = "FAIL  rst_n bound"
+needs = ["build/prc_1500/final.odb"]
+
+[[fault]]
 name = "grade_slvt_share_over"
 build = "tests/faults/layout_edit.sh tests/faults/slvt_masters.tcl build/prc_1500"
 command = "make grade-figures"

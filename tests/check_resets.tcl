@@ -19,7 +19,8 @@ proc check {name condition detail} {
 # In functional mode each reset may reach only the clear pins of its own synchronizer, and every
 # such path must carry its bound. Unconstrained paths are searched too, so that a path which the
 # constraints miss still shows. The required time of a bounded path also holds the recovery time
-# of its flop, so it may differ from the bound by up to 50 ps.
+# of its flop, so it may differ from the bound by up to 25 ps (11 to 18 ps in runs 7 and 9). A bound
+# left at another period's value differs by 43 ps or more.
 set async_pins [dict create]
 foreach pin [all_registers -async_pins] {
   dict set async_pins [get_full_name $pin] 1
@@ -40,7 +41,7 @@ foreach {port synchronizer bound} [list rst_n u_reset_sync [expr {$period_ps - 2
       lappend stray $pin
     }
     set required [get_property $path required]
-    if {$required eq "" || $required eq "INF" || abs($required - $bound) > 50} {
+    if {$required eq "" || $required eq "INF" || abs($required - $bound) > 25} {
       lappend unbounded "$pin (required $required)"
     }
   }
