@@ -10,6 +10,39 @@ two instances, one per carrier, and each needs its own
 release 1.1 (see ``runs/``), and from ``make abstract-check`` on its
 hand-off.
 
+Release 2.0, the 1.5 GHz grade
+------------------------------
+
+Release 2.0 is a second part for the same place: release 1.2's function,
+outline, signal pins, supply pins and port budgets, with ``clk`` at 666 ps.
+``make grade-handoff`` gathers its views in ``build/prc_1500/handoff/``, and
+release 1.2's stay in ``build/prc_eco/handoff/``. The abstract without
+obstructions equals release 1.2's (``make grade-lef``), so either part drops
+into the same placement and grid. For the top:
+
+* ``clk`` runs at 666 ps. The grade's constraints (``prc_func.sdc`` of its
+  hand-off) are release 1.2's with that period, and the bound on ``rst_n``
+  is 381 ps (the period less its 285 ps budget). ``ring_clk`` and every
+  port budget keep their values.
+* The views' minimum period of ``clk`` is 643.4 ps at SS and 377.7 ps at FF
+  (release 1.2: 686.8 and 400.2). The register tree's insertion is 169.9 to
+  319.9 ps at SS (144.1 to 313.5), and the mean arrival at the registers is
+  304 ps (sign-off, SS).
+* Because the output stage's registers stand beside their pins, the
+  clock-to-output arcs of ``ant_*`` are 33 to 47 ps shorter at SS (at most
+  474.0 ps on ``ant_tdata`` and 499.9 ps on ``ant_tvalid``). ``layer_tready``
+  leaves 35.5 ps later (571.1 ps) and ``csi_tready`` at about the same time
+  (531.0 ps). The setup arcs of the inputs are 11 to 45 ps more negative
+  and their hold arcs up to 42 ps larger, as the tree's minimum insertion
+  rose. On the ring, ``ring_out_valid`` leaves 136.7 ps later (550.7 ps)
+  against a budget of 3.6 ns, and ``ring_clk``'s minimum period is 567.8 ps.
+  Every figure is from ``make abstract-check`` on the two hand-offs at SS.
+* Standard-cell power at TT is 3.98 mW idle, 13.23 mW partial and 45.11 mW
+  sustained (8.8% and 29.3% of sustained), the SRAMs' view 37.5 mW and
+  their read estimate 33.5 mW (4.26 mW per 256x128 and 2.66 mW per 256x64
+  at 666 ps), 116.2 mW for the block in the sustained workload
+  (release 1.2: 108.35 mW). Sign-off's static drop is 0.16% (1.11 mV).
+
 Release 1.2
 -----------
 
