@@ -11,7 +11,10 @@ final report of the changed layout; 8D is sign-off's. The attempts 7A to 7I were
 by their hold buffers and slack (the flow's final report, except 7G and 7H,
 whose slack is sign-off's); the overflow, DRC and area of 7A to 7G
 were not kept, since their build folders were not kept, and 7C and 7K
-stopped after the clock tree.
+stopped after the clock tree. Runs 9A to 9C are the 1.5 GHz grade, each
+through the whole flow at 666 ps; the area of 9A and 9B is the flow's
+design area less the macros, and their overflow is the global router's
+(edges over the adjusted capacity all had free tracks).
 
 .. list-table::
    :header-rows: 1
@@ -317,3 +320,33 @@ stopped after the clock tree.
      - 0
      - 13,173
      - ``08-status-eco.rst``
+   * - 9A
+     - release 1.2's sources at 666 ps, release 1.2's settings but the core
+     - final (flow)
+     - -3.4 (flow)
+     - -3.4 (flow)
+     - +2.5 (flow)
+     - 0
+     - 0
+     - 13,544 (flow)
+     - ``09-grade-1500.rst``
+   * - 9B
+     - 9A with the port registers beside their pins
+     - final (flow)
+     - +20.4 (flow)
+     - 0
+     - +2.2 (flow)
+     - 0
+     - 0
+     - 13,566 (flow)
+     - ``09-grade-1500.rst``
+   * - 9C
+     - 9B with release 1.2's pins copied, commit 7438e39
+     - sign-off, all but the record (no row yet)
+     - +19.0
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 13,406
+     - ``09-grade-1500.rst``
