@@ -116,3 +116,74 @@ obstructions equals release 1.2's (``make grade-lef``). The SRAM clock rule
 left layer buffer bank 2 on its leaf and took the others one to four levels
 up, with the worst input setup at 265.6 ps after the tree (weight store 1).
 The SLVT recovery took 11,703 of 13,810 SLVT cells back to LVT.
+
+Slack by class
+--------------
+
+The worst setup end of each class of the budget, read with the flow's
+extraction in one session a corner, the parasitics read before the
+constraints so that the port budgets count from the extracted mean arrival
+(as sign-off's timer does). Release 1.2 is run 8 at 709 ps and release 2.0
+is run 9 at 666 ps; every figure is SS / TT / FF in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.2
+     - release 2.0
+   * - lane multiply
+     - +22.2 / +209.6 / +312.7
+     - +22.6 / +195.2 / +288.3
+   * - lane accumulate
+     - +25.2 / +218.4 / +318.7
+     - +25.5 / +201.2 / +295.8
+   * - weight word into the lanes
+     - +364.6 / +463.8 / +519.9
+     - +355.7 / +443.1 / +496.3
+   * - lane gate enables
+     - +82.4 / +252.6 / +347.3
+     - +77.6 / +230.2 / +317.9
+   * - combiner pair sums
+     - +26.7 / +227.1 / +337.0
+     - +29.4 / +214.3 / +315.5
+   * - combiner four-term sum
+     - +26.5 / +227.1 / +337.5
+     - +28.5 / +215.2 / +315.3
+   * - SRAM read
+     - +263.3 / +316.6 / +345.8
+     - +224.3 / +281.7 / +306.8
+   * - SRAM inputs
+     - +136.4 / +291.6 / +375.6
+     - +267.7 / +363.7 / +419.4
+   * - ready into the output registers
+     - +21.6 / +98.5 / +143.1
+     - +17.2 / +83.6 / +120.4
+   * - ready into the output gate enable
+     - +30.4 / +109.5 / +151.3
+     - +43.7 / +109.4 / +144.9
+   * - output registers to the ports
+     - +46.5 / +143.1 / +191.5
+     - +45.8 / +109.3 / +144.3
+   * - beam search
+     - +24.6 / +210.4 / +275.9
+     - +24.8 / +186.3 / +225.8
+
+Every class but the ready paths meets at 666 ps what it had at 709 ps, and
+the SRAM inputs gained 131 ps because no input is left at the SRAM clock
+rule's floor. The ready path into the output registers is the grade's worst
+port path (``ant_tready`` into ``ant_tuser[6]``, nine cells), 4.4 ps below
+release 1.2's at 43 ps less period, and the output gate's enable gained
+13.3 ps. 59 ends of ``clk`` have less than 25 ps at SS (47 in run 8): 39 in
+the lanes, 10 in the output stage, 5 in the combiner, 2 each in the
+allocation table and the CSI intake, and 1 in the beam search. Hold at FF in
+functional mode is +2.23 ps in this reading (run 8: +2.35 ps).
+
+How the constraints pick the mean arrival matters for port paths only. The
+constraints take the register nearest the mean arrival when they are read:
+read before the parasitics, with SS alone, that register lies 18.4 ps after
+the extracted mean in run 9 (1.4 ps in run 8), and the ready path then reads
+-1.3 ps; with SS and FF together, as in the flow's final report, it lies
+7.8 ps before, and the worst end is the lane multiply at +22.6 ps.
+Register-to-register classes agree within 0.05 ps in every order. Sign-off
+read +19.0 ps as the worst setup slack of this layout.
