@@ -187,3 +187,71 @@ the extracted mean in run 9 (1.4 ps in run 8), and the ready path then reads
 7.8 ps before, and the worst end is the lane multiply at +22.6 ps.
 Register-to-register classes agree within 0.05 ps in every order. Sign-off
 read +19.0 ps as the worst setup slack of this layout.
+
+Release 2.0 against release 1.2
+-------------------------------
+
+Release 1.2 is run 8 (sign-off, own checks and hand-off power reports at
+709 ps). Release 2.0 is the layout of attempt 9C, which run 9 rebuilt byte
+for byte (final DEF SHA-256 ``5f8a9316...``); its sign-off figures are
+from the first sign-off of that layout at commit 7438e39, its own checks
+from ``make grade-checks`` and its power from ``make grade-handoff`` at
+666 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 2.0
+   * - period of ``clk``
+     - 709 ps
+     - 666 ps
+   * - setup slack, SS / TT / FF (sign-off)
+     - +20.1 / +97.8 / +142.0 ps
+     - +19.0 / +84.3 / +120.7 ps
+   * - hold slack at FF, functional and shift (sign-off)
+     - +1.3 and +1.3 ps
+     - +1.8 and +1.8 ps
+   * - port registers from the mean arrival (sign-off)
+     - 29.2 ps (limit 35.45)
+     - 25.5 ps (limit 33.3)
+   * - mean clock arrival of ``clk`` at SS (sign-off)
+     - 289.6 ps
+     - 304.0 ps
+   * - SLVT share of cells
+     - 3.04%
+     - 4.45%
+   * - utilization
+     - 71.8%
+     - 72.5%
+   * - synthesized cells, placed cells
+     - 71,760 and 77,416
+     - 75,399 and 80,193
+   * - hold buffers (area)
+     - 665 (54.3 um2)
+     - 710 (56.4 um2)
+   * - static IR drop (sign-off)
+     - 0.167%
+     - 0.158% (1.11 mV)
+   * - routed wire length (sign-off)
+     - 502,373 um
+     - 521,671 um
+   * - standard-cell power at TT: idle, partial, sustained
+     - 3.45, 12.10, 41.53 mW
+     - 3.98, 13.23, 45.11 mW
+   * - idle and partial over sustained
+     - 8.3% and 29.1%
+     - 8.8% and 29.3%
+   * - block power, sign-off's workload at TT
+     - 107.9 mW
+     - 115.7 mW
+   * - synthesis and layout to GDS
+     - 15 minutes (release 1.1's flow)
+     - 14 minutes
+
+The budget's estimate of the ratios at 25% SLVT (8.8% and 29.5%) holds at
+4.45%: the dynamic power rose by the clock, and leakage stayed at 0.18 mW,
+as the SLVT recovery took 11,703 of the 13,810 SLVT cells that the repairs
+had placed back to LVT. The run times are those of run 9, where release
+1.1's flow and the grade's ran side by side with ``make -j 2``.
