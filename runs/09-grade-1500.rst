@@ -246,9 +246,9 @@ from ``make grade-checks`` and its power from ``make grade-handoff`` at
    * - block power, sign-off's workload at TT
      - 107.9 mW
      - 115.7 mW
-   * - synthesis and layout to GDS
+   * - synthesis and layout to GDS, run 9
      - 15 minutes (release 1.1's flow)
-     - 14 minutes
+     - 15 minutes
 
 The budget's estimate of the ratios at 25% SLVT (8.8% and 29.5%) holds at
 4.45%: the dynamic power rose by the clock, and leakage stayed at 0.18 mW,
