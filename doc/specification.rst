@@ -791,6 +791,20 @@ registers (``held_q[26]`` and ``held_q[18]`` in place of ``held_q[11]`` and
 ``held_q[21]``), on the same two leaves. The grade keeps the SRAM clock
 rule, and any further climb onto these three nets moves the same registers.
 
+
+As built
+~~~~~~~~
+
+The grade closed with the first of the output stage's fixes alone (run 9):
+the 272 registers and clock gates behind the ``ant_*``, ``layer_tready``
+and ``csi_tready`` ports are placed beside their pins before global
+placement. The ready path then reaches ``u_out_gate``'s enable through one
+buffer and two gates, the gate needs no clone, and no register takes useful
+skew. The remaining settings are release 1.2's: the synthesis SLVT price,
+the repair margins, the SLVT recovery's 25 ps and the SRAM clock rule.
+Synthesis and the repairs at 666 ps took the lanes, the combiner and the
+beam search past their budgets with 4.45% of the cells in SLVT.
+
 Latency
 -------
 
