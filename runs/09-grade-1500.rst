@@ -255,3 +255,34 @@ The budget's estimate of the ratios at 25% SLVT (8.8% and 29.5%) holds at
 as the SLVT recovery took 11,703 of the 13,810 SLVT cells that the repairs
 had placed back to LVT. The run times are those of run 9, where release
 1.1's flow and the grade's ran side by side with ``make -j 2``.
+
+Sign-off
+--------
+
+Run 9 is one ``make -j 2 signoff GRADE_SIGNOFF_FLAGS=--record`` call in a
+clean checkout of commit 0823ace with an empty build folder (162 minutes,
+exit 0). It built the three layouts and hand-offs, compared the release
+sums (all five equal), and ended::
+
+    SIGNOFF PASS prc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS prc-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS prc-1500: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Release 1.1's record check passed 20 of 20, and the ECO's (which run 8 had
+recorded) passed as well; the grade's figures were written to
+``runs/signoff.csv`` and committed in b816bb4. The grade's faults group
+planted its three faults that run without ``--release`` (pin moved in the
+abstract, SLVT share, scan chain cut). The own checks passed on every
+layout: floorplan and scan checks, reset paths (``rst_n`` bounded to 424 ps
+in the releases and 381 ps in the grade), scan shift through 16 chains,
+four-state on the RTL and the routed netlist, the lane clock gates, the
+layout figures, the abstract check, and the LEF without obstructions equal
+to release 1.2's for the grade. The grade's sign-off figures equal those of
+its first sign-off at commit 7438e39 (setup +19.0 ps, hold +1.8 ps, spread
+25.5 ps, drop 0.158%, 115.7 mW), whose layout is the same.
+
+Sign-off's notes on the grade: its RTL check rests 1,800 of 54,395 compare
+points on 20,000 random cycles, the SRAM paths are estimates from a typical
+view, and the DRC deck ran on 75 of the die's 374 windows. ``make ci`` at
+commit 7438e39 proved the grade's routed netlist equal to release 1.2's
+patched RTL in one eqcheck proof (``Verdict: EQUIVALENT (exit 0)``).
