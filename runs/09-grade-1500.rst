@@ -284,5 +284,6 @@ its first sign-off at commit 7438e39 (setup +19.0 ps, hold +1.8 ps, spread
 Sign-off's notes on the grade: its RTL check rests 1,800 of 54,395 compare
 points on 20,000 random cycles, the SRAM paths are estimates from a typical
 view, and the DRC deck ran on 75 of the die's 374 windows. ``make ci`` at
-commit 7438e39 proved the grade's routed netlist equal to release 1.2's
-patched RTL in one eqcheck proof (``Verdict: EQUIVALENT (exit 0)``).
+commits 7438e39 and bfbf07a proved the grade's routed netlist equal to
+release 1.2's patched RTL in one eqcheck proof (``Verdict: EQUIVALENT
+(exit 0)``).
