@@ -350,3 +350,13 @@ design area less the macros, and their overflow is the global router's
      - 0
      - 13,406
      - ``09-grade-1500.rst``
+   * - 9
+     - the grade (9C), clean checkout of 0823ace, with releases 1.1 and 1.2
+     - sign-off, PASS for all three; release 2.0
+     - +19.0
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 13,406
+     - ``09-grade-1500.rst``
