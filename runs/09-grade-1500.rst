@@ -287,3 +287,22 @@ view, and the DRC deck ran on 75 of the die's 374 windows. ``make ci`` at
 commits 7438e39 and bfbf07a proved the grade's routed netlist equal to
 release 1.2's patched RTL in one eqcheck proof (``Verdict: EQUIVALENT
 (exit 0)``).
+
+What was not run
+----------------
+
+* Run 9's sign-off of the grade planted three of its faults; the reset
+  bound fault (``grade_reset_bound_1_41``), added after commit 0823ace, and
+  the lane clock gates in the power ratios, which runs only at a release,
+  were planted by the release sign-off.
+* The slack by class was read with the flow's extraction and timer, not by
+  sign-off, whose figures are its worst end per corner. The TT figures use
+  the kit's TT Liberty in a session of their own.
+* The clones of ``u_out_gate``, SLVT on the ``ant_tready`` tree and a lower
+  SLVT price in synthesis, all in the budget, were not tried: the grade
+  closed without them.
+* No synchronizer MTBF was computed at 666 ps; the kit's Liberty has no
+  metastability figures.
+* ``make ci`` was timed only beside other runs (27 to 31 minutes).
+* Attempts 9A and 9B were judged by the flow's own reports and path reads
+  and were not signed off; their build folders were not kept.
