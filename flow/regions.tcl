@@ -1,18 +1,3 @@
-set plan_width 215.0
-set plan_height 165.0
-# guides of the floorplan plan, in microns of a 215 x 165 um core and scaled to the real one.
-# they are measured and not enforced, because the macros and pins pull the units to them
-set guides {
-  lanes          {^u_precoder[./]g_lane}                        {95 0 185 165}
-  output_stage   {^u_precoder[./]u_output_stage}                {185 0 215 165}
-  layer_buffer   {^u_precoder[./]u_layer_buffer}                {0 0 95 84}
-  csi_intake     {^u_csi_intake}                                {0 84 48 123}
-  beam_search    {^u_beam_search}                               {148 95 185 165}
-  combiner       {^u_combiner}                                  {48 84 100 165}
-  stores         {^u_(coef|channel)_store}                      {0 123 95 165}
-  control        {^u_(control|reset_sync|ring_reset_sync)}      {150 0 215 40}
-}
-
 proc report_regions {file} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
