@@ -281,6 +281,11 @@ to release 1.2's for the grade. The grade's sign-off figures equal those of
 its first sign-off at commit 7438e39 (setup +19.0 ps, hold +1.8 ps, spread
 25.5 ps, drop 0.158%, 115.7 mW), whose layout is the same.
 
+After run 9 the unit guides of the floorplan plan moved from
+``flow/regions.tcl`` into the settings files (commit 794f871). ``make
+release-sums`` and ``make grade`` then rebuilt all five release sums and
+the grade's final DEF (SHA-256 ``5f8a9316...``) equal to run 9's.
+
 Sign-off's notes on the grade: its RTL check rests 1,800 of 54,395 compare
 points on 20,000 random cycles, the SRAM paths are estimates from a typical
 view, and the DRC deck ran on 75 of the die's 374 windows. ``make ci`` at
