@@ -281,6 +281,17 @@ to release 1.2's for the grade. The grade's sign-off figures equal those of
 its first sign-off at commit 7438e39 (setup +19.0 ps, hold +1.8 ps, spread
 25.5 ps, drop 0.158%, 115.7 mW), whose layout is the same.
 
+``signoff run signoff/prc_1500.toml --release`` on run 9's layout, at
+commit b816bb4 with the grade's figures committed, took 41 minutes and
+ended::
+
+    PASS  faults       5 of 5 items passed, 588 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS prc-1500: 31 passed; not applicable: antenna, rebuilt, levels
+
+with every fault of the grade planted, the reset bound at release 1.2's
+period and the lane clock gates held open in the power ratios among them.
+
 After run 9 the unit guides of the floorplan plan moved from
 ``flow/regions.tcl`` into the settings files (commit 794f871). ``make
 release-sums`` and ``make grade`` then rebuilt all five release sums and
@@ -299,7 +310,7 @@ What was not run
 * Run 9's sign-off of the grade planted three of its faults; the reset
   bound fault (``grade_reset_bound_1_41``), added after commit 0823ace, and
   the lane clock gates in the power ratios, which runs only at a release,
-  were planted by the release sign-off.
+  were planted by the release sign-off at commit b816bb4.
 * The slack by class was read with the flow's extraction and timer, not by
   sign-off, whose figures are its worst end per corner. The TT figures use
   the kit's TT Liberty in a session of their own.
