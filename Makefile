@@ -9,7 +9,7 @@ KLAYOUT ?= klayout
 
 SETUP = flow/setup.tcl flow/reports.tcl $(DESIGN_SETTINGS)
 FLOORPLAN_SCRIPTS = $(SETUP) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS = $(SETUP) flow/place.tcl flow/port_registers.tcl flow/scan_lib.tcl flow/scan_stitch.tcl flow/regions.tcl
+PLACE_SCRIPTS = $(SETUP) flow/place.tcl flow/port_registers.tcl flow/scan_lib.tcl flow/scan_stitch.tcl flow/spares.tcl flow/regions.tcl
 CTS_SCRIPTS = $(SETUP) flow/cts.tcl flow/scan_lib.tcl flow/scan_restitch.tcl flow/shift_hold.tcl
 ROUTE_SCRIPTS = $(SETUP) flow/route.tcl
 ECO_SCRIPTS = $(SETUP) flow/eco.tcl flow/vt_recover.tcl

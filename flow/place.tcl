@@ -14,6 +14,10 @@ source [file dirname [info script]]/scan_stitch.tcl
 
 # timing-driven placement of the stitched netlist
 global_placement -timing_driven -density $placement_density
+if {$spare_pitch_um > 0} {
+  source [file dirname [info script]]/spares.tcl
+  place_spares
+}
 release_port_registers
 source [file dirname [info script]]/regions.tcl
 report_regions $build/2_place_regions.rpt

@@ -251,13 +251,13 @@ dict for {chain flops} $chains {
   puts "scan restitch: chain $chain, [llength $flops] flops"
 }
 
-# buffers left without a load
+# buffers left without a load, spares aside
 set removed 0
 set again 1
 while {$again} {
   set again 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [string match ${::spare_prefix}* [$inst getName]]} {
       continue
     }
     set net [[$inst findITerm Y] getNet]

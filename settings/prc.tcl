@@ -37,6 +37,9 @@ set guides {
 # registers that capture or launch these ports are placed beside their pins first
 set port_register_ports {}
 set placement_density 0.62
+# spare cells for metal-only changes (flow/spares.tcl): none in this part
+set spare_prefix spare_
+set spare_pitch_um 0
 set gate_clock_lead_ps 100
 
 # clock tree

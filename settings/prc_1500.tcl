@@ -37,6 +37,14 @@ set guides {
 # registers that capture or launch these ports are placed beside their pins first
 set port_register_ports {ant_* layer_tready csi_tready}
 set placement_density 0.62
+# spare cells for metal-only changes (flow/spares.tcl; doc/specification.rst, section Spare cells
+# and metal-only changes): the gates of a group, in order, with a TIELO before them and a TIEHI,
+# a plain flop and an asynchronous flop after them, on a lattice of this pitch; every row site
+# lies within the reach (Manhattan) of a group's centre
+set spare_prefix spare_
+set spare_gates {INVx1 INVx1 BUFx2 NAND2x1 NOR2x1 AND2x2 AOI21x1 OAI21x1 XOR2x2}
+set spare_pitch_um 16
+set spare_reach_um 20
 set gate_clock_lead_ps 100
 
 # clock tree
