@@ -10,7 +10,8 @@ GRADE = BUILD=$(GRADE_BUILD) DESIGN_JSON=$(GRADE_DESIGN) DESIGN_SETTINGS=$(GRADE
 
 ifneq ($(BUILD),$(GRADE_BUILD))
 
-.PHONY: grade grade-handoff grade-checks grade-lef grade-resets grade-figures grade-power grade-equiv grade-ci grade-ci-function
+.PHONY: grade grade-handoff grade-checks grade-lef grade-resets grade-figures grade-spares grade-power grade-equiv grade-ci \
+        grade-ci-function
 
 # release 1.2's design description with the grade's period
 $(GRADE_DESIGN): $(ECO_DESIGN) $(GRADE_SETTINGS)
@@ -41,6 +42,7 @@ grade-checks:
 	tests/four_state.sh -d $(GRADE_DESIGN) -n $(GRADE_BUILD)/final.v -o $(GRADE_BUILD)/checks/four_state_final $(GRADE_BUILD)
 	$(GRADE) tests/lane_gates.sh $(GRADE_BUILD)
 	$(MAKE) --no-print-directory grade-figures
+	$(MAKE) --no-print-directory grade-spares
 	tests/abstract/check.sh $(GRADE_BUILD)
 	$(MAKE) --no-print-directory grade-lef
 
@@ -51,6 +53,10 @@ grade-resets:
 # SLVT share, utilization, latency and the other layout figures
 grade-figures:
 	$(GRADE) tests/layout_figures.sh $(GRADE_BUILD)
+
+# the spare groups of the final layout: completeness, reach, ties, clocks and outputs
+grade-spares:
+	$(GRADE) tests/spares.sh $(GRADE_BUILD)
 
 # idle and partial power over sustained, from netlist runs at the grade's period
 grade-power:
@@ -68,9 +74,11 @@ grade-lef:
 grade-ci-function: $(GRADE_DESIGN)
 	signoff run signoff/prc_1500.toml --only lock,design,bench --out $(SIGNOFF_CI)/ci_grade_function
 
-# the grade through its routing and final stage in make ci, with its routing check and equivalence
+# the grade through its routing and final stage in make ci, with its routing and spare checks and
+# equivalence
 grade-ci: grade
 	tests/check_route.sh $(GRADE_BUILD) $(GRADE_BUILD)/5_eco_drc.rpt
+	$(MAKE) --no-print-directory grade-spares
 	$(MAKE) --no-print-directory equiv $(GRADE) EQUIV_NETLIST=$(GRADE_BUILD)/final.v -o $(GRADE_BUILD)/final.v
 
 endif

@@ -109,6 +109,21 @@ says = "FAIL SLVT share"
 needs = ["build/prc_1500/final.odb", "build/prc_1500/final.spef"]
 
 [[fault]]
+name = "grade_spare_tie_cut"
+build = "tests/faults/layout_edit.sh tests/faults/spare_tie_cut.tcl build/prc_1500"
+command = "make grade-spares"
+says = "FAIL  inputs tied"
+needs = ["build/prc_1500/final.odb", "build/prc_1500/spares.txt"]
+
+# check_floorplan on the grade's final database, as make grade-checks runs it
+[[fault]]
+name = "grade_plain_flop"
+build = "tests/faults/layout_edit.sh tests/faults/spare_renamed.tcl build/prc_1500"
+command = "make check-final BUILD=build/prc_1500 DESIGN_SETTINGS=settings/prc_1500.tcl -o build/prc_1500/final.def"
+says = "FAIL  plain flops: 1 flops or latches without scan"
+needs = ["build/prc_1500/final.odb"]
+
+[[fault]]
 name = "grade_scan_chain_cut"
 build = "python3 tests/faults/scan_link.py build/prc_1500"
 command = "tests/scan_shift.sh build/prc_1500"

@@ -481,8 +481,41 @@ check "scan chain lengths" [expr {$spread >= 0 && $spread <= 2 && $shortest > 0}
   "clk chains {$compute_lengths}, ring_clk chain [lindex $lengths end]"
 check "scan flops stitched" [expr {$scan_flops > 0 && [dict size $on_chain] == $scan_flops}] \
   "[dict size $on_chain] of $scan_flops scan flops on a chain"
-set plain [llength [lmap inst [$block getInsts] {expr {[regexp {^DFF[HL]Q} [[$inst getMaster] getName]] ? $inst : [continue]}}]]
-check "plain flops" [expr {$plain == 0}] "$plain flops without scan"
+
+# flops and latches without scan. the kit has no scan flop with an asynchronous clear, so the
+# reset synchronizers' flops stay plain (test_mode bypasses them), and the spare flops stay off the
+# chains; both are counted apart. the settings are read in an interpreter of their own, so that
+# they overwrite none of the names here, and settings without a spare prefix exempt no flop
+set settings_file [expr {[info exists ::env(DESIGN_SETTINGS)] ? $::env(DESIGN_SETTINGS) : "settings/prc.tcl"}]
+set reader [interp create]
+$reader eval [list source $settings_file]
+set spare_prefix [$reader eval {expr {[info exists spare_prefix] ? $spare_prefix : ""}}]
+interp delete $reader
+
+set sequential [dict create]
+set plain {}
+set synchronizer_flops 0
+set spare_flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![dict exists $sequential $master]} {
+    set name [$master getName]
+    dict set sequential $master [expr {![$master isBlock] && ![regexp {^(SDF|ICG)} $name]
+      && ([regexp {^(DFF|DHL|DLL)} $name] || [$master findMTerm CLK] ne "NULL")}]
+  }
+  if {![dict get $sequential $master]} {
+    continue
+  }
+  if {$spare_prefix ne "" && [string match "${spare_prefix}*" [$inst getName]]} {
+    incr spare_flops
+  } elseif {[regexp {^u_(ring_)?reset_sync[./]} [$inst getName]] && [string match DFFASR* [$master getName]]} {
+    incr synchronizer_flops
+  } else {
+    lappend plain "[$inst getName] ([$master getName])"
+  }
+}
+check "plain flops" [expr {[llength $plain] == 0}] \
+  "[llength $plain] flops or latches without scan[expr {[llength $plain] ? " [lrange $plain 0 2]" : ""}], beside $synchronizer_flops reset synchronizer flops and $spare_flops spare flops (prefix '$spare_prefix')"
 
 puts "check_floorplan: $passed passed, $failed failed"
 if {$failed} {

@@ -27,6 +27,17 @@ def is_scan_flop(master):
     return re.match(r"SDF[HL]x", master) is not None
 
 
+def is_plain_flop(master, pins):
+    if re.match(r"(SDF|ICG)", master):
+        return False
+    return re.match(r"(DFF|DHL|DLL)", master) is not None or "CLK" in pins
+
+
+# the kit has no scan flop with an asynchronous clear, so the reset synchronizers stay plain
+def is_synchronizer(name, master):
+    return re.match(r"u_(ring_)?reset_sync\.", name) is not None and master.startswith("DFFASR")
+
+
 def is_buffer(master):
     return re.match(r"(BUF|HB|INV|CKINV)", master) is not None
 
@@ -154,12 +165,23 @@ def command_trace(arguments):
     if chained != scan_flops:
         problems.append(f"{scan_flops - chained} scan flops are on no chain")
 
+    # flops without scan: the spares apart, any other one a fault
+    spare_flops = 0
+    for name, (master, pins, _, _) in sorted(cells.items()):
+        if not is_plain_flop(master, pins) or is_synchronizer(name, master):
+            continue
+        if arguments.spare_prefix and name.startswith(arguments.spare_prefix):
+            spare_flops += 1
+        else:
+            problems.append(f"{name} ({master}) is a flop without scan")
+
     with open(arguments.lengths, "w") as written:
         for chain, (flops, inverters) in sorted(chains.items()):
             length = len(recorded.get(chain, flops))
             written.write(f"{chain} {length} {(length + inverters) % 2}\n")
     for chain, (flops, inverters) in sorted(chains.items()):
         print(f"chain {chain:2}: {len(flops)} flops traced, {inverters} inverters on the path")
+    print(f"spare flops: {spare_flops}, outside the chains")
     for problem in problems:
         print("chains: " + problem)
     return 1 if problems else 0
@@ -223,6 +245,7 @@ def main():
     tracing.add_argument("--write", required=True, help="netlist copy to simulate")
     tracing.add_argument("--lengths", required=True)
     tracing.add_argument("--fault", help="CHAIN:POSITION, a flop to bypass in the copy")
+    tracing.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells")
     checking = commands.add_parser("check")
     checking.add_argument("log")
     checking.add_argument("lengths")
