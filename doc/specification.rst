@@ -805,6 +805,211 @@ the repair margins, the SLVT recovery's 25 ps and the SRAM clock rule.
 Synthesis and the repairs at 666 ps took the lanes, the combiner and the
 beam search past their budgets with 4.45% of the cells in SLVT.
 
+Spare cells and metal-only changes
+----------------------------------
+
+From release 2.1 the grade carries spare cells, so that a fix found after
+the base layers are made needs new metal masks only. Release 1.x layouts
+have none. The plan below is derived from the grade's run 9 layout.
+
+Spare group
+~~~~~~~~~~~
+
+A group is one run of LVT cells on one row, all named with the prefix
+``spare_`` (``spare_gNNN_KIND``). Its gates cover the common fixes (an
+inverted or gated term, a mux built of AOI/OAI, a parity bit, a repeater)
+and follow the masters that the netlist uses most (``INVx1``, ``AND2x2``,
+``AO21x1``-like complex gates, ``XOR2x2``, ``NAND2x1``, ``NOR2x1``).
+
+.. list-table:: Cells of a group, west to east
+   :header-rows: 1
+
+   * - cell
+     - count
+     - width (um)
+     - role
+   * - ``TIELOx1``
+     - 1
+     - 0.162
+     - ties every gate input and both flops' D
+   * - ``INVx1``
+     - 2
+     - 0.162
+     - spare gate
+   * - ``BUFx2``
+     - 1
+     - 0.270
+     - spare repeater
+   * - ``NAND2x1``, ``NOR2x1``, ``AND2x2``
+     - 1 each
+     - 0.324
+     - spare gates
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - 0.432
+     - spare gates
+   * - ``XOR2x2``
+     - 1
+     - 0.594
+     - spare gate
+   * - ``TIEHIx1``
+     - 1
+     - 0.162
+     - holds ``SETN`` and ``RESETN`` inactive, and is a fix's constant 1
+   * - ``DFFHQNx1``
+     - 1
+     - 1.080
+     - spare flop
+   * - ``DFFASRHQNx1``
+     - 1
+     - 1.404
+     - spare flop with asynchronous set and reset
+
+A group is 5.832 um wide and 1.575 um2. Gate inputs are tied low and gate
+outputs are left open. Gates and tie cells are ``dont_touch``, so repair
+never sizes, buffers or removes them, and the tie nets are ``dont_touch``
+too. Each group has its own tie cells, so a fix that frees a tie leaves the
+other groups as they were.
+
+The spare flops are plain masters and are not ``dont_touch``, because the
+tree builder stops on a ``dont_touch`` sink and a flop with a tied clock is
+an unclocked register pin, which sign-off's constraint check fails. Each
+flop's clock pin joins the clock port net of the scan flop nearest to its
+group before the tree is built, so the tree gives it a leaf of that domain.
+D is tied low. The kit's asynchronous flop has active-low ``SETN`` and
+``RESETN``, and both are tied high, since tying them low would assert both.
+The spare flops stay off the scan chains: the scan stitch and restitch take
+scan masters only, and the floorplan check's plain-flop item and the chain
+trace skip the spare prefix and count spare flops apart, so an unprefixed
+plain flop still fails. Their clock power counts in the idle ratio. A fix
+that uses a spare flop of its own domain adds no clock sink, and one that
+moves it to another domain changes the tree and must be listed under
+``except`` of the change's ``[frozen]`` table. A fix that uses a spare flop
+leaves a functional flop outside the scan chains, and the change's record
+must list it.
+
+Reach and grid
+~~~~~~~~~~~~~~
+
+A fix connects a spare to nets near it, so the wire to the nearest group
+sets its cost. The reach R is 20 um of Manhattan distance from a cell's
+centre to a group's centre. At SS with a 20 ps input slew a spare
+``NAND2x1`` adds 5.1 ps/fF rising and 3.4 ps/fF falling, and M4 carries
+0.189 fF/um and 20.3 ohm/um, so 20 um of wire (3.8 fF, 0.41 kOhm) add about
+19 ps rising and 13 ps falling to the gate, with 0.8 ps of wire delay. A
+fix pays that twice, because the net that it taps carries the same wire: a
+compute-domain fix one reach from its group costs about 62 ps at SS (the
+gate with its wire 37.6 ps, the tapped net's extra load 24.3 ps), and one
+beside its group about 23 ps. The ``BUFx2`` drives the wire faster only
+beyond about 46 um. The reach is therefore set for control logic and the
+ring station (8 ns), where it costs nothing, and a compute-domain fix must
+find a path with that margin or a group nearer than R. Fixes that need more
+than one group's gates (a 2-bit mux, 3-input parity, a two-flop
+synchronizer) take a second group and up to about 36 um of wire.
+
+Groups stand on a square lattice of 16 um pitch, each on the free run of
+sites nearest to its point (within 8 um), after the timing-driven global
+placement and before legalization, fixed in place so that the legalizer
+builds the logic around them, and joined to the supply nets at once. The
+lattice's Manhattan covering radius equals its pitch, so a site lies within
+R of a group while its nearest group moved no more than 4 um; a lost point
+alone does not matter, but two lost neighbours at a macro's edge can leave
+sites further out. A second pass therefore puts a group at the free run
+nearest to each row site still more than R from every group's centre,
+until none is left. Every standard cell then lies within R of a group,
+macros and halos excepted. A group's cells lie up to 2.9 um from its
+centre, which the reach includes.
+
+The 13 by 10 lattice on the 207.8 by 159.8 um core loses about a third of
+its points to the nine SRAMs (31.7% of the core), which gives about 90
+groups and a few more from the second pass. At about 95 groups of 13 cells:
+
+.. list-table:: Estimated cost of the spares at about 95 groups
+   :header-rows: 1
+
+   * - figure
+     - release 2.0 (run 9)
+     - with spares
+   * - cells
+     - 80,193
+     - + about 1,235
+   * - cell area (um2)
+     - 13,554
+     - + about 150
+   * - utilization
+     - 72.5%
+     - about 73.0%
+   * - SLVT share
+     - 4.45%
+     - about 4.38%, from the added LVT cells alone
+   * - leakage at TT
+     - 
+     - + about 1.5 uW (15.3 nW a group, state-averaged)
+   * - clock power at TT, 666 ps
+     - 
+     - + 0.3 to 0.5 mW (190 flop clock pins and the tree that reaches them)
+   * - idle ratio at TT
+     - 8.8%
+     - about 9.7% (limit 15%)
+
+The spare flops join the ungated clock, so the tree gains about 190 sinks
+among the registers. In run 7 five SRAM clock buffers on the nets above
+the coefficient store's hold registers raised the port register spread,
+and two spare flops there could add 3 to 9 ps to run 9's 25.5 ps (limit
+33.3 ps). The run record gives the spread of release 2.1.
+
+Spares are not logic added to reach a size. They are placed after
+synthesis, drive nothing, and the size bar counts synthesized cells, so
+they are counted apart in the layout figures.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change may reconnect spares and existing cells, free spare
+inputs from their tie nets, and route. It adds, removes, moves or resizes no
+cell, fill included, and changes no cell's threshold flavour.
+
+Signal routing starts at M2 (M2 to M7), and a cell pin on M1 is reached by
+a V1 cut and M2. The M1 enclosure of ``VIA12`` is 18 by 22 nm. On a pin's
+vertical 18 nm bar it lies inside the pin, but on a horizontal 18 nm
+segment (``NAND2x1`` A, ``AOI21x1`` A1) it stands 2 nm proud of it, so a
+new access there adds M1. The lowest layer that reconnecting a spare's
+input must touch is V1, and M1 is held as long as every new access lands
+inside its pin. The change holds the base layers (every layer below M1,
+and the cells with their places and the fill) and M1, and may change V1
+and M2 to M7 where its nets run. The supply grid on M5 to M7 does not
+change. An XOR of each held layer between the two GDS files, and sign-off's
+``[frozen]`` table, show whether M1 held.
+
+The router moves neighbours and trunks when it reroutes on a routed
+database, so a change routes only its own nets in a session where every
+other net's wiring is fixed as special wiring, and splices the result into
+the layout. Sign-off's ``[frozen]`` table of the change starts from the
+final layout before the change and keeps ports, pins, pin order, outline,
+base layers and the clock tree, with M1 as the held layer.
+
+The identity change (release 2.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 makes the grade's ``ID`` read 0x50524302 (see the interface
+document, section Registers) as a metal-only change on release 2.1. Only
+bits 1:0 of the ring station's output data register (``out_data_q``) take
+a new next state, and only on a taken read of 0x000: bit 0 becomes 0 and
+bit 1 becomes 1. Release 2.1 decodes that read for the other ``ID`` bits
+(bit 28, say, is set by it alone), so the change reuses the existing decode
+nets and needs three to six spare gates near the ring station. The changed
+registers are named from the RTL change, not found by random simulation: a
+taken read of 0x000 is about one random pattern in 262,144. The stage fails
+when it finds nothing to change, and the changed netlist is proved equal to
+the changed RTL's synthesis before it is routed. A bit that turns from 1 to
+0 takes ``D & ~decode`` (``INVx1`` and ``AND2x2``), and one that turns from
+0 to 1 takes ``D | decode`` (``NOR2x1`` and ``INVx1``), so the change uses
+four gates of one group. No spare flop is used, so the scan chains, the
+clock tree and the clock sinks stay as in release 2.1. The change reroutes
+the decode net, the two old D nets, the group's TIELO net and four new nets,
+at most 12 nets. Its timing views are written anew, since the ring inputs
+into bits 1:0 pass two more gates.
+
 Latency
 -------
 
