@@ -655,8 +655,10 @@ unchanged.
    * - 0x000
      - ``ID``
      - RO
-     - 0x50524301
-     - block identity
+     - 0x50524301 in the 1.41 GHz part, 0x50524302 in the 1.5 GHz grade
+     - block identity, whose bits 7:0 name the part. Releases 2.0 and 2.1 of
+       the grade answer 0x50524301, a known error that release 2.2 corrects
+       in metal.
    * - 0x004
      - ``N_PRB``
      - RW
