@@ -187,3 +187,4 @@ release-sums: final status-eco
 	sha256sum --check tests/release_sums.sha256
 
 include flow/grade.mk
+include eco/identity/identity.mk
