@@ -129,11 +129,17 @@ check-final: $(BUILD)/final.def
 check-resets:
 	$(LAYOUT) -log $(BUILD)/check_resets.log tests/check_resets.tcl
 
-# the whole sign-off of release 1.1, of the status ECO on its layout and of the 1.5 GHz grade,
-# each followed by the project's own checks of what it does not measure. The hand-off comes
-# first, because a fault of the sign-off damages its views, and its power reports run the power
-# ratio check. GRADE_SIGNOFF_FLAGS=--record writes the grade's first figures into runs/signoff.csv
-signoff: handoff eco-handoff grade-handoff release-sums
+# the whole sign-off of the four releases, each followed by the project's own checks of what it
+# does not measure, in two parts that fit a session each: releases 1.1 and 1.2, then the 1.5 GHz
+# grade's releases 2.1 and 2.2. The hand-off comes first, because a fault of the sign-off damages
+# its views, and its power reports run the power ratio check. GRADE_SIGNOFF_FLAGS and
+# METAL_SIGNOFF_FLAGS pass --record or --release to the grade's two sign-offs
+.PHONY: signoff-1 signoff-2
+signoff:
+	$(MAKE) signoff-1
+	$(MAKE) signoff-2
+
+signoff-1: handoff eco-handoff release-sums-1
 	signoff run signoff/prc.toml
 	$(MAKE) check-final
 	$(MAKE) check-resets CHECK_STAGE=final
@@ -146,8 +152,14 @@ signoff: handoff eco-handoff grade-handoff release-sums
 	$(MAKE) abstract-check
 	signoff run signoff/prc_eco.toml $(ECO_SIGNOFF_FLAGS)
 	$(MAKE) eco-checks
+
+signoff-2:
+	$(MAKE) release-sums
+	$(MAKE) eco-handoff grade-handoff metal-handoff
 	signoff run signoff/prc_1500.toml $(GRADE_SIGNOFF_FLAGS)
 	$(MAKE) grade-checks
+	signoff run signoff/prc_1500_metal.toml $(METAL_SIGNOFF_FLAGS)
+	$(MAKE) metal-checks
 
 clean:
 	rm -rf $(BUILD)
@@ -155,8 +167,8 @@ clean:
 # continuous integration: the README's test command
 SIGNOFF_CI = build/signoff
 ci:
-	$(MAKE) -j 6 ci-function eco-ci-function grade-ci-function final status-eco grade
-	$(MAKE) -j 3 ci-checks eco-ci grade-ci
+	$(MAKE) -j 6 ci-function eco-ci-function grade-ci-function metal-ci-function final status-eco grade
+	$(MAKE) -j 4 ci-checks eco-ci grade-ci metal-ci
 	$(MAKE) release-sums
 
 .PHONY: ci-checks
@@ -181,9 +193,13 @@ abstract-check:
 
 include eco/eco.mk
 
-# the final DEFs of releases 1.1 and 1.2 as a clean checkout of their last commit builds them
-.PHONY: release-sums
-release-sums: final status-eco
+# the final and routed DEFs of releases 1.1, 1.2 and 2.1 as a clean checkout of their last commit
+# builds them
+.PHONY: release-sums release-sums-1
+release-sums-1: final status-eco
+	grep -v '/prc_1500/' tests/release_sums.sha256 | sha256sum --check
+
+release-sums: release-sums-1 grade
 	sha256sum --check tests/release_sums.sha256
 
 include flow/grade.mk

@@ -65,7 +65,7 @@ METAL_START = $(GRADE_BUILD)
 METAL_SETUP = flow/setup.tcl flow/reports.tcl $(GRADE_SETTINGS)
 METAL_LAYOUT = $(METAL) METAL_START=$(METAL_START) $(LAYOUT)
 
-.PHONY: identity-eco metal-handoff metal-equiv metal-checks metal-ci
+.PHONY: identity-eco metal-handoff metal-equiv metal-equiv-single metal-layers metal-lef metal-checks metal-ci
 
 identity-eco: $(METAL_BUILD)/final.def $(METAL_BUILD)/final.gds
 
@@ -103,6 +103,7 @@ $(METAL_BUILD)/5_eco.odb: $(METAL_STAMPS)/route.sha
 	python3 eco/identity/splice_def.py --layout $(METAL_BUILD)/m1_netlist.def \
 	  --routed $(METAL_BUILD)/m2_scratch.def --nets $(METAL_BUILD)/id_nets.txt --out $(METAL_BUILD)/m2_route.def
 	$(METAL_LAYOUT) -log $(METAL_BUILD)/load.log eco/identity/id_load.tcl
+	cp $(METAL_START)/scan_chains.txt $(METAL_START)/spares.txt $(METAL_BUILD)/
 
 # the flow's final stage: its filler finds no free site, then extraction, reports and shift timing
 $(METAL_STAMPS)/final.sha: $(METAL_BUILD)/5_eco.odb FORCE
@@ -120,5 +121,58 @@ $(METAL_BUILD)/final.gds: $(METAL_BUILD)/final.def
 metal-handoff: identity-eco
 	$(MAKE) --no-print-directory handoff $(METAL) POWER_LIMITS=signoff/prc_1500.limits.toml \
 	  -o $(METAL_BUILD)/final.def
+
+# the routed netlist against the changed RTL in two proofs, as for release 1.2: the changed
+# synthesis against the RTL, then the routed netlist against that synthesis
+metal-equiv: identity-eco
+	$(MAKE) --no-print-directory equiv $(METAL) EQUIV_NETLIST=$(METAL_BUILD)/synth.v \
+	  EQUIV_DIR=$(METAL_BUILD)/equiv_synth -o $(METAL_BUILD)/synth.v
+	$(MAKE) --no-print-directory equiv-netlists $(METAL) EQUIV_GOLDEN=$(METAL_BUILD)/synth.v \
+	  EQUIV_NETLIST=$(METAL_BUILD)/final.v EQUIV_DIR=$(METAL_BUILD)/equiv_final \
+	  -o $(METAL_BUILD)/synth.v -o $(METAL_BUILD)/final.v
+
+# the routed netlist against the changed RTL in one proof, with the hints of release 2.1's
+# synthesis, whose structure the change keeps
+metal-equiv-single: identity-eco
+	$(MAKE) --no-print-directory equiv $(METAL) EQUIV_NETLIST=$(METAL_BUILD)/final.v \
+	  EQUIV_HINTS=$(GRADE_BUILD)/synth_hints EQUIV_DIR=$(METAL_BUILD)/equiv_single -o $(METAL_BUILD)/final.v
+
+# every layer of release 2.2's GDS against release 2.1's: the base layers and M1 must be equal
+METAL_HELD_LAYERS = 1,2,7,8,10,11,12,13,16,17,18,19
+metal-layers:
+	mkdir -p $(METAL_BUILD)/checks
+	$(KLAYOUT) -zz -r tests/metal/layers.py -rd before=$(METAL_START)/final.gds \
+	  -rd after=$(METAL_BUILD)/final.gds -rd held=$(METAL_HELD_LAYERS) | tee $(METAL_BUILD)/checks/layers.txt
+
+# the abstract without obstructions must equal release 2.1's and release 1.2's
+metal-lef:
+	mkdir -p $(METAL_BUILD)/checks
+	sed '/^  OBS/,/^  END$$/d' $(METAL_BUILD)/handoff/prc.lef > $(METAL_BUILD)/checks/lef_release_2.2.txt
+	sed '/^  OBS/,/^  END$$/d' $(GRADE_BUILD)/handoff/prc.lef > $(METAL_BUILD)/checks/lef_release_2.1.txt
+	sed '/^  OBS/,/^  END$$/d' $(ECO_BUILD)/handoff/prc.lef > $(METAL_BUILD)/checks/lef_release_1.2.txt
+	cmp $(METAL_BUILD)/checks/lef_release_2.1.txt $(METAL_BUILD)/checks/lef_release_2.2.txt
+	cmp $(METAL_BUILD)/checks/lef_release_1.2.txt $(METAL_BUILD)/checks/lef_release_2.2.txt
+	@echo "abstract: size, pins and supply pins equal to releases 2.1 and 1.2"
+
+# the project's own checks on release 2.2, the spares held to the change's list
+metal-checks:
+	$(MAKE) --no-print-directory check-final $(METAL) -o $(METAL_BUILD)/final.def
+	$(MAKE) --no-print-directory check-resets $(METAL) CHECK_STAGE=final
+	tests/scan_shift.sh $(METAL_BUILD)
+	$(METAL) tests/four_state.sh -d $(METAL_DESIGN) $(METAL_BUILD)
+	$(METAL) tests/four_state.sh -d $(METAL_DESIGN) -n $(METAL_BUILD)/final.v \
+	  -o $(METAL_BUILD)/checks/four_state_final $(METAL_BUILD)
+	$(METAL) tests/lane_gates.sh $(METAL_BUILD)
+	$(METAL) tests/layout_figures.sh $(METAL_BUILD)
+	$(METAL) tests/spares.sh $(METAL_BUILD) $(METAL_BUILD)/spares_used.txt
+	tests/abstract/check.sh $(METAL_BUILD)
+	$(MAKE) --no-print-directory metal-lef
+	$(MAKE) --no-print-directory metal-layers
+
+# release 2.2 through its routing in make ci: the router's check, the spares and the proof
+metal-ci: identity-eco
+	tests/check_route.sh $(METAL_BUILD) $(METAL_BUILD)/m2_route_drc.rpt
+	$(METAL) tests/spares.sh $(METAL_BUILD) $(METAL_BUILD)/spares_used.txt
+	$(MAKE) --no-print-directory metal-equiv
 
 endif
