@@ -625,3 +625,172 @@ layout at 666 ps. No finding showed a class that cannot close as planned.
      - low
      - Corrected to three cycles.
      - Specification, section Modes, test and power management
+
+Review of the spare plan
+------------------------
+
+The plan for spare cells and the metal-only identity change
+(Specification, section Spare cells and metal-only changes) was read once
+at its limits and against the project's own checks before any run, which
+gave M1 to M5. The plan as then written in the specification was given to
+a reviewer with no part in it and only the specification, the interface
+and the requirements, together with sign-off's reference and the kit's
+views, who gave M6 to M21. Sign-off runs named below are those of run 10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - finding
+     - severity
+     - answer
+     - covered by
+   * - M1
+     - A taken read of 0x000 is about one random pattern in 262,144, so
+       comparing netlists on random patterns finds no change, or copies a
+       whole decode cone in synthesis cells.
+     - high
+     - The changed registers are named from the RTL change, the decode is
+       found by its function among the nets behind the register's D pins,
+       four spares build the change, the stage stops when the two RTL
+       copies give the same ``ID``, and the changed netlist is proved
+       against the changed RTL's synthesis before routing.
+     - ``id_plan.txt`` and the proof of ``make identity-eco``; the bench
+       of ``make metal-before`` on release 2.1
+   * - M2
+     - Spare flops fail the scan flow and the project's scan checks.
+     - high
+     - Plain masters under one prefix; the stitch and restitch take scan
+       masters only, the restitch keeps unloaded spare buffers, the
+       floorplan check and the chain trace count spare flops apart.
+     - grade checks and scan shift on release 2.1; fault
+       ``grade_plain_flop``
+   * - M3
+     - Tied clocks and ``dont_touch`` break sign-off or the tools.
+     - high
+     - Spare flops are free and clocked from the ungated clock of the
+       nearest scan flop, set and reset tied high; the change clears and
+       sets ``dont_touch`` on the spares and the tie net it uses.
+     - timing and logic groups of release 2.1's sign-off; the change's
+       log
+   * - M4
+     - One proof of release 2.2's routed netlist against its RTL may not
+       finish.
+     - medium
+     - Each proof must end with exit 0; the routed netlist is proved
+       against the changed RTL with release 2.1's hints, whose structure
+       it keeps, and the proof before routing is against the changed
+       synthesis.
+     - ``make metal-equiv`` in ``make ci``
+   * - M5
+     - The spare check fails on release 2.2 by design.
+     - medium
+     - The change writes the spares it used pin by pin, and the check
+       holds those to the list and the rest to the rules.
+     - ``tests/spares.sh`` with ``spares_used.txt`` on release 2.2;
+       fault ``grade_spare_tie_cut``
+   * - M6
+     - Spare flops with D tied low could be unconstrained endpoints, which
+       sign-off's constraint check would fail.
+     - high
+     - Tried before the release build: sign-off's timing group passed on
+       release 2.1 with the spare D pins tied.
+     - timing group of release 2.1's sign-off
+   * - M7
+     - The database refuses to connect or disconnect a pin of a
+       ``dont_touch`` cell or net.
+     - medium
+     - The change clears the flag on the spares and the tie net it uses
+       and sets it again after; the fault edit does the same.
+     - ``eco/identity/id_netlist.tcl``; ``tests/spares.sh`` checks the
+       flag on the used spares
+   * - M8
+     - A compute-domain fix at the reach costs about 62 ps at SS, and the
+       ``BUFx2`` does not help below about 46 um.
+     - medium
+     - The cost is stated, and the reach is set for control and ring
+       fixes; a compute-domain fix needs that margin or a nearer group.
+     - Specification, section Reach and grid
+   * - M9
+     - Every spare gate has a constant output, which the structure check
+       could fail.
+     - medium
+     - Tried: sign-off's structure check passed on release 2.1 with no
+       entry for the spares.
+     - structure group of release 2.1's sign-off
+   * - M10
+     - Sign-off's equivalence sees 188 registers that the synthesized
+       netlist lacks.
+     - medium
+     - Tried: equivalence and the RTL check passed on release 2.1.
+     - logic group of release 2.1's sign-off
+   * - M11
+     - The 1,222 inserted cells need their supply pins connected.
+     - medium
+     - The stage connects them as it places them.
+     - grid check of release 2.1's sign-off
+   * - M12
+     - A new ``VIA12`` on a horizontal pin segment adds 2 nm of M1 above
+       and below the pin, so M1 may not hold.
+     - medium
+     - Found so: sign-off's ``[frozen]`` check with M1 held failed on the
+       six new ``VIA12`` of the change (every used spare output and one
+       tie net access), which it counts as M1 wiring, while an XOR of
+       every layer between the two GDS files shows the M1 mask and the
+       base layers equal. The plan now holds the base layers in
+       ``[frozen]`` and the M1 mask by the XOR. The plan's first reading,
+       that M1 can be held because routing starts at M2, was wrong for
+       a check that counts vias by their lower layer.
+     - ``make metal-layers`` (fault ``metal_m1_changed``); frozen check of
+       release 2.2's sign-off
+   * - M13
+     - 190 new sinks move the port register spread, which had 4.1 ps left.
+     - medium
+     - The spare flops join the ungated clock; release 2.1's spread is
+       read in its sign-off and compared with release 2.0's.
+     - clocks check of release 2.1's sign-off; run record
+   * - M14
+     - The change assumes that a single decode net exists.
+     - medium
+     - Release 2.1 has it (``u_control._0878_``, found by function on
+       4,096 patterns), so four gates and eight nets serve.
+     - ``id_plan.txt``, ``make identity-eco``
+   * - M15
+     - The interface and bench still give 0x50524301, and a random bench
+       would not see the new value.
+     - medium
+     - The interface gives ``ID`` per part, and the change's bench and
+       cases read ``ID`` after every kind of reset.
+     - bench of release 2.2 and ``make metal-before``
+   * - M16
+     - The plan's cell count, utilization and clock power were misstated.
+     - low
+     - Corrected; the run record gives the measured figures.
+     - Specification, section Reach and grid; run record
+   * - M17
+     - The covering argument was wrong, though its result holds.
+     - low
+     - Restated from adjacent lost points; the second pass covers them.
+     - Specification, section Reach and grid; spare check's reach item
+   * - M18
+     - Some fixes need a second group's gates.
+     - low
+     - Stated with their wire length.
+     - Specification, section Reach and grid
+   * - M19
+     - Release 2.2's timing views change on the ring input arcs.
+     - low
+     - Release 2.2's views are written anew.
+     - ``make metal-handoff``
+   * - M20
+     - A spare flop used by a fix would pass the plain-flop check.
+     - low
+     - Such a fix must list the flop; the identity change uses none. Not
+       checked by the plain-flop item.
+     - not covered by a check
+   * - M21
+     - The splice could rewrite nets other than the change's own.
+     - low
+     - ``nets_rerouted`` is a goal of release 2.2's sign-off at most 12.
+     - frozen check of release 2.2's sign-off

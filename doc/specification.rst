@@ -970,23 +970,26 @@ inputs from their tie nets, and route. It adds, removes, moves or resizes no
 cell, fill included, and changes no cell's threshold flavour.
 
 Signal routing starts at M2 (M2 to M7), and a cell pin on M1 is reached by
-a V1 cut and M2. The M1 enclosure of ``VIA12`` is 18 by 22 nm. On a pin's
-vertical 18 nm bar it lies inside the pin, but on a horizontal 18 nm
-segment (``NAND2x1`` A, ``AOI21x1`` A1) it stands 2 nm proud of it, so a
-new access there adds M1. The lowest layer that reconnecting a spare's
-input must touch is V1, and M1 is held as long as every new access lands
-inside its pin. The change holds the base layers (every layer below M1,
-and the cells with their places and the fill) and M1, and may change V1
-and M2 to M7 where its nets run. The supply grid on M5 to M7 does not
-change. An XOR of each held layer between the two GDS files, and sign-off's
-``[frozen]`` table, show whether M1 held.
+a ``VIA12``, whose V1 cut has an M1 enclosure of 18 by 22 nm. A new access
+is therefore a new M1 object on the pin. On a pin's vertical 18 nm bar the
+enclosure lies inside the pin, but on a horizontal 18 nm segment
+(``NAND2x1`` A, ``AOI21x1`` A1) it stands 2 nm proud of it. The lowest
+layer that reconnecting a spare must touch is M1, since a spare's output
+has no access before the change, and every layer below it is held: the
+base layers, which are the cells with their places and the fill. The M1
+mask itself stays equal as long as every new enclosure lies inside its
+pin, which an XOR of M1 between the two GDS files shows; V1 and M2 to M7
+may change where the change's nets run. The supply grid on M5 to M7 does
+not change. Sign-off's ``[frozen]`` table counts a ``VIA12`` as M1 wiring,
+so it holds the base layers and the clock tree, and the M1 mask is the
+project's own check.
 
 The router moves neighbours and trunks when it reroutes on a routed
 database, so a change routes only its own nets in a session where every
 other net's wiring is fixed as special wiring, and splices the result into
 the layout. Sign-off's ``[frozen]`` table of the change starts from the
 final layout before the change and keeps ports, pins, pin order, outline,
-base layers and the clock tree, with M1 as the held layer.
+base layers and the clock tree.
 
 The identity change (release 2.2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
