@@ -203,6 +203,12 @@ foreach entry $sram_clocks {
 }
 global_connect
 
+# spare flops on trees of their own, since on the register tree they delayed its leaves
+if {$spare_pitch_um > 0} {
+  source [file dirname [info script]]/spares.tcl
+  build_spare_clock_trees
+}
+
 # the chains are stitched again by clock leaf, now that the leaves exist
 source [file dirname [info script]]/scan_restitch.tcl
 
@@ -267,6 +273,98 @@ foreach entry $sram_buffers {
   puts [format "cts: %s climbed %d levels to %s, input hold %.1f ps, input setup %.1f ps, read hold %.1f ps" \
     [$sram getName] $climbed [[$input getNet] getName] $hold $setup $read_hold]
 }
+# Port registers must sit within 5% of the period from the mean arrival at SS. With the spare
+# groups in the rows, the tree put 13 of the grade's 643 port registers (coefficient store, CSI
+# intake and layer buffer control, under gated and free leaves in the west) 45 to 48 ps after
+# the mean (attempt 10E). The buffer or clock gate above the latest such register climbs one
+# level at a time while a port register is later than the mean by more than port_clock_late_ps,
+# and a climb is taken back when it brings any port register that much plus 10 ps early.
+if {$port_clock_late_ps > 0} {
+  set port_cells [dict create]
+  foreach port [get_ports -filter "direction == input"] {
+    if {[get_full_name $port] ni {clk ring_clk rst_n ring_rst_n scan_en test_mode}} {
+      foreach cell [get_fanout -from $port -endpoints_only -only_cells -flat] {
+        dict set port_cells [get_full_name $cell] 1
+      }
+    }
+  }
+  foreach port [get_ports -filter "direction == output"] {
+    foreach cell [get_fanin -to $port -startpoints_only -only_cells -flat] {
+      dict set port_cells [get_full_name $cell] 1
+    }
+  }
+  proc port_clock_offsets {port_cells} {
+    set times [dict get [::clock_arrival::sinks clk] slow]
+    set mean [::clock_arrival::mean $times]
+    set offsets [dict create]
+    dict for {pin time} $times {
+      set name [get_full_name [$pin instance]]
+      if {[dict exists $port_cells $name]} {
+        dict set offsets $name [expr {$time - $mean}]
+      }
+    }
+    return $offsets
+  }
+  # the buffer or clock gate nearest above a clock net that a buffer drives, and its clock pin
+  proc climb_point {net} {
+    set node [driver_inst $net]
+    for {set depth 0} {$depth < 3 && $node ne ""} {incr depth} {
+      set pin [expr {[regexp {^BUF} [[$node getMaster] getName]] ? "A" : "CLK"}]
+      if {[$node findITerm $pin] eq "NULL"} {
+        return ""
+      }
+      set parent [driver_inst [[$node findITerm $pin] getNet]]
+      if {$parent ne "" && [regexp {^BUF} [[$parent getMaster] getName]]} {
+        return [list $node $pin $parent]
+      }
+      set node $parent
+    }
+    return ""
+  }
+  set climbs 0
+  set tried [dict create]
+  for {set round 0} {$round < 24} {incr round} {
+    set offsets [port_clock_offsets $port_cells]
+    set late [lsort -real -decreasing -index 1 [lmap {name offset} $offsets {
+      expr {$offset > $port_clock_late_ps ? [list $name $offset] : [continue]}
+    }]]
+    set climbed 0
+    foreach entry $late {
+      set point [climb_point [[[$block findInst [lindex $entry 0]] findITerm CLK] getNet]]
+      if {$point eq ""} {
+        continue
+      }
+      lassign $point node pin parent
+      set iterm [$node findITerm $pin]
+      set branch [$iterm getNet]
+      if {[dict exists $tried [$node getName],[$branch getName]]} {
+        continue
+      }
+      dict set tried [$node getName],[$branch getName] 1
+      set bound [tcl::mathfunc::min [expr {-$port_clock_late_ps - 10}] {*}[dict values $offsets]]
+      $iterm disconnect
+      $iterm connect [[$parent findITerm A] getNet]
+      estimate_parasitics -placement
+      if {[tcl::mathfunc::min {*}[dict values [port_clock_offsets $port_cells]]] < $bound} {
+        $iterm disconnect
+        $iterm connect $branch
+        estimate_parasitics -placement
+        continue
+      }
+      puts "cts: [$node getName] climbed from [$branch getName] to [[$iterm getNet] getName] for late port registers"
+      incr climbs
+      set climbed 1
+      break
+    }
+    if {!$climbed} {
+      break
+    }
+  }
+  set offsets [port_clock_offsets $port_cells]
+  set worst [tcl::mathfunc::max {*}[lmap offset [dict values $offsets] {expr {abs($offset)}}]]
+  puts [format "cts: %d leaf climbs, port registers within %.1f ps of the mean arrival at SS" $climbs $worst]
+}
+
 # Hold is repaired to 3 ps and no further (-hold_missed_only: ends that meet the margin get no
 # padding). In run 5, 99% of the scan links lost less than 3.8 ps and 95% less than 1.4 ps from
 # this stage to the final layout; what the routes take later is repaired on the routed stages.

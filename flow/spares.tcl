@@ -1,16 +1,9 @@
-# spare cells for metal-only changes (doc/specification.rst, section Spare cells and metal-only
-# changes)
-#
-# A group is one run of cells on one row: a TIELO that ties every gate input and the flops' D, the
-# spare gates, a TIEHI that holds both flops' active-low SETN and RESETN inactive (and serves a
-# fix as a constant 1), a plain flop and a flop with asynchronous set and reset. Groups stand at
-# the points of a square lattice of pitch spare_pitch_um, each on the free run of sites nearest
-# to its point; then every row site farther than spare_reach_um (Manhattan) from every group's
-# centre gets a group of its own at the nearest free run, until none is left. Groups are FIRM, so
-# the legalizer builds the logic around them. Gates and ties are dont_touch; the flops are not,
-# since the tree builder stops on a dont_touch sink, and each flop's clock pin joins the root net
-# of the domain of the scan flop nearest to its group, so that the tree gives it a leaf of that
-# domain. Every name starts with spare_prefix, which the scan stitch and the scan checks skip.
+# Spare groups stand on a lattice and fill in where the reach is not met (block specification,
+# section Spare cells and metal-only changes). Gates and ties are dont_touch, the flops are not,
+# since the tree builder stops on a dont_touch sink. As sinks of the register tree the spare flops
+# added leaves and levels (attempt 10C), and hung on its leaves afterwards they slowed them and
+# broke the clock slew limit (attempt 10D), so their clock pins stay open until the register tree
+# stands, and each domain's spare flops then get a tree of their own.
 
 proc spare_master {name} {
   set master [[ord::get_db] findMaster ${name}_ASAP7_75t_L]
@@ -204,7 +197,6 @@ proc place_spares {} {
     set domain [spare_domain $flops $centre_x [expr {$row_y + [[spare_master DFFHQNx1] getHeight] / 2}]]
     set low [odb::dbNet_create $block ${name}_lo]
     set high [odb::dbNet_create $block ${name}_hi]
-    set clock [[$block findBTerm $domain] getNet]
     set x $cell_x
     foreach cell $cells {
       lassign $cell kind master_name
@@ -227,7 +219,7 @@ proc place_spares {} {
             $iterm connect $high
           }
         } elseif {$pin eq "CLK"} {
-          $iterm connect $clock
+          continue
         } elseif {$pin in {SETN RESETN}} {
           $iterm connect $high
         } else {
@@ -250,4 +242,47 @@ proc place_spares {} {
   puts [format "spares: %d groups (%d on the lattice of %.1f um, %d more for the reach of %.1f um), %d cells, %.3f um wide" \
     $number $lattice $spare_pitch_um [expr {$number - $lattice}] $spare_reach_um \
     [expr {$number * [llength $cells]}] [expr {double($width) / $units}]]
+}
+
+# the spare flops of each domain on a tree of their own, below a buffer beside the root of the
+# register tree, so that the register tree is the one built without them
+proc build_spare_clock_trees {} {
+  set block [ord::get_db_block]
+  set domains [dict create]
+  set list_file [open $::build/spares.txt]
+  while {[gets $list_file line] >= 0} {
+    set fields [split $line]
+    if {[string index $line 0] ne "#" && [lindex $fields 5] ne "-"} {
+      dict lappend domains [lindex $fields 5] [lindex $fields 1]
+    }
+  }
+  close $list_file
+
+  set nets {}
+  dict for {domain flops} $domains {
+    set port_net [[$block findBTerm $domain] getNet]
+    set root ""
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set root [$iterm getInst]
+      }
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clkbuf_spare_$domain]
+    set net [odb::dbNet_create $block clknet_spare_$domain]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    set box [$root getBBox]
+    $buffer setLocation [$box xMax] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    foreach name $flops {
+      [[$block findInst $name] findITerm CLK] connect $net
+    }
+    lappend nets clknet_spare_$domain
+    puts "spares: [llength $flops] spare flops of $domain below [$buffer getName]"
+  }
+  global_connect
+  clock_tree_synthesis -clk_nets $nets -root_buf BUFx4_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -sink_clustering_enable \
+    -sink_clustering_size 24 -sink_clustering_max_diameter 80
 }

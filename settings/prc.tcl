@@ -46,6 +46,8 @@ set gate_clock_lead_ps 100
 set sram_hold_margin_ps 3
 set sram_setup_floor_ps 100
 set tree_hold_margin_ps 3
+# leaf climbs for port registers later than the mean arrival at SS by more than this (0: none)
+set port_clock_late_ps 0
 
 # routing
 set route_setup_margin_ps 20

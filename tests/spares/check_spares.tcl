@@ -336,12 +336,12 @@ foreach group $groups {
         }
       } elseif {$pin eq "CLK"} {
         set domain [expr {[dict exists $domains [$inst getName]] ? [dict get $domains [$inst getName]] : "?"}]
-        if {$net eq "NULL"} {
-          lappend clock_faults "[$inst getName]/CLK open"
-        } elseif {$before_tree} {
-          if {[$net getBTermCount] == 0 || [[lindex [$net getBTerms] 0] getName] ne $domain} {
-            lappend clock_faults "[$inst getName]/CLK on $net_name, not on port $domain"
+        if {$before_tree} {
+          if {$net ne "NULL"} {
+            lappend clock_faults "[$inst getName]/CLK on $net_name before the tree"
           }
+        } elseif {$net eq "NULL"} {
+          lappend clock_faults "[$inst getName]/CLK open"
         } else {
           set driver [driver_of $net]
           set port [port_behind $net]
@@ -365,7 +365,7 @@ check "inputs tied" [expr {[llength $input_faults] == 0}] \
 check "outputs open" [expr {[llength $output_faults] == 0}] \
   "[llength $output_faults] unused spare outputs drive a load[first $output_faults]"
 check "flop clocks" [expr {[llength $clock_faults] == 0}] [expr {$before_tree \
-  ? "[llength $clock_faults] spare flop clocks off their domain's port net (before the tree)[first $clock_faults]" \
+  ? "[llength $clock_faults] spare flop clocks connected before the tree[first $clock_faults]" \
   : "[llength $clock_faults] spare flop clocks off a tree leaf of their domain, leaves by domain {$leaves}[first $clock_faults]"}]
 
 # ties drive their own group's spares alone
