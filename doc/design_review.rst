@@ -669,9 +669,10 @@ views, who gave M6 to M21. Sign-off runs named below are those of run 10.
    * - M3
      - Tied clocks and ``dont_touch`` break sign-off or the tools.
      - high
-     - Spare flops are free and clocked from the ungated clock of the
-       nearest scan flop, set and reset tied high; the change clears and
-       sets ``dont_touch`` on the spares and the tie net it uses.
+     - Spare flops are free, set and reset tied high, and clocked from a
+       tree of their own in the domain of the nearest scan flop; the
+       change clears and sets ``dont_touch`` on the spares and the tie net
+       it uses.
      - timing and logic groups of release 2.1's sign-off; the change's
        log
    * - M4
@@ -747,8 +748,13 @@ views, who gave M6 to M21. Sign-off runs named below are those of run 10.
    * - M13
      - 190 new sinks move the port register spread, which had 4.1 ps left.
      - medium
-     - The spare flops join the ungated clock; release 2.1's spread is
-       read in its sign-off and compared with release 2.0's.
+     - Found so. As sinks of the register tree (attempt 10C) one port
+       register came 43.9 ps after the mean; hung on its leaves after the
+       tree (10D) 13 came up to 52.5 ps late and 37 spare clock pins broke
+       the slew limit. The spare flops now have trees of their own, and
+       the register tree still put 13 port registers 45 to 48 ps late
+       (10E), so a leaf above a port register more than 15 ps late climbs
+       a level.
      - clocks check of release 2.1's sign-off; run record
    * - M14
      - The change assumes that a single decode net exists.

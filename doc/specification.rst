@@ -874,9 +874,12 @@ other groups as they were.
 The spare flops are plain masters and are not ``dont_touch``, because the
 tree builder stops on a ``dont_touch`` sink and a flop with a tied clock is
 an unclocked register pin, which sign-off's constraint check fails. Each
-flop's clock pin joins the clock port net of the scan flop nearest to its
-group before the tree is built, so the tree gives it a leaf of that domain.
-D is tied low. The kit's asynchronous flop has active-low ``SETN`` and
+flop takes the clock domain of the scan flop nearest to its group. Its
+clock pin stays open until the register tree is built, and then the spare
+flops of each domain get a tree of their own below a buffer beside the
+register tree's root, so that a spare flop is clocked from a leaf of its
+domain while the register tree is the one built without spares. D is tied
+low. The kit's asynchronous flop has active-low ``SETN`` and
 ``RESETN``, and both are tied high, since tying them low would assert both.
 The spare flops stay off the scan chains: the scan stitch and restitch take
 scan masters only, and the floorplan check's plain-flop item and the chain
@@ -952,11 +955,14 @@ groups and a few more from the second pass. At about 95 groups of 13 cells:
      - 8.8%
      - about 9.7% (limit 15%)
 
-The spare flops join the ungated clock, so the tree gains about 190 sinks
-among the registers. In run 7 five SRAM clock buffers on the nets above
-the coefficient store's hold registers raised the port register spread,
-and two spare flops there could add 3 to 9 ps to run 9's 25.5 ps (limit
-33.3 ps). The run record gives the spread of release 2.1.
+The spare flops were first planned as sinks of the register tree, about
+190 more among the registers. In run 7 five SRAM clock buffers on the nets
+above the coefficient store's hold registers raised the port register
+spread, and two spare flops there could add 3 to 9 ps to run 9's 25.5 ps
+(limit 33.3 ps). Attempts 10C and 10D of release 2.1 showed worse (44 and
+53 ps), so the spare flops have trees of their own, and a leaf above a port
+register that comes more than 15 ps after the mean arrival climbs a level
+(run record of run 10).
 
 Spares are not logic added to reach a size. They are placed after
 synthesis, drive nothing, and the size bar counts synthesized cells, so

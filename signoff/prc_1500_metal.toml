@@ -90,6 +90,55 @@ reason = "at eight lanes SETTLE is 1, so settle is loaded with zero and never co
 start = "build/prc_1500/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 
+# goals set before the change's sign-off, against release 2.1 (run 10): no cell added, removed,
+# resized or moved, at most the plan's 12 nets rerouted, setup at SS no worse than release 2.1's
+# +23.6 ps less 2 ps, hold at FF no worse than its +1.5 ps less 0.5 ps, the port registers within
+# 5% of 666 ps, the static drop within 5% of its 0.219%, and power within 1.5% of the 116.5 mW
+# that sign-off read on release 2.1's first layout (attempt 10C)
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 12
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0216
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.0010
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.0010
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.0333
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.230
+
+[[goal]]
+figure = "power_mw"
+max = 118.2
+
 # the layer comparison, an own check, against a GDS whose M1 changed
 [[fault]]
 name = "metal_m1_changed"
