@@ -146,3 +146,11 @@ build = "klayout -zz -r tests/faults/gds_m1_shape.py -rd gds=build/prc_1500_meta
 command = "make metal-layers"
 says = "FAIL  layer 19/0"
 needs = ["build/prc_1500/final.gds", "build/prc_1500_metal/final.gds"]
+
+# the abstract against release 2.1's and release 1.2's, with a pin moved
+[[fault]]
+name = "metal_pin_moved"
+build = "python3 tests/faults/lef_pin.py build/prc_1500_metal/handoff/prc.lef"
+command = "make metal-lef"
+says = "differ: pin ant_tvalid"
+needs = ["build/prc_1500_metal/handoff/prc.lef", "build/prc_1500/handoff/prc.lef", "build/prc_eco/handoff/prc.lef"]

@@ -144,15 +144,11 @@ metal-layers:
 	$(KLAYOUT) -zz -r tests/metal/layers.py -rd before=$(METAL_START)/final.gds \
 	  -rd after=$(METAL_BUILD)/final.gds -rd held=$(METAL_HELD_LAYERS) | tee $(METAL_BUILD)/checks/layers.txt
 
-# the abstract without obstructions must equal release 2.1's and release 1.2's
+# the abstract without obstructions must equal release 2.1's and release 1.2's. Release 2.2's
+# database is read from its DEF, which lists the supply pins first, so pins are compared by name
 metal-lef:
-	mkdir -p $(METAL_BUILD)/checks
-	sed '/^  OBS/,/^  END$$/d' $(METAL_BUILD)/handoff/prc.lef > $(METAL_BUILD)/checks/lef_release_2.2.txt
-	sed '/^  OBS/,/^  END$$/d' $(GRADE_BUILD)/handoff/prc.lef > $(METAL_BUILD)/checks/lef_release_2.1.txt
-	sed '/^  OBS/,/^  END$$/d' $(ECO_BUILD)/handoff/prc.lef > $(METAL_BUILD)/checks/lef_release_1.2.txt
-	cmp $(METAL_BUILD)/checks/lef_release_2.1.txt $(METAL_BUILD)/checks/lef_release_2.2.txt
-	cmp $(METAL_BUILD)/checks/lef_release_1.2.txt $(METAL_BUILD)/checks/lef_release_2.2.txt
-	@echo "abstract: size, pins and supply pins equal to releases 2.1 and 1.2"
+	python3 tests/abstract/lef_pins.py $(GRADE_BUILD)/handoff/prc.lef $(METAL_BUILD)/handoff/prc.lef
+	python3 tests/abstract/lef_pins.py $(ECO_BUILD)/handoff/prc.lef $(METAL_BUILD)/handoff/prc.lef
 
 # the project's own checks on release 2.2, the spares held to the change's list
 metal-checks:
