@@ -10,6 +10,52 @@ two instances, one per carrier, and each needs its own
 release 1.1 (see ``runs/``), and from ``make abstract-check`` on its
 hand-off.
 
+Releases 2.1 and 2.2, the grade with spare cells
+------------------------------------------------
+
+Release 2.1 is the grade laid out anew with 94 groups of spare cells, and
+release 2.2 is release 2.1 with its ``ID`` changed in metal alone. Both
+keep release 1.2's outline, pins, supply pins and port budgets, and their
+abstracts without obstructions equal release 1.2's (``make grade-lef``,
+``make metal-lef``). ``make metal-handoff`` gathers release 2.2's views in
+``build/prc_1500_metal/handoff/``.
+
+.. list-table:: ``ID`` by part
+   :header-rows: 1
+
+   * - part
+     - releases
+     - ``ID``
+   * - 1.41 GHz
+     - 1.0 to 1.2
+     - 0x50524301
+   * - 1.5 GHz grade
+     - 2.0 and 2.1
+     - 0x50524301 (known error)
+   * - 1.5 GHz grade
+     - 2.2
+     - 0x50524302
+
+Firmware can tell the parts apart by bits 7:0 of ``ID`` from release 2.2
+on; a grade of release 2.0 or 2.1 cannot be told from the 1.41 GHz part by
+``ID``. For the top, against release 2.0 (``make abstract-check`` at SS):
+
+* The views' minimum period of ``clk`` is 643.2 ps at SS (release 2.0:
+  643.4), and the register tree's insertion is 171.1 to 359.7 ps (170.0 to
+  319.9), since tree nodes above late port registers climbed a level.
+* ``ring_clk``'s smallest insertion is 55.0 ps (133.0), which belongs to
+  two spare flops on a tree of their own that drive nothing; the ring
+  registers' insertion is as before. ``ring_out_valid`` leaves at 462.7 ps
+  (550.7) and ``ring_out_data`` at 422.2 ps.
+* In release 2.2 the setup arcs of ``ring_in_addr`` and ``ring_in_valid``
+  are 46.4 and 44.6 ps longer than in release 2.1 (501.2 and 422.4 ps at
+  SS), as the ring inputs reach the changed ``ID`` bits through two spare
+  gates; the ring budget is 3.6 ns.
+* Standard-cell power at TT is 4.63 mW idle, 14.10 mW partial and 46.57 mW
+  sustained (10.0% and 30.3% of sustained); the spare groups and their
+  clock trees add 0.65 mW when idle. Sign-off's static drop is 0.219%
+  (1.53 mV).
+
 Release 2.0, the 1.5 GHz grade
 ------------------------------
 

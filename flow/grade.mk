@@ -66,8 +66,8 @@ grade-power:
 grade-lef:
 	mkdir -p $(GRADE_BUILD)/checks
 	sed '/^  OBS/,/^  END$$/d' $(ECO_BUILD)/handoff/prc.lef > $(GRADE_BUILD)/checks/lef_release_1.2.txt
-	sed '/^  OBS/,/^  END$$/d' $(GRADE_BUILD)/handoff/prc.lef > $(GRADE_BUILD)/checks/lef_release_2.0.txt
-	cmp $(GRADE_BUILD)/checks/lef_release_1.2.txt $(GRADE_BUILD)/checks/lef_release_2.0.txt
+	sed '/^  OBS/,/^  END$$/d' $(GRADE_BUILD)/handoff/prc.lef > $(GRADE_BUILD)/checks/lef_grade.txt
+	cmp $(GRADE_BUILD)/checks/lef_release_1.2.txt $(GRADE_BUILD)/checks/lef_grade.txt
 	@echo "abstract: size, pins and supply pins equal to release 1.2's"
 
 # the sign-off groups of the grade that need only its sources, beside the others in make ci

@@ -1,10 +1,10 @@
 source flow/setup.tcl
 
-# A scratch session routes the changed nets alone. The router moves neighbours and trunks on a
-# routed database, and takes wire type FIXED and dont_touch as no bar, so every other net becomes
-# special with its shapes as special wires, which the router keeps. The changed nets' wiring is
-# spliced into the layout afterwards. The database reader fails on this design, so the session
-# starts from the DEF.
+# A scratch session routes the changed nets alone. On a routed database the router may move
+# neighbours and clock trunks whatever their wire type, so every other net becomes special with
+# its shapes as special wires, which the router keeps. The changed nets' wiring is spliced into
+# the layout afterwards. The session reads the changed layout's DEF; a session from the
+# database was not tried.
 foreach lef $lef_files {
   read_lef $lef
 }
