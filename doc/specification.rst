@@ -1019,6 +1019,18 @@ the decode net, the two old D nets, the group's TIELO net and four new nets,
 at most 12 nets. Its timing views are written anew, since the ring inputs
 into bits 1:0 pass two more gates.
 
+As built
+~~~~~~~~
+
+Release 2.1 (run 10) has 94 groups, all on the lattice, and 1,222 spare
+cells; no site needed a second-pass group, and the worst distance from a
+standard cell to a group's centre is 16.6 um. Placed cells rose from 80,193
+to 82,586 and utilization from 72.5% to 73.4%, as the spare clock trees
+and more hold buffers came with the spares. The idle ratio at TT is 10.0%
+(0.65 mW more than release 2.0 when idle) and the SLVT share 4.93%.
+Release 2.2's identity change used four gates of ``spare_g010``, 2.8 um
+from the ring station's register, and rerouted eight nets.
+
 Latency
 -------
 
