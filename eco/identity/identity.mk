@@ -142,7 +142,8 @@ METAL_HELD_LAYERS = 1,2,7,8,10,11,12,13,16,17,18,19
 metal-layers:
 	mkdir -p $(METAL_BUILD)/checks
 	$(KLAYOUT) -zz -r tests/metal/layers.py -rd before=$(METAL_START)/final.gds \
-	  -rd after=$(METAL_BUILD)/final.gds -rd held=$(METAL_HELD_LAYERS) | tee $(METAL_BUILD)/checks/layers.txt
+	  -rd after=$(METAL_BUILD)/final.gds -rd held=$(METAL_HELD_LAYERS) > $(METAL_BUILD)/checks/layers.txt; \
+	  status=$$?; cat $(METAL_BUILD)/checks/layers.txt; exit $$status
 
 # the abstract without obstructions must equal release 2.1's and release 1.2's. Release 2.2's
 # database is read from its DEF, which lists the supply pins first, so pins are compared by name
