@@ -14,7 +14,11 @@ were not kept, since their build folders were not kept, and 7C and 7K
 stopped after the clock tree. Runs 9A to 9C are the 1.5 GHz grade, each
 through the whole flow at 666 ps; the area of 9A and 9B is the flow's
 design area less the macros, and their overflow is the global router's
-(edges over the adjusted capacity all had free tracks).
+(edges over the adjusted capacity all had free tracks). Runs 10A to 10G are
+the grade with spare cells, 10A and 10B stopped in placement and the tree,
+10C was signed off but failed, and 10D to 10F were judged by sign-off's
+clocks check (10D) or by a session with the extraction at SS (10E, 10F);
+run 10 is release 2.1 (10G) and release 2.2 on it.
 
 .. list-table::
    :header-rows: 1
@@ -360,3 +364,73 @@ design area less the macros, and their overflow is the global router's
      - 0
      - 13,406
      - ``09-grade-1500.rst``
+   * - 10A
+     - release 2.1's sources with spare groups
+     - placement (stopped: spares on taps)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``10-spares-identity.rst``
+   * - 10B
+     - 10A with the spans per row height
+     - clock tree (stopped: spare inverter removed)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``10-spares-identity.rst``
+   * - 10C
+     - 10B, spare flops as sinks of the register tree
+     - sign-off, FAIL clocks (port register 43.9 ps)
+     - +24.9
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - 13,549
+     - ``10-spares-identity.rst``
+   * - 10D
+     - 10C, spare flops on register leaves after the tree
+     - sign-off clocks, FAIL (52.5 ps, clock slew)
+     - +22.9 (flow)
+     - 0
+     - +2.1 (flow)
+     - 0
+     - 0
+     - -
+     - ``10-spares-identity.rst``
+   * - 10E
+     - 10D, spare flops on trees of their own
+     - final (flow), 13 port registers late
+     - +19.0 (flow)
+     - 0
+     - +2.3 (flow)
+     - 0
+     - 0
+     - -
+     - ``10-spares-identity.rst``
+   * - 10F
+     - 10E, leaves above late port registers climb
+     - final (flow), 2 port registers late
+     - +21.3 (flow)
+     - 0
+     - +2.2 (flow)
+     - 0
+     - 0
+     - -
+     - ``10-spares-identity.rst``
+   * - 10
+     - release 2.1 (10G: gates climb too) and release 2.2 on it, clean checkout of 8d9f6ab
+     - sign-off, release 2.1 PASS (31 passed), release 2.2 FAIL (faults, record)
+     - +23.6
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 13,685
+     - ``10-spares-identity.rst``
