@@ -35,6 +35,24 @@ prc-1500,setup_slack_ns,0.023601
 prc-1500,synth_cells,75399
 prc-1500,timed_endpoints,73850
 prc-1500,wire_length_um,529518
+prc-1500-metal,bench_cycles,56671
+prc-1500-metal,bench_cycles_per_re,8
+prc-1500-metal,bench_latency_cycles,19
+prc-1500-metal,bench_window_end_ns,34488.8
+prc-1500-metal,bench_window_start_ns,3852.14
+prc-1500-metal,cell_area_um2,13684.6
+prc-1500-metal,core_area_um2,33213.5
+prc-1500-metal,die_area_um2,34820.3
+prc-1500-metal,excepted_endpoints,504
+prc-1500-metal,exceptions,15
+prc-1500-metal,hold_slack_ns,0.001482
+prc-1500-metal,max_delays_ns,8.762
+prc-1500-metal,period_ns,0.666
+prc-1500-metal,power_mw,117.182
+prc-1500-metal,setup_slack_ns,0.023601
+prc-1500-metal,synth_cells,73424
+prc-1500-metal,timed_endpoints,73850
+prc-1500-metal,wire_length_um,529553
 prc-eco,bench_cycles,56643
 prc-eco,bench_cycles_per_re,8
 prc-eco,bench_latency_cycles,19
@@ -53,20 +71,3 @@ prc-eco,setup_slack_ns,0.020112
 prc-eco,synth_cells,71760
 prc-eco,timed_endpoints,73850
 prc-eco,wire_length_um,502373
-prc-1500-metal,bench_cycles,56671
-prc-1500-metal,bench_cycles_per_re,8
-prc-1500-metal,bench_latency_cycles,19
-prc-1500-metal,bench_window_end_ns,34488.8
-prc-1500-metal,bench_window_start_ns,3852.14
-prc-1500-metal,cell_area_um2,13684.6
-prc-1500-metal,core_area_um2,33213.5
-prc-1500-metal,die_area_um2,34820.3
-prc-1500-metal,excepted_endpoints,504
-prc-1500-metal,exceptions,15
-prc-1500-metal,hold_slack_ns,0.001482
-prc-1500-metal,max_delays_ns,8.762
-prc-1500-metal,period_ns,0.666
-prc-1500-metal,power_mw,117.182
-prc-1500-metal,setup_slack_ns,0.023601
-prc-1500-metal,synth_cells,73424
-prc-1500-metal,wire_length_um,529553
