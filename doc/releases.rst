@@ -304,6 +304,11 @@ Known weaknesses and misses
   more than 15 ps after the mean arrival climbs a level (14 climbs). The
   moved arrivals raised the hold buffers from 710 to 1,107 (83.1 um2) and
   the clock insertion at SS to 359.7 ps.
+* Until commit d3cf0de ``make metal-layers`` piped the layer comparison
+  through ``tee`` and passed whatever the comparison found; fault
+  ``metal_m1_changed`` showed it in release 2.2's first release sign-off.
+  The comparisons that ran before printed ``layers: PASS``, which was read
+  in their logs.
 * Release 2.2's database is read back from its DEF, so its abstract lists
   the supply pins first; the abstracts are compared pin by pin.
 * ``ring_clk``'s smallest insertion in the views (55.0 ps at SS) is that of
