@@ -13,7 +13,7 @@ give the newest release first.
 Release 2.2
 -----------
 
-Release 2.2 (commit 1c251c6) changes the grade's ``ID`` from 0x50524301 to
+Release 2.2 (commit 6fcf752) changes the grade's ``ID`` from 0x50524301 to
 0x50524302 in metal alone on release 2.1's routed database (``make identity-eco``, in
 ``build/prc_1500_metal``). Bits 7:0 of ``ID`` name the part: 0x01 for the
 1.41 GHz part and 0x02 for the grade. The RTL, model, bench and case
@@ -34,7 +34,10 @@ FAIL prc-1500-metal`` on two items: the fault ``metal_m1_changed`` found
 that ``make metal-layers`` exited 0 although the check printed ``FAIL
 layer 19/0``, since the rule piped the check's output through ``tee``; and
 the record lacked ``timed_endpoints``, which the figure run did not
-include. The rule now keeps the check's exit code. ``make metal-checks``
+include. The rule now keeps the check's exit code, and the missing figure
+was recorded by ``--only constrained --record``. At commit 6fcf752 the
+release sign-off, run again on the same layout, ended ``SIGNOFF PASS prc-1500-metal: 31 passed``
+(faults 2 of 2, record 20 of 20, 49 minutes). ``make metal-checks``
 passed in the same checkout.
 
 Release 2.1

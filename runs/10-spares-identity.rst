@@ -394,8 +394,14 @@ the layer comparison through ``tee``, so the rule passed whatever the
 comparison found; the rule now keeps its exit code. The record lacked
 ``timed_endpoints``, which the ``constrained`` check writes and the figure
 run did not include.
-The figure of ``constrained`` and a second release sign-off of release 2.2
-on the corrected rule were started after this record was first written.
+``signoff run signoff/prc_1500_metal.toml --only constrained --record``
+then wrote ``timed_endpoints`` (commit 6fcf752), and the release sign-off of
+release 2.2, run again at that commit on the same layout, took 49
+minutes and ended::
+
+    PASS  faults       2 of 2 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS prc-1500-metal: 31 passed
 
 What was not run
 ----------------

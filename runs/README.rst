@@ -426,7 +426,7 @@ run 10 is release 2.1 (10G) and release 2.2 on it.
      - ``10-spares-identity.rst``
    * - 10
      - release 2.1 (10G: gates climb too) and release 2.2 on it, clean checkout of 8d9f6ab
-     - sign-off, release 2.1 PASS (31 passed), release 2.2 FAIL (faults, record)
+     - sign-off, release 2.1 PASS (31 passed), release 2.2 FAIL (faults, record), then PASS at 6fcf752
      - +23.6
      - 0
      - +1.5
