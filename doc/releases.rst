@@ -37,7 +37,7 @@ the record lacked ``timed_endpoints``, which the figure run did not
 include. The rule now keeps the check's exit code, and the missing figure
 was recorded by ``--only constrained --record``. At commit 6fcf752 the
 release sign-off, run again on the same layout, ended ``SIGNOFF PASS prc-1500-metal: 31 passed``
-(faults 2 of 2, record 20 of 20, 49 minutes). ``make metal-checks``
+(faults 2 of 2, record 20 of 20, 48 minutes). ``make metal-checks``
 passed in the same checkout.
 
 Release 2.1

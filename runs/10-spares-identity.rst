@@ -396,7 +396,7 @@ comparison found; the rule now keeps its exit code. The record lacked
 run did not include.
 ``signoff run signoff/prc_1500_metal.toml --only constrained --record``
 then wrote ``timed_endpoints`` (commit 6fcf752), and the release sign-off of
-release 2.2, run again at that commit on the same layout, took 49
+release 2.2, run again at that commit on the same layout, took 48
 minutes and ended::
 
     PASS  faults       2 of 2 items passed
