@@ -281,7 +281,8 @@ Known weaknesses and misses
 * Releases 1.1 and 1.2 were not signed off again in run 10, whose sign-off
   covered releases 2.1 and 2.2 (``make signoff-2``). Their final and routed
   DEFs rebuilt with the sums of runs 7 and 8, so their layouts are the ones
-  that run 9 signed off.
+  that run 9 signed off. Settled by run 11: one ``make signoff`` in a clean
+  checkout of commit 4dbe92a signed off all four releases.
 * Sign-off's frozen check counts a ``VIA12``'s M1 enclosure as M1 wiring, so
   a change that reaches a spare's output, which had no access, always
   changes M1 in its terms. Release 2.2's ``[frozen]`` table holds the base
@@ -298,8 +299,10 @@ Known weaknesses and misses
   (planned 0.3 to 0.5 mW), and the grade's idle ratio is 10.0% (limit 15%).
 * One eqcheck proof of release 2.2's routed netlist against its RTL, with
   release 2.1's synthesis hints, was stopped undecided after 16 minutes 45
-  seconds on a loaded machine; the two chained proofs of ``make
-  metal-equiv`` stand for it.
+  seconds on a loaded machine, and in run 11 it ended ``Verdict:
+  INCONCLUSIVE (exit 2)`` after 889 s beside the whole sign-off; it was not
+  tried on an idle machine. The two chained proofs of ``make metal-equiv``
+  stand for it.
 * A spare flop that a later fix uses keeps its prefix and so escapes the
   plain-flop item and the chain trace (design review M20); such a fix must
   list the flop.
@@ -347,7 +350,9 @@ Known weaknesses and misses
   grade-equiv`` proves the grade's routed netlist equal to release 1.2's
   patched RTL in one proof.
 * ``make ci`` took 27 to 31 minutes beside other runs. It was not timed on
-  an idle machine with the grade.
+  an idle machine with the grade until run 11, where ``.ci/run`` with an
+  empty HOME took 8 minutes 52 seconds at commit 4dbe92a, with releases 2.1
+  and 2.2, on a faster machine.
 * Setup slack at SS is +21.2 ps and hold slack at FF +1.3 ps (run 7). Hold
   now rests on the flow's 2 ps margin on the routed stages rather than the
   10 ps that padded release 1.0. Without a margin, where the layout tool's

@@ -410,6 +410,8 @@ What was not run
   signoff-1``): a whole ``make signoff`` of the four releases takes longer
   than a session, so the target was split by release. Their final and routed
   DEFs rebuilt with the sums of runs 7 and 8 in run 10's clean checkout.
+  Run 11 (``11-whole-signoff.rst``) then ran the whole ``make signoff`` of
+  the four releases in 99 minutes on a faster machine.
 * The single proof of release 2.2's routed netlist against its RTL was
   stopped undecided after 16 minutes 45 seconds, on a machine loaded by a
   sign-off and ``make ci``; it was not tried on an idle machine.

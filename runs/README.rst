@@ -18,7 +18,9 @@ design area less the macros, and their overflow is the global router's
 the grade with spare cells, 10A and 10B stopped in placement and the tree,
 10C was signed off but failed, and 10D to 10F were judged by sign-off's
 clocks check (10D) or by a session with the extraction at SS (10E, 10F);
-run 10 is release 2.1 (10G) and release 2.2 on it.
+run 10 is release 2.1 (10G) and release 2.2 on it. Run 11 rebuilt
+and signed off all four releases without a change; its figures are those
+of release 2.2.
 
 .. list-table::
    :header-rows: 1
@@ -434,3 +436,13 @@ run 10 is release 2.1 (10G) and release 2.2 on it.
      - 0
      - 13,685
      - ``10-spares-identity.rst``
+   * - 11
+     - clean checkout of 4dbe92a on a replaced machine, no change
+     - whole ``make signoff``, PASS for prc, prc-eco, prc-1500 and prc-1500-metal
+     - +23.6
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 13,685
+     - ``11-whole-signoff.rst``
