@@ -193,13 +193,13 @@ abstract-check:
 
 include eco/eco.mk
 
-# the final and routed DEFs of releases 1.1, 1.2 and 2.1 as a clean checkout of their last commit
-# builds them
+# the final and routed DEFs of releases 1.1, 1.2, 2.1 and 2.2 as a clean checkout of their last
+# commit builds them; release 2.2's routed DEF is the one that its change's splice writes
 .PHONY: release-sums release-sums-1
 release-sums-1: final status-eco
-	grep -v '/prc_1500/' tests/release_sums.sha256 | sha256sum --check
+	grep -v '/prc_1500' tests/release_sums.sha256 | sha256sum --check
 
-release-sums: release-sums-1 grade
+release-sums: release-sums-1 grade identity-eco
 	sha256sum --check tests/release_sums.sha256
 
 include flow/grade.mk
