@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
 }
 
 set utilization 0.66
-set aspect 1.3
+set aspect $core_aspect
 set site_width 0.054
 # SRAM pins sit on M4 tracks only where a macro's y is a multiple of 2.16 um, the common step
 # of rows (0.27) and M4 tracks (0.048). the margin and the core height are whole steps, so the
@@ -46,36 +46,36 @@ source $platform/openRoad/make_tracks.tcl
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
   $cell_area $macro_area $core_width $core_height]
 
-# macros by master and hierarchy
-proc macros_of {master pattern} {
+# macros by group: each group takes the macros of its master whose names match its pattern, in the
+# order of the settings' macro_groups, and must find its count
+set block [ord::get_db_block]
+set claimed {}
+foreach {group master pattern count} $macro_groups {
   set found {}
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getName] eq $master && [regexp $pattern [$inst getName]]} {
-      lappend found [$inst getName]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] getName] eq $master && [regexp $pattern $name] && $name ni $claimed} {
+      lappend found $name
     }
   }
-  lsort -dictionary $found
-}
-
-set weight_store [macros_of fakeram_256x128 {^u_precoder[./].*weight}]
-set layer_buffer {}
-foreach name [macros_of fakeram_256x128 {^u_precoder[./]}] {
-  if {$name ni $weight_store} {
-    lappend layer_buffer $name
+  set found [lsort -dictionary $found]
+  if {[llength $found] != $count} {
+    error "floorplan: expected $count macros for $group, found [llength $found]: $found"
   }
+  set macros_of($group) $found
+  lappend claimed {*}$found
 }
-set coef_store [macros_of fakeram_256x64 {^u_coef_store[./]}]
-set channel_store [macros_of fakeram_256x64 {^u_channel_store[./]}]
-foreach {group count} {layer_buffer 4 weight_store 2 coef_store 2 channel_store 1} {
-  if {[llength [set $group]] != $count} {
-    error "floorplan: expected $count macros for $group, found [llength [set $group]]: [set $group]"
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getName] ni $claimed} {
+    error "floorplan: macro [$inst getName] belongs to no group of the settings"
   }
 }
 
-# facing pairs put the pin edges of an MY and an R0 macro across a channel whose rows are at
-# least 14 um long, the shortest that still gets taps. rows stop one site short of a macro, so
-# that rail ends keep clear of its obstructions
-set macro_width 16.72
+# macro columns count from the west edge of the core. Even columns hold MY macros and odd ones R0,
+# so that a column pair puts the pin edges of an MY and an R0 macro across a channel whose rows
+# are at least 14 um long, the shortest that still gets taps; the pairs stand back to back.
+# rows stop one site short of a macro, so that rail ends keep clear of its obstructions
+set macro_width [ord::dbu_to_microns [[[$block findInst [lindex $claimed 0]] getMaster] getWidth]]
 set channel 14.0
 set row_halo $site_width
 proc on_grid {value step} {
@@ -89,11 +89,16 @@ proc facing {x} {
 # macros side by side keep the 0.072 um that M4 asks beside wide metal, because their
 # obstructions cover M1 to M4 up to the edge
 set macro_gap 0.072
-set pair_left_my 0.0
-set pair_left_r0 [facing $pair_left_my]
-set pair_right_my [on_grid [expr {$pair_left_r0 + $macro_width + $macro_gap}] $site_width]
-set pair_right_r0 [facing $pair_right_my]
-set west_macro_edge [expr {$pair_right_r0 + $macro_width}]
+proc column_x {column} {
+  if {$column == 0} {
+    return 0.0
+  }
+  set previous [column_x [expr {$column - 1}]]
+  if {$column % 2} {
+    return [facing $previous]
+  }
+  on_grid [expr {$previous + $::macro_width + $::macro_gap}] $::site_width
+}
 
 proc place_at {name x y orientation} {
   # places count from the core's corner, and an MY macro keeps its lower-left corner there
@@ -102,22 +107,44 @@ proc place_at {name x y orientation} {
   [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
 }
 
-set columns [list $pair_left_my MY $pair_left_r0 R0 $pair_right_my MY $pair_right_r0 R0]
-foreach name $layer_buffer {x orientation} $columns {
-  place_at $name $x 0 $orientation
+# each group's macros take the settings' columns in name order: at the south edge, at the north
+# edge as high as the macro grid allows, or below another group's macro in the same column, on
+# the macro grid. Each placed macro is kept as {x y width height column place} in core microns
+set placed_macros {}
+foreach {group columns place} $macro_places {
+  foreach name $macros_of($group) column $columns {
+    if {$name eq "" || $column eq ""} {
+      error "floorplan: group $group has [llength $macros_of($group)] macros and [llength $columns] columns"
+    }
+    set height [ord::dbu_to_microns [[[$block findInst $name] getMaster] getHeight]]
+    set x [column_x $column]
+    switch -regexp -matchvar match -- $place {
+      {^south$} {
+        set y 0
+      }
+      {^north$} {
+        set y [expr {floor(($core_height - $height) / $macro_step) * $macro_step}]
+      }
+      {^below (\S+)$} {
+        set above ""
+        foreach entry $placed_macros {
+          if {[lindex $entry 6] eq [lindex $match 1] && [lindex $entry 4] == $column} {
+            set above $entry
+          }
+        }
+        if {$above eq ""} {
+          error "floorplan: no macro of [lindex $match 1] in column $column to place $name below"
+        }
+        set y [expr {floor(([lindex $above 1] - $height) / $macro_step) * $macro_step}]
+      }
+      default {
+        error "floorplan: unknown place '$place' for $group"
+      }
+    }
+    place_at $name $x $y [expr {$column % 2 ? "R0" : "MY"}]
+    lappend placed_macros [list $x $y $macro_width $height $column $place $group]
+  }
 }
-
-set tall_top [expr {floor(($core_height - 84.0) / $macro_step) * $macro_step}]
-set short_top [expr {floor(($core_height - 42.0) / $macro_step) * $macro_step}]
-# the weight store stands back to back with the layer buffer, because the two overlap in height
-# and a gap narrower than a channel would leave rows too short for taps
-set weight_x [on_grid [expr {$west_macro_edge + $macro_gap}] $site_width]
-set weight_r0 [facing $weight_x]
-place_at [lindex $weight_store 0] $weight_x $tall_top MY
-place_at [lindex $weight_store 1] $weight_r0 $tall_top R0
-place_at [lindex $coef_store 0] $pair_left_my $short_top MY
-place_at [lindex $coef_store 1] $pair_left_r0 $short_top R0
-place_at [lindex $channel_store 0] $pair_right_r0 $short_top R0
 
 # rows, taps and endcaps
 # the halo above and below keeps cells off the macros' supply pins on M4
@@ -132,23 +159,70 @@ source [file dirname [info script]]/pdn.tcl
 
 # pins
 set_routing_layers -signal M2-M7 -clock M4-M7
-set lower_gap [expr {$margin + 84.0 + 1.0}]
-set upper_gap [expr {$margin + $short_top - 1.0}]
-set east_start [expr {$margin + $west_macro_edge + 1.0}]
-set north_start [expr {$margin + $weight_r0 + $macro_width + 1.0}]
-set die_right [expr {$die_width - 1.0}]
-set die_top [expr {$die_height - 1.0}]
+# the pins of a side take the longest stretch of its die edge that no macro at that edge of the
+# core stands in front of, 1 um clear of the macros and of the die's corners. A stretch is
+# {start end} along the edge, in core microns
+proc edge_stretches {side} {
+  set blocked {}
+  foreach entry $::placed_macros {
+    lassign $entry x y width height
+    switch $side {
+      left   { set at [expr {$x == 0}];                                  set span [list $y $height] }
+      right  { set at [expr {abs($x + $width - $::core_width) < 1e-6}]; set span [list $y $height] }
+      bottom { set at [expr {$y == 0}];                                  set span [list $x $width] }
+      top    { set at [expr {[lindex $entry 5] eq "north"}];             set span [list $x $width] }
+    }
+    if {$at} {
+      lappend blocked $span
+    }
+  }
+  # a stretch starts after a macro, given as {start length}, or at the die's corner, given as {}
+  set free {}
+  set after {}
+  foreach span [lsort -real -index 0 $blocked] {
+    lassign $span start length
+    set reached [expr {[llength $after] ? [lindex $after 0] + [lindex $after 1] : 0}]
+    if {$start > $reached} {
+      lappend free [list $after $start]
+    }
+    if {[expr {$start + $length}] > $reached} {
+      set after $span
+    }
+  }
+  lappend free [list $after {}]
+  return $free
+}
+
+proc pin_region {side} {
+  set die_end [expr {$side in {left right} ? $::die_height : $::die_width}]
+  set best ""
+  set best_length -1
+  foreach stretch [edge_stretches $side] {
+    lassign $stretch after end
+    if {[llength $after]} {
+      lassign $after start length
+      set low [expr {$::margin + $start + $length + 1.0}]
+    } else {
+      set low 1.0
+    }
+    set high [expr {$end eq "" ? $die_end - 1.0 : $::margin + $end - 1.0}]
+    if {$high - $low > $best_length} {
+      set best "$low-$high"
+      set best_length [expr {$high - $low}]
+    }
+  }
+  return $best
+}
 
 place_pin -pin_name clk -layer M5 -location [list [expr {$die_width / 2.0}] 0] -force_to_die_boundary
 
-set_io_pin_constraint -region left:$lower_gap-$upper_gap \
-  -pin_names [get_ports {layer_* csi_*}]
-set_io_pin_constraint -region right:1.0-$die_top \
-  -pin_names [get_ports {ant_*}]
-set_io_pin_constraint -region bottom:$east_start-$die_right \
-  -pin_names [get_ports {ring_* rst_n}]
-set_io_pin_constraint -region top:$north_start-$die_right \
-  -pin_names [get_ports {scan_* test_mode}]
+set_io_pin_constraint -region left:[pin_region left] -pin_names [get_ports [dict get $pin_sides left]]
+set_io_pin_constraint -region right:[pin_region right] -pin_names [get_ports [dict get $pin_sides right]]
+set_io_pin_constraint -region bottom:[pin_region bottom] -pin_names [get_ports [dict get $pin_sides bottom]]
+set_io_pin_constraint -region top:[pin_region top] -pin_names [get_ports [dict get $pin_sides top]]
+foreach side {left right bottom top} {
+  puts "floorplan: pins [dict get $pin_sides $side] on the $side edge, [pin_region $side] um"
+}
 place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 1.0 -min_distance 2 -min_distance_in_tracks
 
 # a grade takes every signal pin from the layout of the release it replaces, because the pin

@@ -10,6 +10,36 @@ set synthesis_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7_75t_*}
 # release 1.2's core, so that the grade is a drop-in
 set core_size {207.792 159.840}
 
+# core width over height, which sizes a core that the settings do not give, and the outline that
+# the floorplan check holds (fixed at RTL freeze)
+set core_aspect 1.3
+set core_outline {207.792 159.840}
+
+# macros: each group takes the macros of its master whose names match, claimed in this order
+set macro_groups {
+  weight_store   fakeram_256x128 {^u_precoder[./].*weight} 2
+  layer_buffer   fakeram_256x128 {^u_precoder[./]}          4
+  coef_store     fakeram_256x64  {^u_coef_store[./]}        2
+  channel_store  fakeram_256x64  {^u_channel_store[./]}     1
+}
+# macro columns from the west edge (even MY, odd R0; 0 and 1 face each other across a channel,
+# as do 2 and 3, and so on) and each group's place: south, north, or below another group
+set macro_places {
+  layer_buffer   {0 1 2 3} south
+  weight_store   {4 5}     north
+  coef_store     {0 1}     north
+  channel_store  {3}       north
+}
+# at most one 84 um macro under any point along the width
+set stacked_tall_macros 0
+# signal pins by side of the die; clk stands at the centre of the south edge
+set pin_sides {
+  left   {layer_* csi_*}
+  right  {ant_*}
+  bottom {ring_* rst_n}
+  top    {scan_* test_mode}
+}
+
 # signal pins copied from release 1.1's floorplan, which release 1.2 keeps
 set pins_from build/prc/1_floorplan.def
 

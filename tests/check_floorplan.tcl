@@ -4,6 +4,21 @@ set flow_dir [file join [file dirname [info script]] .. flow]
 
 read_db $database
 set block [ord::get_db_block]
+
+# the part's settings (outline, aspect, macro groups and places, pin sides, spare prefix), read in
+# an interpreter of their own, so that they overwrite none of the names here
+set settings_file [expr {[info exists ::env(DESIGN_SETTINGS)] ? $::env(DESIGN_SETTINGS) : "settings/prc.tcl"}]
+set reader [interp create]
+$reader eval [list source $settings_file]
+foreach name {core_aspect core_outline macro_groups macro_places stacked_tall_macros pin_sides} {
+  if {![$reader eval [list info exists $name]]} {
+    error "check_floorplan: $settings_file sets no $name"
+  }
+  set setting($name) [$reader eval [list set $name]]
+}
+set spare_prefix [$reader eval {expr {[info exists spare_prefix] ? $spare_prefix : ""}}]
+interp delete $reader
+puts "check_floorplan: $database against $settings_file"
 set passed 0
 set failed 0
 
@@ -31,12 +46,14 @@ set core_x [um [$core xMin]]
 set core_y [um [$core yMin]]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
-check "core aspect" [near [expr {$core_width / $core_height}] 1.3 0.01] \
-  [format "%.3f x %.3f um, ratio %.3f" $core_width $core_height [expr {$core_width / $core_height}]]
+check "core aspect" [near [expr {$core_width / $core_height}] $setting(core_aspect) 0.01] \
+  [format "%.3f x %.3f um, width over height %.3f against %.3f" $core_width $core_height \
+    [expr {$core_width / $core_height}] $setting(core_aspect)]
 
-# outline fixed at RTL freeze
-check "core outline" [expr {[near $core_width 207.792 0.001] && [near $core_height 159.840 0.001]}] \
-  [format "%.3f x %.3f um against 207.792 x 159.840" $core_width $core_height]
+# outline fixed for the part
+lassign $setting(core_outline) outline_width outline_height
+check "core outline" [expr {[near $core_width $outline_width 0.001] && [near $core_height $outline_height 0.001]}] \
+  [format "%.3f x %.3f um against %.3f x %.3f" $core_width $core_height $outline_width $outline_height]
 
 set macros {}
 set cell_area 0.0
@@ -62,17 +79,14 @@ proc box_of {inst} {
   list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
 }
 
+# a macro's group: the first of the settings' groups whose master and pattern it matches
 proc group_of {inst} {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {$master eq "fakeram_256x64" && [regexp {^u_coef_store[./]} $name]} {
-    return coef_store
-  } elseif {$master eq "fakeram_256x64" && [regexp {^u_channel_store[./]} $name]} {
-    return channel_store
-  } elseif {$master eq "fakeram_256x128" && [regexp {^u_precoder[./].*weight} $name]} {
-    return weight_store
-  } elseif {$master eq "fakeram_256x128" && [regexp {^u_precoder[./]} $name]} {
-    return layer_buffer
+  foreach {group group_master pattern count} $::setting(macro_groups) {
+    if {$master eq $group_master && [regexp $pattern $name]} {
+      return $group
+    }
   }
   return unknown
 }
@@ -83,7 +97,14 @@ foreach entry $named {
   set inst [lindex $entry 1]
   dict lappend groups [group_of $inst] $inst
 }
-set orientations {layer_buffer {MY R0 MY R0} weight_store {MY R0} coef_store {MY R0} channel_store {R0}}
+# orientations follow the columns: MY in even ones, R0 in odd ones
+set orientations [dict create]
+set places [dict create]
+foreach {group columns place} $setting(macro_places) {
+  dict set orientations $group [lmap column $columns {expr {$column % 2 ? "R0" : "MY"}}]
+  dict set places $group $place
+  dict set first_column $group [lindex $columns 0]
+}
 dict for {group expected} $orientations {
   set found {}
   if {[dict exists $groups $group]} {
@@ -91,53 +112,93 @@ dict for {group expected} $orientations {
   }
   check "macros $group" [expr {$found eq $expected}] "orientations {$found}, expected {$expected}"
 }
-check "macros unknown" [expr {![dict exists $groups unknown]}] "every macro belongs to a store"
+check "macros unknown" [expr {![dict exists $groups unknown]}] "every macro belongs to a group of the settings"
 
+# each macro on the site and row grid, inside the core, and flush with its place: the south edge,
+# the north edge within one 2.16 um macro step, or within one step below its group's macro above
 set top_gap 2.16
 foreach inst $macros {
   lassign [box_of $inst] x0 y0 x1 y1
   set on_grid [expr {[near [expr {fmod($x0 - $core_x + 1e-6, 0.054)}] 0 2e-6] && [near [expr {fmod($y0 - $core_y + 1e-6, 0.27)}] 0 2e-6]}]
-  set flush [expr {[near $y0 $core_y 0.001] || ($core_y + $core_height - $y1 >= 0 && $core_y + $core_height - $y1 < $top_gap)}]
+  set place [expr {[dict exists $places [group_of $inst]] ? [dict get $places [group_of $inst]] : ""}]
+  if {$place eq "south"} {
+    set flush [near $y0 $core_y 0.001]
+  } elseif {$place eq "north"} {
+    set flush [expr {$core_y + $core_height - $y1 >= 0 && $core_y + $core_height - $y1 < $top_gap}]
+  } elseif {[regexp {^below (\S+)$} $place -> upper_group] && [dict exists $groups $upper_group]} {
+    set flush 0
+    foreach upper [dict get $groups $upper_group] {
+      lassign [box_of $upper] ux0 uy0 ux1
+      if {[near $ux0 $x0 0.001] && $uy0 - $y1 >= 0 && $uy0 - $y1 < $top_gap} {
+        set flush 1
+      }
+    }
+  } else {
+    set flush 0
+  }
   set inside [expr {$x0 >= $core_x - 1e-6 && $x1 <= $core_x + $core_width + 1e-6 && $y0 >= $core_y - 1e-6 && $y1 <= $core_y + $core_height + 1e-6}]
   check "macro place [$inst getName]" [expr {$on_grid && $flush && $inside}] \
-    [format "(%.3f %.3f) %s, grid %d, flush %d, inside %d" [expr {$x0 - $core_x}] [expr {$y0 - $core_y}] [$inst getOrient] $on_grid $flush $inside]
+    [format "(%.3f %.3f) %s, %s, grid %d, flush %d, inside %d" [expr {$x0 - $core_x}] [expr {$y0 - $core_y}] [$inst getOrient] $place $on_grid $flush $inside]
 }
 
-foreach group {layer_buffer coef_store} {
-  if {[dict exists $groups $group]} {
+# groups that start in the first column stand at the west edge
+dict for {group column} $first_column {
+  if {$column == 0 && [dict exists $groups $group]} {
     lassign [box_of [lindex [dict get $groups $group] 0]] x0
     check "$group at west edge" [near $x0 $core_x 0.001] [format "x %.3f" [expr {$x0 - $core_x}]]
   }
 }
 
-# pins face each other across channels of at least 14 um
-foreach group {layer_buffer weight_store coef_store} {
+# pins face each other across channels of at least 14 um, in each group's column pairs
+dict for {group expected} $orientations {
   if {![dict exists $groups $group]} {
     continue
   }
-  foreach {left right} [dict get $groups $group] {
-    lassign [box_of $left] -> -> left_edge
-    lassign [box_of $right] right_edge
-    set channel [expr {$right_edge - $left_edge}]
-    check "channel $group [$left getName]" [expr {$channel >= 14.0 && $channel < 15.0}] [format "%.3f um" $channel]
+  foreach left [dict get $groups $group] {
+    if {[$left getOrient] ne "MY"} {
+      continue
+    }
+    lassign [box_of $left] -> ly0 left_edge ly1
+    set partner ""
+    foreach right [dict get $groups $group] {
+      lassign [box_of $right] right_edge ry0
+      if {[$right getOrient] eq "R0" && $right_edge > $left_edge && [near $ry0 $ly0 0.001] \
+          && ($partner eq "" || $right_edge < [lindex [box_of $partner] 0])} {
+        set partner $right
+      }
+    }
+    if {$partner ne ""} {
+      set channel [expr {[lindex [box_of $partner] 0] - $left_edge}]
+      check "channel $group [$left getName]" [expr {$channel >= 14.0 && $channel < 15.0}] [format "%.3f um" $channel]
+    }
   }
 }
 
-# at most one tall macro under any point along the width
+# at most one tall macro under any point along the width, unless the part's settings allow stacking;
+# stacked ones then leave at least 14 um of rows between them
 set tall [lmap inst $macros {expr {[um [[$inst getMaster] getHeight]] > 80 ? $inst : [continue]}}]
 set overlaps 0
+set close_stacks 0
 foreach a $tall {
   foreach b $tall {
     if {$a ne $b} {
-      lassign [box_of $a] ax0 - ax1
-      lassign [box_of $b] bx0 - bx1
-      if {$ax0 < $bx1 - 0.001 && $bx0 < $ax1 - 0.001 && [lindex [box_of $a] 1] != [lindex [box_of $b] 1]} {
+      lassign [box_of $a] ax0 ay0 ax1 ay1
+      lassign [box_of $b] bx0 by0 bx1 by1
+      if {$ax0 < $bx1 - 0.001 && $bx0 < $ax1 - 0.001 && $ay0 != $by0} {
         incr overlaps
+        if {$by0 >= $ay1 && $by0 - $ay1 < 14.0} {
+          incr close_stacks
+        }
       }
     }
   }
 }
-check "stacked tall macros" [expr {$overlaps == 0}] "$overlaps pairs of 84 um macros share a column"
+if {$setting(stacked_tall_macros)} {
+  check "stacked tall macros" [expr {$close_stacks == 0}] \
+    "[expr {$overlaps / 2}] pairs of 84 um macros share a column, as the settings allow; $close_stacks with under 14 um of rows between"
+} else {
+  check "stacked tall macros" [expr {$overlaps == 0}] "$overlaps pairs of 84 um macros share a column"
+}
 
 # side by side, macro obstructions keep the wide-metal spacing of M4
 set close {}
@@ -221,12 +282,12 @@ proc side_of {bterm} {
   return $side
 }
 
-set sides {
-  {^(layer_|csi_)} left
-  {^ant_} right
-  {^(ring_|clk$|rst_n$|ring_rst_n$)} bottom
-  {^(scan_|test_mode$)} top
+# the settings name the ports of each side by glob patterns; clk stands at the south edge
+set sides {}
+foreach {side patterns} $setting(pin_sides) {
+  lappend sides $patterns [dict get {left left right right bottom bottom top top} $side]
 }
+lappend sides {clk} bottom
 set misplaced {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -234,10 +295,11 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set expected ""
-  foreach {pattern side} $sides {
-    if {[regexp $pattern $name]} {
-      set expected $side
-      break
+  foreach {patterns side} $sides {
+    foreach pattern $patterns {
+      if {$expected eq "" && [string match $pattern $name]} {
+        set expected $side
+      }
     }
   }
   if {$expected eq "" || [side_of $bterm] ne $expected} {
@@ -437,7 +499,10 @@ for {set chain 0} {$chain < $chains_expected} {incr chain} {
     lappend flops $inst
     set net [[$inst findITerm QN] getNet]
   }
-  if {$ended ne "scan_out\[$chain\]"} {
+  # the last flop may be a port register, whose output then also drives its functional port; no
+  # other chain's scan_out may be reached
+  set other_scan [lsearch -all -inline -glob [lsearch -all -inline -not -exact $ended "scan_out\[$chain\]"] scan_out*]
+  if {"scan_out\[$chain\]" ni $ended || [llength $other_scan]} {
     lappend chain_faults "chain $chain ends at '$ended' after [llength $flops] flops"
   }
   lappend lengths [llength $flops]
@@ -484,14 +549,7 @@ check "scan flops stitched" [expr {$scan_flops > 0 && [dict size $on_chain] == $
 
 # flops and latches without scan. the kit has no scan flop with an asynchronous clear, so the
 # reset synchronizers' flops stay plain (test_mode bypasses them), and the spare flops stay off the
-# chains; both are counted apart. the settings are read in an interpreter of their own, so that
-# they overwrite none of the names here, and settings without a spare prefix exempt no flop
-set settings_file [expr {[info exists ::env(DESIGN_SETTINGS)] ? $::env(DESIGN_SETTINGS) : "settings/prc.tcl"}]
-set reader [interp create]
-$reader eval [list source $settings_file]
-set spare_prefix [$reader eval {expr {[info exists spare_prefix] ? $spare_prefix : ""}}]
-interp delete $reader
-
+# chains; both are counted apart. settings without a spare prefix exempt no flop
 set sequential [dict create]
 set plain {}
 set synchronizer_flops 0

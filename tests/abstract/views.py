@@ -139,20 +139,24 @@ def logical_lines(path):
     return [" ".join(line.split()) for line in text.splitlines()]
 
 
-def read_pin_plan(path):
+def read_pin_plan(path, settings):
+    """Sides from the settings' pin_sides, layers and the fixed clock pin from the floorplan."""
     regions = []
+    block = re.search(r"^set pin_sides \{\n(.*?)^\}", Path(settings).read_text(), re.M | re.S)
+    if not block:
+        raise ValueError(f"{settings}: no pin_sides")
+    for line in block.group(1).splitlines():
+        match = re.fullmatch(r"\s*(\w+)\s+\{([^}]*)\}\s*", line)
+        if not match or match.group(1) not in EDGES:
+            raise ValueError(f"{settings}: unparsed pin side {line!r}")
+        regions.append((match.group(1), match.group(2).split()))
     fixed = {}
     layers = None
     for line in logical_lines(path):
         words = line.split()
         if not words:
             continue
-        if words[0] == "set_io_pin_constraint":
-            match = re.fullmatch(r"set_io_pin_constraint -region (\w+):\S+ -pin_names \[get_ports \{([^}]*)\}\]", line)
-            if not match or match.group(1) not in EDGES:
-                raise ValueError(f"{path}: unparsed pin constraint {line!r}")
-            regions.append((match.group(1), match.group(2).split()))
-        elif words[0] == "place_pin":
+        if words[0] == "place_pin":
             # the one fixed pin is clk, at the centre of the bottom edge
             match = re.fullmatch(r"place_pin -pin_name (\S+) -layer (\S+) -location "
                                  r"\[list \[expr \{\$die_width / 2\.0\}\] 0\] -force_to_die_boundary", line)
@@ -354,7 +358,7 @@ def check_abstract(args, verdict, ports, groups):
     verdict.check(names == ["VDD", "VSS"] and strap_layers == {"M7"},
                   "VDD and VSS are the only supply pins, all on M7", f"{names} on {sorted(strap_layers)}")
 
-    regions, fixed, layers = read_pin_plan(args.floorplan)
+    regions, fixed, layers = read_pin_plan(args.floorplan, args.settings)
     tracks = read_tracks(args.tracks)
     wrong_edge, wrong_layer, off_track, unplanned, off_centre = [], [], [], [], []
     for name, pin in sorted(signal_pins.items()):
@@ -658,6 +662,7 @@ def main():
     parser.add_argument("--lef")
     parser.add_argument("--interface")
     parser.add_argument("--floorplan")
+    parser.add_argument("--settings", default="settings/prc.tcl")
     parser.add_argument("--tracks")
     parser.add_argument("--def", dest="def_file", help="the routed layout, for its die")
     parser.add_argument("--block", nargs=2, help="block sessions at slow and fast")

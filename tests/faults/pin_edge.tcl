@@ -1,4 +1,5 @@
-read_db build/prc/2_place.odb
+set build [expr {[info exists ::env(FAULT_BUILD)] ? $::env(FAULT_BUILD) : "build/prc"}]
+read_db $build/2_place.odb
 set block [ord::get_db_block]
 
 # ant_tvalid taken from the east edge to the same height on the west edge
@@ -15,5 +16,5 @@ set pin [odb::dbBPin_create $port]
 odb::dbBox_create $pin $layer $west $bottom [expr {$west + $width}] $top
 $pin setPlacementStatus PLACED
 
-write_db build/prc/2_place.odb
+write_db $build/2_place.odb
 puts "pin_edge: ant_tvalid moved to the west edge"

@@ -1,4 +1,5 @@
-read_db build/prc/final.odb
+set build [expr {[info exists ::env(FAULT_BUILD)] ? $::env(FAULT_BUILD) : "build/prc"}]
+read_db $build/final.odb
 set block [ord::get_db_block]
 
 # the wires of the first routed signal net between two cells
@@ -10,4 +11,4 @@ foreach net [$block getNets] {
   }
 }
 
-write_db build/prc/final.odb
+write_db $build/final.odb
