@@ -204,3 +204,4 @@ release-sums: release-sums-1 grade identity-eco
 
 include flow/grade.mk
 include eco/identity/identity.mk
+include flow/tall.mk

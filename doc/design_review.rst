@@ -800,3 +800,139 @@ views, who gave M6 to M21. Sign-off runs named below are those of run 10.
      - low
      - ``nets_rerouted`` is a goal of release 2.2's sign-off at most 12.
      - frozen check of release 2.2's sign-off
+
+Review of the tall part's plan
+------------------------------
+
+The plan of the tall part (Specification, section The tall part) was read
+once, before it was written out, against the floorplan, the budgets and
+the sign-off configuration, which gave T1 to T3. The plan as written in the
+specification was then given to a reviewer with no part in it and only the
+specification, the interface and the requirements, whose findings are the
+rows from T4 on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - finding
+     - severity
+     - answer
+     - covered by
+   * - T1
+     - The region figures did not fit the core: about 9,600 um2 of regions
+       at 70% went to units in the west column, whose non-macro area
+       outside the layer buffer's channels is about 6,850 um2, and 1,331
+       um2 were left for the output stage, allocation table, sequencer,
+       loader and ring, whose store and table alone need about 1,720 um2.
+       The figures came from synthesis estimates scaled twice.
+     - high
+     - Each unit's placed area is measured on release 1.2's final database
+       (``make tall-units``) and the regions are sized at 70% from it: the
+       column holds 6,433 um2 of 6,840, and the weight loader, sequencer,
+       control and the precoder's other cells go east.
+     - region table in the specification; first global placement's
+       density by region (run 12)
+   * - T2
+     - Nothing held the tall outline: the limits bound only the die area,
+       which the wide die also meets, ``[frozen]`` ``ports`` compares names
+       and directions only, and the floorplan check held the wide outline,
+       aspect and a rule against stacked 84 um macros that the tall
+       arrangement breaks.
+     - high
+     - Goals on die width, die height and core height over width in the
+       part's limits; the floorplan check takes the outline, aspect, pin
+       sides and macro rules from each part's settings, and the tall
+       part's settings drop the stacking rule with their reason.
+     - the tall part's sign-off goals; fault ``tall_wide_aspect`` (the
+       check with the wide aspect fails on the tall part)
+   * - T3
+     - A copy made as release 2.2's starts from release 1.2's patched
+       sources, whose ``design.json`` names that folder's RTL, bench, cases
+       and model: without a patch to it, synthesis, the bench and sign-off's
+       RTL check read ``ID`` 0x50524301 and every check passes.
+     - high
+     - ``design.json`` is in the part's patch set (``tall/``), and the
+       bench reads ``ID`` after every kind of reset.
+     - ``make tall-before`` (the part's bench fails on release 1.2's RTL);
+       the part's bench in sign-off
+   * - T4
+     - The region guides are not enforced, so a box whose units leave it
+       reads a low density and passes: in run 8 the output stage's
+       registers stood 106 um west of their strip. The upper region is three
+       pockets, and the combiner alone in the weight store's channel would
+       fill it to 75% while the box reads 66%.
+     - high
+     - The region report gives each unit's share of cells inside its box
+       beside the box's density, and the 10 um density map shows the
+       pockets apart; both are read at global placement. Only the port
+       registers are placed ahead, as in the grade.
+     - ``2_place_regions.rpt`` and ``2_place_density.rpt`` of each attempt
+       of run 12
+   * - T5
+     - The output stage, control and loader boxes had under 1% headroom at
+       70%, the loader's edge lay off the row grid (its whole rows hold
+       233 um2, 72% full), and the taps were not deducted.
+     - medium
+     - The east boxes end on row and site edges and are sized to at most
+       90% of their area at 70% (2,419, 614 and 271 um2), taken from the
+       lanes, which keep 10,081 um2 of their 9,800.
+     - region table; first global placement of run 12
+   * - T6
+     - The risk table cited the wrong paths: the SRAM read figure is the
+       two-cell path beside the macro, +25.2 ps is the accumulate inside a
+       lane, and the table left out the layer words into the lanes, the
+       lane gate enables from the reset synchronizer (+82.4 ps over up to
+       190 um) and the allocation table (28 ends at 25 to 43 ps in run 8).
+     - high
+     - Every class is measured on release 1.2's final layout by
+       ``tests/layout/slack_classes.tcl`` (the grade's method, which
+       reproduced run 9's figures), the table lists the layer words
+       (+205.9 ps), lanes into the output stage (+159.5 ps), the
+       allocation table (+49.9 ps) and the reset of the lane gates, and each
+       is read at the first placement and after the tree.
+     - slack by class of run 12 at SS, TT and FF
+   * - T7
+     - The weight store's channel does not open east: the column 3 macro
+       stands between it and the lanes, so the read data crosses 16.7 um of
+       macro on M5 and M6, and the coefficient and channel stores' logic
+       sits in the band up to 80 um from their pins.
+     - medium
+     - The text now says the channel opens south and the read data crosses
+       the macro above M4. The SRAM read keeps +263.3 ps and the SRAM inputs
+       +136.4 ps in release 1.2, which these distances do not consume.
+     - SRAM read and SRAM input classes of run 12
+   * - T8
+     - If the outline were checked by the die area alone, the transposed
+       wide die would pass; if it were checked by the wide limits, the tall
+       part would fail.
+     - medium
+     - The part's limits carry goals on die width, die height and core
+       height over width, and the floorplan check takes the outline from
+       the part's settings (T2).
+     - sign-off goals of ``prc-tall``; fault ``tall_wide_aspect``
+   * - T9
+     - The interface document gave ``ID`` only for the 1.41 GHz part and
+       the grade, so a bench written from it would expect 0x50524301.
+     - medium
+     - The Registers table gives 0x50524303 for the tall part.
+     - the tall part's bench (cases ``config``, ``ring_reset``,
+       ``compute_reset``) and ``make tall-before``
+   * - T10
+     - ``clk`` at the centre of the south edge stands in front of the layer
+       buffer's column 3 macro, so the root buffer cannot sit under it and
+       the clock leaves over the macro or along the margin.
+     - low
+     - Kept at the centre, as the pin sides require; the clock leaves on M5
+       to M7 over the macro, whose obstructions stop at M4. The root wire
+       is read after the first tree.
+     - clock tree of run 12 (root wire and insertion)
+   * - T11
+     - Arithmetic: the drop estimate compared the tall core with the wide
+       die (4.8% less area, where the cores differ by 0.2%), the 71.5%
+       utilization left out the taps (72.0%), and the wide part's start was
+       given as 66% where release 1.2's cells fill 64.6% of it.
+     - low
+     - Corrected in the specification.
+     - Specification, section The tall part

@@ -655,7 +655,8 @@ unchanged.
    * - 0x000
      - ``ID``
      - RO
-     - 0x50524301 in the 1.41 GHz part, 0x50524302 in the 1.5 GHz grade
+     - 0x50524301 in the 1.41 GHz part, 0x50524302 in the 1.5 GHz grade,
+       0x50524303 in the tall part
      - block identity, whose bits 7:0 name the part. Releases 2.0 and 2.1 of
        the grade answer 0x50524301, a known error that release 2.2 corrects
        in metal.

@@ -1031,6 +1031,347 @@ and more hold buffers came with the spares. The idle ratio at TT is 10.0%
 Release 2.2's identity change used four gates of ``spare_g010``, 2.8 um
 from the ring station's register, and rerouted eight nets.
 
+The tall part
+-------------
+
+Release 3.0 (level ``prc-tall``) is release 1.2's function for a modem top
+that holds each carrier's precoder in a column about 164 um wide, between
+the modulation mapper on the west and the IFFT on the east. Its clock
+(709 ps at SS), limits, port budgets, ports and pin sides are release
+1.2's; only ``ID`` differs (0x50524303, see the interface document, section
+Registers). The floorplan, pins, power grid and clock tree are laid out
+anew on a 1:1.3 outline. Nothing of the function is cut and nothing is
+added to fill area. This section is the plan, written before the part's
+first run from release 1.2's final layout (run 8's layout, rebuilt); what
+the runs found is in the run record of release 3.0.
+
+Outline
+~~~~~~~
+
+The core is 159.840 x 207.360 um: 2,960 sites of 0.054 um by 768 rows of
+0.27 um, both sides whole steps of the 2.16 um macro grid (the common step
+of the rows and of M4's tracks, on which the SRAM pins must land), so a
+macro flush with either edge meets both grids. The margins stay 2.16 um,
+so the die is 164.160 x 211.680 um (34,749 um2, within the 34,821 um2 of
+the limits) and the core's height over width is 1.297. Release 1.2
+synthesized to 10,917 um2 of cells and 10,534 um2 of macros, so the
+starting utilization is 64.7% of the 33,144 um2 core (64.6% on the wide
+core of 33,214 um2). Its final layout placed 13,173 um2 of
+cells and 148 um2 of taps, which on this core is 72.0% with the macros.
+
+Unit areas
+~~~~~~~~~~
+
+Each unit's placed area is measured on release 1.2's final database by
+hierarchy (``make tall-units``, ``flow/unit_areas.tcl``). Repair, hold,
+clock and tie cells, which carry no unit's name, take the unit of the cells
+that they drive, through chains of such cells. The region sizes below are
+these areas at 70% density.
+
+.. list-table:: Placed area by unit, release 1.2's final layout (um2)
+   :header-rows: 1
+
+   * - unit
+     - own cells
+     - added cells
+     - total
+     - at 70%
+   * - lanes (eight)
+     - 5,716.3
+     - 285.0
+     - 6,001.3
+     - 8,573.3; at least 9,800 (review finding R9)
+   * - output stage
+     - 1,380.2
+     - 139.5
+     - 1,519.7
+     - 2,171.0
+   * - allocation table
+     - 1,106.5
+     - 72.5
+     - 1,179.0
+     - 1,684.3
+   * - layer buffer logic
+     - 529.2
+     - 71.7
+     - 600.8
+     - 858.3
+   * - sequencer
+     - 94.4
+     - 4.1
+     - 98.6
+     - 140.8
+   * - weight loader
+     - 128.2
+     - 6.2
+     - 134.3
+     - 191.9
+   * - precoder, other
+     - 32.4
+     - 1.5
+     - 33.9
+     - 48.4
+   * - beam search
+     - 1,627.8
+     - 75.5
+     - 1,703.3
+     - 2,433.3
+   * - combiner
+     - 853.5
+     - 38.5
+     - 892.0
+     - 1,274.3
+   * - coefficient store logic
+     - 317.2
+     - 26.0
+     - 343.2
+     - 490.3
+   * - channel store logic
+     - 200.0
+     - 10.4
+     - 210.4
+     - 300.6
+   * - CSI intake
+     - 153.9
+     - 21.5
+     - 175.4
+     - 250.6
+   * - control, reset synchronizers
+     - 236.7
+     - 44.6
+     - 281.3
+     - 401.9
+   * - all
+     - 12,376.1
+     - 797.0
+     - 13,173.2
+     - 18,818.9
+
+With the lanes at their 9,800 um2, the units need 20,046 um2 of the 22,611
+um2 that the macros leave free in the core.
+
+Macros and regions
+~~~~~~~~~~~~~~~~~~
+
+The macros keep R0 and MY, their pins on one long edge on M4, facing pairs
+with 14.17 um channels, and rows of at least 14 um. Four columns along the
+west edge hold all nine: column 0 (MY) at x = 0, column 1 (R0) at 30.888,
+column 2 (MY) at 47.682 and column 3 (R0) at 78.570, 95.29 um in all. The
+layer buffer's two pairs stand at the south edge (y 0 to 84), the weight
+store's pair in columns 2 and 3 at the north edge (y 123.12 to 207.12), the
+coefficient store's pair in columns 0 and 1 at the north edge (y 164.16 to
+206.16) and the channel store in column 1 below it (y 120.96 to 162.96), as
+high as the 2.16 um grid allows. The macro grid leaves 1.2 um between the
+coefficient and channel stores, and the channel store reaches 2.16 um into
+the band. The weight store stands over the layer buffer, which the wide
+part's rule against stacked 84 um macros forbade; the settings of the tall
+part drop that rule and the floorplan check holds the stacked pairs to at
+least 14 um of rows between them (39.12 um here). Six 84 um macros side by
+side with their channels take 143 um of the 159.8 um width, which would
+leave the lanes 17 um.
+
+The arrangement follows the data flow. Layer symbols and CSI enter on the
+west between the layer buffer and the coefficient store, the layer buffer
+takes the symbols in the south-west, the beam search and the CSI intake sit
+in the band between the layer buffer and the north macros, and the output
+stage runs along the east edge beside the ``ant_*`` pins. The weight
+store's channel opens south into the band, and its read data crosses the
+column 3 macro on M5 and M6 (16.7 um) to the weight loader at the column's
+east side, from where the weight bus runs to the lanes. The SRAM read keeps
++263.3 ps in release 1.2, which the crossing does not endanger. The column, 95.29 um wide,
+leaves 9,226 um2 free, of which the layer buffer's two channels take
+2,386 um2. The measured areas decide what the column holds: the beam
+search, the combiner, the allocation table, the CSI intake and the logic of
+the coefficient and channel stores (6,433 um2 at 70%) fit into its 6,840
+um2 outside the layer buffer's channels. The weight loader (192 um2), the
+sequencer, control and the precoder's other cells do not, and go east with
+the lanes and the output stage (12,754 of 13,385 um2).
+
+.. list-table:: Region table, core microns, sized at 70% of release 1.2's placed areas
+   :header-rows: 1
+
+   * - region
+     - box (x0 y0 x1 y1)
+     - free area (um2)
+     - units
+     - units at 70% (um2)
+   * - lanes
+     - 95.29 11.61 148.176 202.23
+     - 10,081
+     - lanes
+     - 8,573 (9,800 reserved)
+   * - output stage
+     - 148.176 0 159.84 207.36
+     - 2,419
+     - output stage
+     - 2,171
+   * - layer buffer
+     - 0 0 95.29 84
+     - 2,386
+     - layer buffer logic, in its two channels
+     - 858
+   * - band
+     - 0 84 95.29 123.12
+     - 3,692
+     - beam search, CSI intake, coefficient and channel store logic
+     - 3,475
+   * - upper
+     - 0 123.12 95.29 207.36
+     - 3,148
+     - combiner, allocation table
+     - 2,958
+   * - control
+     - 95.29 0 148.176 11.61
+     - 614
+     - control, reset synchronizers, sequencer
+     - 543
+   * - loader
+     - 95.29 202.23 148.176 207.36
+     - 271
+     - weight loader, the precoder's other cells
+     - 240
+
+The regions add up to 22,611 um2, the core less the macros, and the east
+boxes end on row and site edges. The output stage, control and loader boxes
+are sized to at most 90% of their area at 70%, and the lanes keep 10,081
+um2 of their 9,800. They are guides, which the flow reports after global
+placement and does not enforce (``flow/regions.tcl``): a box whose units
+leave it reads a low density, so the report gives each unit's share of
+cells inside its box beside the density, and both are read. No region may
+exceed 70% density at global placement. The band and the upper region, at
+94% of their area at 70%, are the ones to watch, and the upper region is
+three pockets (the weight store's channel, the coefficient store's channel
+and the space under its MY macro), which the density map shows apart.
+
+Pins
+~~~~
+
+The pins keep the 1.41 GHz part's sides. The floorplan gives each side's
+ports the longest stretch of that die edge that no macro at the core's edge
+stands in front of, 1 um clear of the macros and of the die's corners:
+
+.. list-table:: Pin stretches, die microns
+   :header-rows: 1
+
+   * - side
+     - ports
+     - stretch
+     - length
+     - wide part
+   * - west
+     - ``layer_*`` (140), ``csi_*`` (67)
+     - y 87.16 to 165.32, between the layer buffer and the coefficient store
+     - 78.2 um
+     - 30.6 um
+   * - east
+     - ``ant_*`` (268)
+     - y 1.0 to 210.68
+     - 209.7 um
+     - 162.2 um
+   * - south
+     - ``ring_*`` (108), ``rst_n``
+     - x 98.45 to 163.16, east of the layer buffer
+     - 64.7 um
+     - 112.7 um
+   * - north
+     - ``scan_*`` (33), ``test_mode``
+     - x 98.45 to 163.16, east of the weight store
+     - 64.7 um
+     - 65.0 um
+
+Horizontal pins take M4 and M6 and vertical ones M5, two tracks apart, so
+the west stretch holds over 1,300 pins and the south one about 670. ``clk``
+stands at the centre of the south edge (x = 82.08 um), as the pin sides of
+the 1.41 GHz part require, which puts it in front of the layer buffer's
+column 3 macro (x 80.73 to 97.45 on the die). The root buffer cannot sit
+under the macro, so the clock wire leaves north over it on M5 to M7 (the
+obstructions cover M1 to M4) or runs 16 um east along the 2.16 um margin to
+the first rows; the root wire is read after the first tree. No other pin
+stands in front of a macro.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps the layers and pitches of the wide part (``flow/pdn.tcl``):
+M1 and M2 rails, M5 straps at a 1.35 um pitch, M6 at 2.7 um, M7 at 5.4 um as
+the VDD and VSS pins, and the macros' M4 supply pins strapped on M5. The
+pitches count from the core's origin, so the grid is the same per square
+micron. Release 1.2 dropped 0.167% at sign-off with every M7 strap fed,
+most of it in the rails between M5 straps, which this outline does not
+change. The core is 0.2% smaller than the wide one for the same power, so
+the estimate stays under 0.2%, against the block's 1.5% share.
+
+Clock
+~~~~~
+
+``clk`` enters at the south centre and its tree spans 212 um of height and
+160 of width. The farthest sink is about 78 + 207 = 285 um (Manhattan) from
+the pin, against 106 + 164 = 270 um in the wide part, so the mean insertion
+at SS is expected within about 15 ps of release 1.2's 289.6 ps (sign-off,
+run 8). The port registers of ``ant_*`` stand along the whole 207 um east
+edge and those of ``layer_*`` and ``csi_*`` on the west between y 87 and
+165. As in the grade (run 9), the registers behind the ``ant_*``,
+``layer_tready`` and ``csi_tready`` ports are placed beside their pins
+before global placement, and after the tree any port register later than
+the mean arrival at SS by more than 15 ps has its leaf climbed
+(``flow/cts.tcl``), so that all stay within 35 ps of the mean. The spread
+is read after the first tree.
+
+Timing risks
+~~~~~~~~~~~~
+
+The classes that the new distances touch, with release 1.2's worst setup
+slack at SS from its final layout (``tests/layout/slack_classes.tcl`` with
+the flow's extraction, one corner a session, the same reading as the
+grade's run record, section Slack by class):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.2 at SS
+     - new distance
+     - read at
+   * - weight word into the lanes
+     - +364.6 ps
+     - up to about 250 um of route from the loader at the column's east
+       side to the farthest lane, against about 90 um
+     - first placement
+   * - layer words into the lanes
+     - +205.9 ps
+     - 128 bits from the south-west channels to eight lanes spread over
+       190 um of height, up to about 230 um
+     - first placement
+   * - lanes into the output stage
+     - +159.5 ps
+     - lanes beside the output strip, at most about 55 um
+     - first placement
+   * - allocation table
+     - +49.9 ps
+     - the table (upper region) to the sequencer and the output stage's room
+       count, up to about 250 um
+     - first placement and after the tree
+   * - lane gate enables, reset
+     - +82.4 ps
+     - the compute reset synchronizer to the lane gates over up to 190 um
+     - after the tree
+   * - ready into the output registers
+     - +21.6 ps
+     - ``ant_tready`` reaches registers along 207 um of edge, against
+       160 um
+     - after the tree, with the port registers beside their pins
+   * - ready into the output gate enable
+     - +30.4 ps
+     - the gate beside its registers on the east strip
+     - after the tree
+
+The ready classes had the least slack of the port paths, and their fan-out
+grows with the edge. The allocation table and the reset of the lane gates
+lose about 0.5 ps a micron of repeated wire, so each can lose most of its
+margin if its ends sit at the far corners, and their placement is read
+first. The weight and layer words keep over 100 ps even if their wire
+triples.
+
 Latency
 -------
 
