@@ -129,15 +129,16 @@ check-final: $(BUILD)/final.def
 check-resets:
 	$(LAYOUT) -log $(BUILD)/check_resets.log tests/check_resets.tcl
 
-# the whole sign-off of the four releases, each followed by the project's own checks of what it
-# does not measure, in two parts that fit a session each: releases 1.1 and 1.2, then the 1.5 GHz
-# grade's releases 2.1 and 2.2. The hand-off comes first, because a fault of the sign-off damages
-# its views, and its power reports run the power ratio check. GRADE_SIGNOFF_FLAGS and
-# METAL_SIGNOFF_FLAGS pass --record or --release to the grade's two sign-offs
-.PHONY: signoff-1 signoff-2
+# the whole sign-off of the five releases, each followed by the project's own checks of what it
+# does not measure, in three parts: releases 1.1 and 1.2, the 1.5 GHz grade's releases 2.1 and
+# 2.2, then the tall part's release 3.0. The hand-off comes first, because a fault of the sign-off
+# damages its views, and its power reports run the power ratio check. GRADE_SIGNOFF_FLAGS,
+# METAL_SIGNOFF_FLAGS and TALL_SIGNOFF_FLAGS pass --record or --release to those sign-offs
+.PHONY: signoff-1 signoff-2 signoff-3
 signoff:
 	$(MAKE) signoff-1
 	$(MAKE) signoff-2
+	$(MAKE) signoff-3
 
 signoff-1: handoff eco-handoff release-sums-1
 	signoff run signoff/prc.toml
@@ -161,14 +162,21 @@ signoff-2:
 	signoff run signoff/prc_1500_metal.toml $(METAL_SIGNOFF_FLAGS)
 	$(MAKE) metal-checks
 
+signoff-3:
+	$(MAKE) release-sums
+	$(MAKE) tall-handoff
+	signoff run signoff/prc_tall.toml $(TALL_SIGNOFF_FLAGS)
+	$(MAKE) tall-checks
+
 clean:
 	rm -rf $(BUILD)
 
 # continuous integration: the README's test command
 SIGNOFF_CI = build/signoff
 ci:
-	$(MAKE) -j 6 ci-function eco-ci-function grade-ci-function metal-ci-function final status-eco grade
-	$(MAKE) -j 4 ci-checks eco-ci grade-ci metal-ci
+	$(MAKE) -j 6 ci-function eco-ci-function grade-ci-function metal-ci-function tall-ci-function final \
+	  status-eco grade tall
+	$(MAKE) -j 5 ci-checks eco-ci grade-ci metal-ci tall-ci
 	$(MAKE) release-sums
 
 .PHONY: ci-checks
@@ -193,13 +201,13 @@ abstract-check:
 
 include eco/eco.mk
 
-# the final and routed DEFs of releases 1.1, 1.2, 2.1 and 2.2 as a clean checkout of their last
-# commit builds them; release 2.2's routed DEF is the one that its change's splice writes
+# the final and routed DEFs of releases 1.1, 1.2, 2.1, 2.2 and 3.0 as a clean checkout of their
+# last commit builds them; release 2.2's routed DEF is the one that its change's splice writes
 .PHONY: release-sums release-sums-1
 release-sums-1: final status-eco
-	grep -v '/prc_1500' tests/release_sums.sha256 | sha256sum --check
+	grep -v '/prc_1500\|/prc_tall' tests/release_sums.sha256 | sha256sum --check
 
-release-sums: release-sums-1 grade identity-eco
+release-sums: release-sums-1 grade identity-eco tall
 	sha256sum --check tests/release_sums.sha256
 
 include flow/grade.mk

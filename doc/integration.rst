@@ -10,6 +10,67 @@ two instances, one per carrier, and each needs its own
 release 1.1 (see ``runs/``), and from ``make abstract-check`` on its
 hand-off.
 
+Release 3.0, the tall part
+--------------------------
+
+Release 3.0 is release 1.2's function for a column of the modem about
+164 um wide, between the modulation mapper on the west and the IFFT on the
+east. Its clock, ports, port budgets and pin sides are release 1.2's, so
+the modem's netlist binds either part, but its outline, pin places,
+supply straps and timing views are its own. ``make tall-handoff`` gathers
+its views in ``build/prc_tall/handoff/``.
+
+.. list-table:: The tall part against release 1.2
+   :header-rows: 1
+
+   * - item
+     - release 1.2
+     - release 3.0
+   * - die
+     - 212.112 x 164.160 um
+     - 164.160 x 211.680 um
+   * - ``ID``
+     - 0x50524301
+     - 0x50524303
+   * - ``layer_*`` and ``csi_*``, west
+     - y 87.2 to 117.8 um
+     - y 87.2 to 165.3 um
+   * - ``ant_*``, east
+     - y 1.0 to 163.2 um
+     - y 1.0 to 210.7 um
+   * - ``ring_*``, ``rst_n``, south; ``clk`` at the centre
+     - x 98.5 to 211.1 um; ``clk`` at 106.06 um
+     - x 98.5 to 163.2 um; ``clk`` at 82.08 um
+   * - ``scan_*``, ``test_mode``, north
+     - x 146.1 to 211.1 um
+     - x 98.5 to 163.2 um
+   * - VDD and VSS straps on M7 (0.544 um at 5.4 um)
+     - 38 and 39, vertical
+     - 30 and 30, vertical
+
+Firmware tells the tall part by bits 7:0 of ``ID`` (0x03). Two instances
+stand one above the other in the column, each with ``layer_*`` and ``csi_*``
+facing west and ``ant_*`` east, and ``make tall-checks`` places them so in an
+empty top with the M8 and M9 grid (``abstract_pair`` of the part's
+settings). For the top, against release 1.2 (``make abstract-check`` on
+both hand-offs, run 12, SS with FF in parentheses):
+
+* The views' minimum period of ``clk`` is 686.3 ps (404.2), against 686.8
+  (400.2). The register tree's insertion is 176.8 to 320.1 ps with a mean
+  of 257.1 ps (108.8 to 188.6), against 144.1 to 313.5 ps.
+* The output stage's registers stand beside their pins, so the
+  clock-to-output arcs of ``ant_tdata`` are 42.1 ps shorter (471.8 ps) and
+  those of ``ant_tuser`` and ``ant_tlast`` 38 to 40 ps shorter;
+  ``ant_tvalid`` is unchanged (534.0 ps). ``layer_tready`` leaves 8.8 ps
+  later (544.4 ps) and ``csi_tready`` 24.4 ps later (554.6 ps). The setup
+  arcs of ``csi_tvalid`` and ``csi_tdata`` are 30 to 37 ps larger and that
+  of ``layer_tdata`` 24.5 ps larger, because the west stretch is 2.5 times
+  as long; ``ant_tready``'s is 12.0 ps smaller.
+* The ring station lies farther from its south pins: the setup arcs of the
+  ring inputs grow by 55 to 110 ps (``ring_in_addr`` 581.7 ps) and
+  ``ring_out_data`` leaves 83.4 ps earlier, against budgets of 3.6 ns.
+  ``ring_clk``'s minimum period is 505.7 ps (540.6).
+
 Releases 2.1 and 2.2, the grade with spare cells
 ------------------------------------------------
 
@@ -114,6 +175,32 @@ and behaviour, section Status reads after a reset) by an ECO on release
 * The four new registers sit on existing leaves of the two trees. The mean
   clock arrival of the registers moved by 0.2 ps at most (``ring_clk`` at
   SS, 170.9 to 171.1 ps), and the supplies and pins are release 1.1's.
+
+Hand-off files
+--------------
+
+``make handoff`` writes these files in ``build/prc/handoff/``, and the other
+releases write the same set in their own build folders (``make
+eco-handoff``, ``grade-handoff``, ``metal-handoff`` and ``tall-handoff``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``prc.gds``
+     - the layout with the cells' GDS merged in. The SRAMs, which have no
+       layout in the kit, stay empty cells.
+   * - ``prc.lef``
+     - the abstract, with pins on M4 to M6 at the edges and VDD and VSS on M7
+   * - ``prc_slow.lib``, ``prc_fast.lib``
+     - timing views at SS and FF, each written with its corner alone
+   * - ``prc.v``, ``prc.spef``
+     - the routed netlist and its extracted parasitics
+   * - ``prc_func.sdc``, ``prc_shift.sdc``
+     - the constraints of the functional and shift modes
+   * - ``power_idle.rpt``, ``power_partial.rpt``, ``power_sustained.rpt``
+     - power at TT for each workload, by group, with the SRAM estimate
 
 Abstract and supplies
 ---------------------

@@ -20,7 +20,9 @@ the grade with spare cells, 10A and 10B stopped in placement and the tree,
 clocks check (10D) or by a session with the extraction at SS (10E, 10F);
 run 10 is release 2.1 (10G) and release 2.2 on it. Run 11 rebuilt
 and signed off all four releases without a change; its figures are those
-of release 2.2.
+of release 2.2. Runs 12A and 12 are the tall part (release 3.0): 12A
+stopped at placement with ``clk`` on the wrong edge, and run 12 is attempt
+12C, whose area is sign-off's cell area.
 
 .. list-table::
    :header-rows: 1
@@ -446,3 +448,23 @@ of release 2.2.
      - 0
      - 13,685
      - ``11-whole-signoff.rst``
+   * - 12A
+     - release 1.2's RTL with ``ID`` 0x50524303, tall outline
+     - placement
+     - +22.8 (ideal clocks)
+     - 0
+     -
+     -
+     -
+     -
+     - ``12-tall-part.rst``
+   * - 12
+     - the same, attempt 12C
+     - sign-off, PASS but for the record on the first run
+     - +27.4
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 13,053
+     - ``12-tall-part.rst``

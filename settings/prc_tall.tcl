@@ -49,6 +49,9 @@ set pin_sides {
   top    {scan_* test_mode}
 }
 
+# the abstract check places two blocks one above the other, as the modem's column holds them
+set abstract_pair above
+
 # signal pins copied from another layout's DEF after the pin placer, when named
 set pins_from {}
 

@@ -49,8 +49,11 @@ for corner in slow fast; do
   fi
 done
 
-# the views placed twice in an empty top, with its grid, and timed there
-if ! PLATFORM_DIR=$platform ABSTRACT_WORK=$work ABSTRACT_VIEWS=$views \
+# the views placed twice in an empty top, with its grid, and timed there; the part's settings say
+# whether the two stand side by side or one above the other
+settings=${DESIGN_SETTINGS:-settings/prc.tcl}
+pair=$(sed -n 's/^set abstract_pair \(\w*\)$/\1/p' "$settings")
+if ! PLATFORM_DIR=$platform ABSTRACT_WORK=$work ABSTRACT_VIEWS=$views ABSTRACT_PAIR=${pair:-beside} \
     "${timer[@]}" tests/abstract/top.tcl > "$work/top.log" 2>&1; then
   tail -n 20 "$work/top.log"
   echo "$check: the top session failed, see $work/top.log"

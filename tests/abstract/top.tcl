@@ -11,7 +11,7 @@ read_liberty -corner fast $views/prc_fast.lib
 read_verilog $work/prc_pair.v
 link_design prc_pair
 
-# two blocks side by side
+# two blocks side by side, or one above the other as a column of the modem holds the tall part
 # Every place is a multiple of 8.64 um, the least common multiple of the track pitches of M4 to
 # M9 and of the site, so that the blocks' pins and straps fall on the top's tracks.
 set step 8.64
@@ -23,16 +23,24 @@ set master [[$block findInst u_carrier0] getMaster]
 set width [ord::dbu_to_microns [$master getWidth]]
 set height [ord::dbu_to_microns [$master getHeight]]
 set gap [expr {2 * $step}]
-set second_x [on_step [expr {2 * $gap + $width}]]
-set die_width [on_step [expr {$second_x + $width + $gap}]]
-set die_height [on_step [expr {2 * $gap + $height}]]
+set stack [expr {[info exists ::env(ABSTRACT_PAIR)] ? $::env(ABSTRACT_PAIR) : "beside"}]
+if {$stack eq "above"} {
+  set second [list $gap [on_step [expr {2 * $gap + $height}]]]
+  set die_width [on_step [expr {2 * $gap + $width}]]
+  set die_height [on_step [expr {[lindex $second 1] + $height + $gap}]]
+} else {
+  set second [list [on_step [expr {2 * $gap + $width}]] $gap]
+  set die_width [on_step [expr {[lindex $second 0] + $width + $gap}]]
+  set die_height [on_step [expr {2 * $gap + $height}]]
+}
+puts "top: two blocks $stack, die $die_width x $die_height um"
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 2.16 2.16 [expr {$die_width - 2.16}] [expr {$die_height - 2.16}]]
 source $platform/openRoad/make_tracks.tcl
-foreach {name x} [list u_carrier0 $gap u_carrier1 $second_x] {
+foreach {name place} [list u_carrier0 [list $gap $gap] u_carrier1 $second] {
   set inst [$block findInst $name]
   $inst setOrient R0
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $gap]
+  $inst setLocation [ord::microns_to_dbu [lindex $place 0]] [ord::microns_to_dbu [lindex $place 1]]
   $inst setPlacementStatus FIRM
 }
 
