@@ -155,6 +155,24 @@ flow's extraction, one corner a session (SS / TT / FF, ps):
      - +21.6 / +98.5 / +143.1
      - +22.7 / +114.6 / +162.7
 
+Through the stages at SS (placement and tree with placement estimates,
+final with the extraction; ps):
+
+=================================  =========  ==========  =========
+class                              placement  after tree  final
+=================================  =========  ==========  =========
+lane multiply                      +24.4      +19.3       +24.2
+weight word into the lanes         +403.8     +314.8      +319.8
+layer words into the lanes         +245.3     +192.5      +181.9
+allocation table                   +98.2      +61.6       +65.2
+lane gate enables (reset)          +356.4     +139.7      +116.3
+ready into the output registers    +38.7      +31.8       +26.6
+ready into the output gate enable  +197.4     +61.6       +69.2
+all ends of ``clk``                +24.4      +18.6       +22.7
+=================================  =========  ==========  =========
+
+No class was short at any stage, so nothing was changed between them.
+
 The weight bus lost 44.8 ps of its 364.6 and the layer words 24.0 ps, as
 the plan expected from the longer routes; the SRAM read lost 99.5 ps,
 because the weight store's read data crosses the column 3 macro to the
@@ -245,6 +263,17 @@ them), ``frozen 1 of 1`` (ports against release 1.2), ``faults 8 of 8``
 (one more only at a release), ``clocks 16 of 16``, ``ir 2 of 2`` and
 ``drc 3 of 3``. The figures above were read from its report before the
 record run.
+
+``signoff run signoff/prc_tall.toml --record`` on the same layout (21 min
+11 s) wrote the part's 19 figures to ``runs/signoff.csv``, equal to those
+of the first run, and ended::
+
+    SIGNOFF PASS prc-tall: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+A second copy with an empty build folder rebuilt the part from the
+committed files on 4 threads to the same final, routed and ECO DEFs
+(``8564bb36...``, ``5e586805...``, ``6685593a...``), which then joined
+``tests/release_sums.sha256``.
 
 Not run
 -------

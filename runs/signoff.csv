@@ -71,3 +71,22 @@ prc-eco,setup_slack_ns,0.020112
 prc-eco,synth_cells,71760
 prc-eco,timed_endpoints,73850
 prc-eco,wire_length_um,502373
+prc-tall,bench_cycles,56643
+prc-tall,bench_cycles_per_re,8
+prc-tall,bench_latency_cycles,19
+prc-tall,bench_window_end_ns,36696.4
+prc-tall,bench_window_start_ns,4081.71
+prc-tall,cell_area_um2,13052.6
+prc-tall,core_area_um2,33144.4
+prc-tall,core_height_to_width,1.2973
+prc-tall,die_area_um2,34749.4
+prc-tall,excepted_endpoints,504
+prc-tall,exceptions,15
+prc-tall,hold_slack_ns,0.001916
+prc-tall,max_delays_ns,8.848
+prc-tall,period_ns,0.709
+prc-tall,power_mw,107.099
+prc-tall,setup_slack_ns,0.027378
+prc-tall,synth_cells,71799
+prc-tall,timed_endpoints,73850
+prc-tall,wire_length_um,496873
