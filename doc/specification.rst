@@ -1372,6 +1372,17 @@ margin if its ends sit at the far corners, and their placement is read
 first. The weight and layer words keep over 100 ps even if their wire
 triples.
 
+As built
+~~~~~~~~
+
+Release 3.0 (run 12) kept the arrangement and closed at its first whole
+run: no region exceeded 59% at global placement, sign-off read +27.4 ps of
+setup at SS and +1.9 ps of hold at FF, the port registers lay within
+29.8 ps of the mean arrival of 282.3 ps, and the drop was 0.189%. The
+placer kept the lanes and the output stage mostly inside their boxes but
+mixed the west units across the band and the upper pockets. The weight
+word kept +319.8 ps and the SRAM read +163.8 ps at SS.
+
 Latency
 -------
 
