@@ -28,7 +28,12 @@ floorplan script now places macros and pins by rules that each part's
 settings give, and releases 1.1 to 2.2 rebuild to their sums with it. Run
 12 closed the layout at its first whole run: sign-off setup +27.4 ps at
 SS, hold +1.9 ps at FF, port registers within 29.8 ps of the mean arrival,
-IR drop 0.189%, 107.1 mW. Its final and routed DEFs join the release sums.
+IR drop 0.189%, 107.1 mW. Its final, routed and ECO DEFs join the release
+sums. ``signoff run signoff/prc_tall.toml --record`` recorded its figures,
+and one ``make signoff`` of a clean checkout of commit 7d5e46d, with the
+tall part's sign-off at ``--release``, rebuilt every release with its sums
+and ended ``SIGNOFF PASS`` for all five levels (``prc-tall``: 31 passed,
+faults 9 of 9, record 21 of 21; 142 minutes in all).
 
 Release 2.2
 -----------

@@ -275,6 +275,29 @@ committed files on 4 threads to the same final, routed and ECO DEFs
 (``8564bb36...``, ``5e586805...``, ``6685593a...``), which then joined
 ``tests/release_sums.sha256``.
 
+Whole sign-off
+--------------
+
+A clean checkout of commit 7d5e46d with an empty build folder ran ``make -j 2
+signoff TALL_SIGNOFF_FLAGS=--release`` (``signoff-1``, ``signoff-2``, then
+the new ``signoff-3``) in 8,491 s (141 min 31 s), exit 0. It rebuilt every
+release, compared all 13 release sums three times (all OK), wrote the five
+hand-offs and ended::
+
+    SIGNOFF PASS prc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS prc-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS prc-1500: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS prc-1500-metal: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS prc-tall: 31 passed; not applicable: antenna, rebuilt, levels
+
+The tall part's sign-off ran with ``--release``: ``faults 9 of 9`` (the power
+ratio fault among them), ``goals 6 of 6``, ``frozen 1 of 1`` and ``record 21
+of 21``. The own checks after it passed: floorplan and scan (37 items),
+reset paths, scan shift (16 of 16 chains), four-state runs of the RTL and
+the routed netlist, lane gates, layout figures, power ratios and the
+abstract check with the two blocks stacked. Releases 1.1 to 2.2 passed as in
+run 11.
+
 Not run
 -------
 

@@ -460,7 +460,7 @@ stopped at placement with ``clk`` on the wrong edge, and run 12 is attempt
      - ``12-tall-part.rst``
    * - 12
      - the same, attempt 12C
-     - sign-off, PASS but for the record on the first run
+     - sign-off, PASS but for the record on the first run; whole ``make signoff`` of all five releases, PASS
      - +27.4
      - 0
      - +1.9
