@@ -298,6 +298,17 @@ the routed netlist, lane gates, layout figures, power ratios and the
 abstract check with the two blocks stacked. Releases 1.1 to 2.2 passed as in
 run 11.
 
+Continuous integration
+----------------------
+
+``.ci/run`` with an empty HOME in a clean checkout of commit e795e7a, on the
+otherwise idle machine, ended with exit 0 in 9 min 39 s. It now takes the
+tall part through its final stage beside the other releases, with the lock,
+design and bench groups of ``signoff/prc_tall.toml``, sign-off's early check
+on its placed design, its floorplan, reset, routing and four-state checks and
+its routed netlist's proof (``Verdict: EQUIVALENT (exit 0)``), and then
+compares all 13 release sums (all OK).
+
 Not run
 -------
 
