@@ -1,3 +1,8 @@
+# a Tcl file with the files that it sources, two levels down: a grade's constraints source the
+# base constraints, which source the base settings
+sources_of = $(shell sed -n 's/^[[:space:]]*source \([^[:space:];]*\)$$/\1/p' $(1) 2>/dev/null)
+with_sources = $(sort $(1) $(call sources_of,$(1)) $(call sources_of,$(call sources_of,$(1))))
+
 include tools/tools.mk
 
 export BUILD THREADS PLATFORM_DIR SDC_FUNC SDC_SHIFT SYNTH_NETLIST DESIGN_JSON DESIGN_SETTINGS POWER_LIMITS
@@ -7,7 +12,9 @@ STAMPS = $(BUILD)/stamps
 OPENROAD ?= openroad -no_init -no_splash -exit -threads $(THREADS)
 KLAYOUT ?= klayout
 
-SETUP = flow/setup.tcl flow/reports.tcl $(DESIGN_SETTINGS)
+SETUP = flow/setup.tcl flow/reports.tcl $(call with_sources,$(DESIGN_SETTINGS))
+SDC_FUNC_FILES = $(call with_sources,$(SDC_FUNC))
+SDC_FILES = $(call with_sources,$(SDC_FUNC) $(SDC_SHIFT))
 FLOORPLAN_SCRIPTS = $(SETUP) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS = $(SETUP) flow/place.tcl flow/port_registers.tcl flow/scan_lib.tcl flow/scan_stitch.tcl flow/spares.tcl flow/regions.tcl
 CTS_SCRIPTS = $(SETUP) flow/cts.tcl flow/spares.tcl flow/scan_lib.tcl flow/scan_restitch.tcl flow/shift_hold.tcl
@@ -41,38 +48,38 @@ $(BUILD)/synth.done: $(STAMPS)/synth.sha
 
 # layout stages
 $(STAMPS)/floorplan.sha: $(BUILD)/synth.done FORCE
-	@$(STAMP) $@ $(SYNTH_NETLIST) $(SDC_FUNC) $(FLOORPLAN_SCRIPTS) $(FLOORPLAN_INPUTS)
+	@$(STAMP) $@ $(SYNTH_NETLIST) $(SDC_FUNC_FILES) $(FLOORPLAN_SCRIPTS) $(FLOORPLAN_INPUTS)
 
 $(BUILD)/1_floorplan.odb: $(STAMPS)/floorplan.sha
 	$(LAYOUT) -log $(BUILD)/floorplan.log flow/floorplan.tcl
 
 $(STAMPS)/place.sha: $(BUILD)/1_floorplan.odb FORCE
-	@$(STAMP) $@ $(BUILD)/1_floorplan.odb $(SDC_FUNC) $(PLACE_SCRIPTS)
+	@$(STAMP) $@ $(BUILD)/1_floorplan.odb $(SDC_FUNC_FILES) $(PLACE_SCRIPTS)
 
 $(BUILD)/2_place.odb: $(STAMPS)/place.sha
 	$(LAYOUT) -log $(BUILD)/place.log flow/place.tcl
 
 $(STAMPS)/cts.sha: $(BUILD)/2_place.odb FORCE
-	@$(STAMP) $@ $(BUILD)/2_place.odb $(SDC_FUNC) $(SDC_SHIFT) $(CTS_SCRIPTS)
+	@$(STAMP) $@ $(BUILD)/2_place.odb $(SDC_FILES) $(CTS_SCRIPTS)
 
 $(BUILD)/3_cts.odb: $(STAMPS)/cts.sha
 	$(LAYOUT) -log $(BUILD)/cts.log flow/cts.tcl
 	STAGE=3_cts $(LAYOUT) -log $(BUILD)/cts_shift.log flow/shift_hold.tcl
 
 $(STAMPS)/route.sha: $(BUILD)/3_cts.odb FORCE
-	@$(STAMP) $@ $(BUILD)/3_cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(ROUTE_SCRIPTS)
+	@$(STAMP) $@ $(BUILD)/3_cts.odb $(SDC_FILES) $(ROUTE_SCRIPTS)
 
 $(BUILD)/4_route.odb: $(STAMPS)/route.sha
 	$(LAYOUT) -log $(BUILD)/route.log flow/route.tcl
 
 $(STAMPS)/eco.sha: $(BUILD)/4_route.odb FORCE
-	@$(STAMP) $@ $(BUILD)/4_route.odb $(SDC_FUNC) $(ECO_SCRIPTS)
+	@$(STAMP) $@ $(BUILD)/4_route.odb $(SDC_FUNC_FILES) $(ECO_SCRIPTS)
 
 $(BUILD)/5_eco.odb: $(STAMPS)/eco.sha
 	$(LAYOUT) -log $(BUILD)/eco.log flow/eco.tcl
 
 $(STAMPS)/final.sha: $(BUILD)/5_eco.odb FORCE
-	@$(STAMP) $@ $(BUILD)/5_eco.odb $(SDC_FUNC) $(FINAL_SCRIPTS)
+	@$(STAMP) $@ $(BUILD)/5_eco.odb $(SDC_FUNC_FILES) $(FINAL_SCRIPTS)
 
 $(BUILD)/final.def: $(STAMPS)/final.sha
 	$(LAYOUT) -log $(BUILD)/final.log flow/final.tcl
@@ -91,8 +98,7 @@ HANDOFF = $(BUILD)/handoff
 views: $(BUILD)/prc.lef $(BUILD)/prc_slow.lib $(BUILD)/prc_fast.lib
 
 # the constraints as one file each, with the design's period filled in
-$(BUILD)/constraints_%.sdc: $(SDC_FUNC) $(SDC_SHIFT) $(DESIGN_SETTINGS) constraints/prc_func.sdc \
-                            constraints/prc_shift.sdc flow/flat_sdc.py
+$(BUILD)/constraints_%.sdc: $(SDC_FILES) $(call with_sources,$(DESIGN_SETTINGS)) flow/flat_sdc.py
 	python3 flow/flat_sdc.py $(DESIGN_SETTINGS) $(if $(filter func,$*),$(SDC_FUNC),$(SDC_SHIFT)) $@
 
 $(BUILD)/prc_%.lib: $(BUILD)/final.def $(BUILD)/constraints_func.sdc flow/views.tcl flow/setup.tcl
