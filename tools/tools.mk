@@ -19,7 +19,7 @@ SYNTH_FILES = $(BUILD)/rtl.f
 SYNTH_NETLIST = $(BUILD)/synth.v
 DESIGN_JSON ?= design.json
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
-SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(SDC_FUNC) $(DESIGN_SETTINGS) $(SYNTH_SCRIPT) tools/tools.mk
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(call with_sources,$(SDC_FUNC) $(DESIGN_SETTINGS)) $(SYNTH_SCRIPT) tools/tools.mk
 SYNTH_RUN = PLATFORM_DIR=$(PLATFORM_DIR) CELL_LIBS="$(CELL_LIBS)" SRAM_LIBS="$(SRAM_LIBS)" \
             $(SYNTH) --run-record $(BUILD)/synth.run.json $(SYNTH_SCRIPT) \
             $(BUILD) $(SYNTH_FILES) $(SDC_FUNC) $(THREADS) > $(BUILD)/synth.log 2>&1
