@@ -490,9 +490,14 @@ Report
 Unlisted bits are ignored. Coefficient ``c`` is beam ``c mod 4`` of the
 combination on polarization ``c div 4``. The group's beams are ``j = 0`` to
 7, with ``k1 = j mod 4``, ``k2 = j div 4``, ``m1 = 4*k1 + q1`` and
-``m2 = 4*k2 + q2``. The combination index names four beams
-``j0 < j1 < j2 < j3`` as ``C(j0,1) + C(j1,2) + C(j2,3) + C(j3,4)``, and
-beam ``b`` of the combination is ``jb``.
+``m2 = 4*k2 + q2``, so ``j`` is the beam number ``n = N1*n2 + n1`` of
+3GPP TS 38.214, Physical layer procedures for data, section 5.2.2.2.3
+(Type II codebook), with ``N1 = 4``, ``N2 = 2`` and ``L = 4``. The
+combination index is that section's ``i1,2``: four beams
+``j0 < j1 < j2 < j3`` have the index
+``C(7-j0,4) + C(7-j1,3) + C(7-j2,2) + C(7-j3,1)``, and beam ``b`` of the
+combination is ``jb``. Index 0 names beams 4 to 7, and index 69 beams 0
+to 3.
 
 The strongest coefficient of each present layer is taken as wideband
 amplitude 7, subband amplitude 1 and phase 0 in every subband, whatever the
