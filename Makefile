@@ -5,7 +5,10 @@ with_sources = $(sort $(1) $(call sources_of,$(1)) $(call sources_of,$(call sour
 
 include tools/tools.mk
 
-export BUILD THREADS PLATFORM_DIR SDC_FUNC SDC_SHIFT SYNTH_NETLIST DESIGN_JSON DESIGN_SETTINGS POWER_LIMITS
+# the floorplan targets of the part (tests/floorplan/targets.tcl): wide or tall
+FLOORPLAN_PART ?= wide
+
+export BUILD THREADS PLATFORM_DIR SDC_FUNC SDC_SHIFT SYNTH_NETLIST DESIGN_JSON DESIGN_SETTINGS POWER_LIMITS FLOORPLAN_PART
 
 STAMP = flow/stamp.sh
 STAMPS = $(BUILD)/stamps
@@ -116,10 +119,6 @@ handoff: views $(BUILD)/final.gds $(BUILD)/constraints_func.sdc $(BUILD)/constra
 	cp $(BUILD)/constraints_shift.sdc $(HANDOFF)/prc_shift.sdc
 	tests/power/reports.sh $(BUILD) $(HANDOFF)
 
-# the README's picture of the final layout
-doc/prc_layout.png: $(BUILD)/final.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
-
 # floorplan and scan targets of the placed design
 check: $(BUILD)/2_place.odb
 	$(LAYOUT) -log $(BUILD)/check_floorplan.log tests/check_floorplan.tcl
@@ -135,18 +134,18 @@ check-final: $(BUILD)/final.def
 check-resets:
 	$(LAYOUT) -log $(BUILD)/check_resets.log tests/check_resets.tcl
 
-# the whole sign-off of the five releases, each followed by the project's own checks of what it
-# does not measure, in three parts: releases 1.1 and 1.2, the 1.5 GHz grade's releases 2.1 and
-# 2.2, then the tall part's release 3.0. The hand-off comes first, because a fault of the sign-off
-# damages its views, and its power reports run the power ratio check. GRADE_SIGNOFF_FLAGS,
-# METAL_SIGNOFF_FLAGS and TALL_SIGNOFF_FLAGS pass --record or --release to those sign-offs
+# the whole sign-off of the four releases that make builds, each followed by the project's own
+# checks of what it does not measure, in three parts: release 1.1 and the 1.41 GHz part, the
+# 1.5 GHz grade, then the tall part. The hand-off comes first, because a fault of the sign-off
+# damages its views, and its power reports run the power ratio check. WIDE_SIGNOFF_FLAGS,
+# GRADE_SIGNOFF_FLAGS and TALL_SIGNOFF_FLAGS pass --record or --release to those sign-offs
 .PHONY: signoff-1 signoff-2 signoff-3
 signoff:
 	$(MAKE) signoff-1
 	$(MAKE) signoff-2
 	$(MAKE) signoff-3
 
-signoff-1: handoff eco-handoff release-sums-1
+signoff-1: handoff wide-handoff release-sums-1
 	signoff run signoff/prc.toml
 	$(MAKE) check-final
 	$(MAKE) check-resets CHECK_STAGE=final
@@ -157,16 +156,14 @@ signoff-1: handoff eco-handoff release-sums-1
 	tests/run_lanes.sh
 	tests/run_carrier.sh
 	$(MAKE) abstract-check
-	signoff run signoff/prc_eco.toml $(ECO_SIGNOFF_FLAGS)
-	$(MAKE) eco-checks
+	signoff run signoff/prc_wide.toml $(WIDE_SIGNOFF_FLAGS)
+	$(MAKE) wide-checks
 
 signoff-2:
 	$(MAKE) release-sums
-	$(MAKE) eco-handoff grade-handoff metal-handoff
+	$(MAKE) wide-handoff grade-handoff
 	signoff run signoff/prc_1500.toml $(GRADE_SIGNOFF_FLAGS)
 	$(MAKE) grade-checks
-	signoff run signoff/prc_1500_metal.toml $(METAL_SIGNOFF_FLAGS)
-	$(MAKE) metal-checks
 
 signoff-3:
 	$(MAKE) release-sums
@@ -180,9 +177,8 @@ clean:
 # continuous integration: the README's test command
 SIGNOFF_CI = build/signoff
 ci:
-	$(MAKE) -j 6 ci-function eco-ci-function grade-ci-function metal-ci-function tall-ci-function final \
-	  status-eco grade tall
-	$(MAKE) -j 5 ci-checks eco-ci grade-ci metal-ci tall-ci
+	$(MAKE) -j 6 ci-function wide-ci-function grade-ci-function tall-ci-function final wide grade tall
+	$(MAKE) -j 4 ci-checks wide-ci grade-ci tall-ci
 	$(MAKE) release-sums
 
 .PHONY: ci-checks
@@ -206,16 +202,17 @@ abstract-check:
 	tests/abstract/check.sh $(BUILD)
 
 include eco/eco.mk
+include eco/identity/identity.mk
+include decoder/decoder.mk
+include flow/wide.mk
+include flow/grade.mk
+include flow/tall.mk
 
-# the final and routed DEFs of releases 1.1, 1.2, 2.1, 2.2 and 3.0 as a clean checkout of their
-# last commit builds them; release 2.2's routed DEF is the one that its change's splice writes
+# the final and routed DEFs of the releases that make builds: release 1.1 and releases 1.3, 2.3
+# and 3.1 of the three parts
 .PHONY: release-sums release-sums-1
-release-sums-1: final status-eco
+release-sums-1: final wide
 	grep -v '/prc_1500\|/prc_tall' tests/release_sums.sha256 | sha256sum --check
 
-release-sums: release-sums-1 grade identity-eco tall
+release-sums: release-sums-1 grade tall
 	sha256sum --check tests/release_sums.sha256
-
-include flow/grade.mk
-include eco/identity/identity.mk
-include flow/tall.mk

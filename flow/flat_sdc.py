@@ -6,10 +6,16 @@ from pathlib import Path
 
 
 def period_of(settings):
-    match = re.search(r"^set period_ps (\S+)$", Path(settings).read_text(), re.M)
-    if not match:
-        sys.exit(f"flat_sdc: no period_ps in {settings}")
-    return match.group(1)
+    """The last period that the settings or a file that they source set."""
+    period = None
+    for line in Path(settings).read_text().splitlines():
+        source = re.fullmatch(r"source (\S+)", line.strip())
+        if source:
+            period = period_of(source.group(1)) or period
+        match = re.fullmatch(r"set period_ps (\S+)", line.strip())
+        if match:
+            period = match.group(1)
+    return period
 
 
 def flatten(path, period, lines):
@@ -37,4 +43,7 @@ def flatten(path, period, lines):
 
 
 settings, sdc, target = sys.argv[1:4]
-Path(target).write_text("\n".join(flatten(sdc, period_of(settings), [])) + "\n")
+period = period_of(settings)
+if period is None:
+    sys.exit(f"flat_sdc: no period_ps in {settings}")
+Path(target).write_text("\n".join(flatten(sdc, period, [])) + "\n")

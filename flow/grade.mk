@@ -1,7 +1,9 @@
-# release 2.0: the 1.5 GHz grade, release 1.2's sources laid out anew at the grade's period on
-# release 1.2's outline and pins
+# the 1.5 GHz grade from release 2.3: release 2.2's sources with the codebook's combination index,
+# laid out anew at the grade's period on release 1.1's core and pins
 
 GRADE_BUILD = build/prc_1500
+GRADE_SRC = $(GRADE_BUILD)/src
+GRADE_STAMPS = $(GRADE_BUILD)/stamps
 GRADE_DESIGN = $(GRADE_BUILD)/design.json
 GRADE_SETTINGS = settings/prc_1500.tcl
 GRADE = BUILD=$(GRADE_BUILD) DESIGN_JSON=$(GRADE_DESIGN) DESIGN_SETTINGS=$(GRADE_SETTINGS) \
@@ -13,27 +15,33 @@ ifneq ($(BUILD),$(GRADE_BUILD))
 .PHONY: grade grade-handoff grade-checks grade-lef grade-resets grade-figures grade-spares grade-power grade-equiv grade-ci \
         grade-ci-function
 
-# release 1.2's design description with the grade's period
-$(GRADE_DESIGN): $(ECO_DESIGN) $(GRADE_SETTINGS)
-	mkdir -p $(GRADE_BUILD)
+# release 2.2's patched copy, patched again
+$(GRADE_STAMPS)/src.sha: $(METAL_SRC)/design.json FORCE
+	@$(STAMP) $@ $(DECODER_FILES) $(METAL_PATCHES) $(ECO_PATCHES) $(ECO_ORIGINALS)
+
+$(GRADE_SRC)/design.json: $(GRADE_STAMPS)/src.sha
+	$(call decoder_copy,$(METAL_SRC),$(GRADE_SRC))
+
+# the copy's design description with the grade's period
+$(GRADE_DESIGN): $(GRADE_SRC)/design.json $(GRADE_SETTINGS)
 	python3 -c 'import json, re, sys; design = json.load(open(sys.argv[1])); \
 	  period = int(re.search(r"^set period_ps (\d+)$$", open(sys.argv[2]).read(), re.M).group(1)) / 1000; \
 	  design["clocks"][0].update(period_ns=period, target_ns=period); \
 	  design["flow"]["sdc"] = ["constraints/prc_1500_func.sdc"]; \
-	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(ECO_DESIGN) $(GRADE_SETTINGS) $@
+	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(GRADE_SRC)/design.json $(GRADE_SETTINGS) $@
 
-# the pins come from release 1.1's floorplan, which release 1.2 keeps
+# the pins come from release 1.1's floorplan
 grade: $(GRADE_DESIGN) $(BUILD)/1_floorplan.odb
 	$(MAKE) --no-print-directory final $(GRADE)
 
 grade-handoff: grade
 	$(MAKE) --no-print-directory handoff $(GRADE)
 
-# the routed netlist against release 1.2's patched RTL
+# the routed netlist against the grade's patched RTL
 grade-equiv: grade
 	$(MAKE) --no-print-directory equiv $(GRADE) EQUIV_NETLIST=$(GRADE_BUILD)/final.v -o $(GRADE_BUILD)/final.v
 
-# the project's own checks on the grade's layout, and its abstract against release 1.2's
+# the project's own checks on the grade's layout, and its abstract against the 1.41 GHz part's
 grade-checks:
 	$(MAKE) --no-print-directory check-final $(GRADE) -o $(GRADE_BUILD)/final.def
 	$(MAKE) --no-print-directory grade-resets
@@ -62,22 +70,24 @@ grade-spares:
 grade-power:
 	$(GRADE) tests/power_ratio.sh $(GRADE_BUILD)
 
-# the abstract without obstructions must equal release 1.2's: size, pins and supply pins
+# the abstract without obstructions must equal the 1.41 GHz part's: size, pins and supply pins
 grade-lef:
 	mkdir -p $(GRADE_BUILD)/checks
-	sed '/^  OBS/,/^  END$$/d' $(ECO_BUILD)/handoff/prc.lef > $(GRADE_BUILD)/checks/lef_release_1.2.txt
+	sed '/^  OBS/,/^  END$$/d' $(WIDE_BUILD)/handoff/prc.lef > $(GRADE_BUILD)/checks/lef_wide.txt
 	sed '/^  OBS/,/^  END$$/d' $(GRADE_BUILD)/handoff/prc.lef > $(GRADE_BUILD)/checks/lef_grade.txt
-	cmp $(GRADE_BUILD)/checks/lef_release_1.2.txt $(GRADE_BUILD)/checks/lef_grade.txt
-	@echo "abstract: size, pins and supply pins equal to release 1.2's"
+	cmp $(GRADE_BUILD)/checks/lef_wide.txt $(GRADE_BUILD)/checks/lef_grade.txt
+	@echo "abstract: size, pins and supply pins equal to the 1.41 GHz part's"
 
 # the sign-off groups of the grade that need only its sources, beside the others in make ci
 grade-ci-function: $(GRADE_DESIGN)
 	signoff run signoff/prc_1500.toml --only lock,design,bench --out $(SIGNOFF_CI)/ci_grade_function
 
-# the grade through its routing and final stage in make ci, with its routing and spare checks and
-# equivalence
+# the grade through its routing and final stage in make ci: sign-off's early check on its placed
+# design, its floorplan, routing and spare checks, and equivalence
 grade-ci: grade
-	tests/check_route.sh $(GRADE_BUILD) $(GRADE_BUILD)/5_eco_drc.rpt
+	signoff run signoff/prc_1500.toml --early $(GRADE_BUILD)/2_place.def --out $(SIGNOFF_CI)/ci_grade_early
+	$(MAKE) --no-print-directory check $(GRADE) -o $(GRADE_BUILD)/2_place.odb
+	tests/check_route.sh $(GRADE_BUILD)
 	$(MAKE) --no-print-directory grade-spares
 	$(MAKE) --no-print-directory equiv $(GRADE) EQUIV_NETLIST=$(GRADE_BUILD)/final.v -o $(GRADE_BUILD)/final.v
 

@@ -1,5 +1,6 @@
-# release 3.0: the tall part, release 1.2's function with an ID of its own, laid out anew on a
-# 1:1.3 outline (doc/specification.rst, section "The tall part")
+# the tall part from release 3.0: release 1.2's function with an ID of its own, laid out anew on
+# a 1:1.3 outline (doc/specification.rst, section "The tall part"), with the codebook's
+# combination index from release 3.1
 
 TALL_BUILD = build/prc_tall
 TALL_SRC = $(TALL_BUILD)/src
@@ -8,22 +9,23 @@ TALL_DESIGN = $(TALL_SRC)/design.json
 TALL_SETTINGS = settings/prc_tall.tcl
 TALL_PATCHES = $(wildcard tall/rtl.patch tall/design.patch tall/model.patch tall/bench.patch tall/cases.patch)
 TALL = BUILD=$(TALL_BUILD) DESIGN_JSON=$(TALL_DESIGN) DESIGN_SETTINGS=$(TALL_SETTINGS) \
-       POWER_LIMITS=signoff/prc_tall.limits.toml
+       POWER_LIMITS=signoff/prc_tall.limits.toml FLOORPLAN_PART=tall
 
 ifneq ($(BUILD),$(TALL_BUILD))
 
 .PHONY: tall-picture tall tall-src tall-synth tall-handoff tall-equiv tall-check tall-checks tall-resets tall-figures \
         tall-power tall-before tall-ci tall-ci-function tall-units
 
-# release 1.2's patched copy, patched again with the part's ID, bench, cases, model and design
+# release 1.2's patched copy, patched again with the part's ID, bench, cases, model and design,
+# then with the codebook's combination index
 $(TALL_STAMPS)/src.sha: $(ECO_DESIGN) FORCE
-	@$(STAMP) $@ $(TALL_PATCHES) $(ECO_PATCHES) $(ECO_ORIGINALS)
+	@$(STAMP) $@ $(DECODER_FILES) $(TALL_PATCHES) $(ECO_PATCHES) $(ECO_ORIGINALS)
 
 $(TALL_DESIGN): $(TALL_STAMPS)/src.sha
 	rm -rf $(TALL_SRC)
 	mkdir -p $(TALL_SRC)
 	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests $(ECO_DESIGN) $(TALL_SRC)/
-	for patch in $(TALL_PATCHES); do patch -p1 -s -d $(TALL_SRC) < $$patch || exit 1; done
+	for patch in $(TALL_PATCHES) $(DECODER_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(TALL_SRC) < $$patch || exit 1; done
 
 tall-src: $(TALL_DESIGN)
 
@@ -70,10 +72,11 @@ tall-figures:
 tall-power:
 	$(TALL) tests/power_ratio.sh $(TALL_BUILD)
 
-# placed area by unit of release 1.2's final layout, for the plan's region table
-tall-units: status-eco
+# placed area by unit of the 1.41 GHz part's final layout, as the plan's region table took it
+# from release 1.2's
+tall-units: wide
 	mkdir -p $(TALL_BUILD)/checks
-	UNIT_DB=$(ECO_BUILD)/final.odb UNIT_REPORT=$(TALL_BUILD)/checks/units_release_1.2.txt \
+	UNIT_DB=$(WIDE_BUILD)/final.odb UNIT_REPORT=$(TALL_BUILD)/checks/units_wide.txt \
 	  $(LAYOUT) flow/unit_areas.tcl
 
 # the part's bench on release 1.2's RTL must fail: it reads the part's ID after every reset
@@ -98,7 +101,7 @@ tall-ci: tall
 	signoff run signoff/prc_tall.toml --early $(TALL_BUILD)/2_place.def --out $(SIGNOFF_CI)/ci_tall_early
 	$(MAKE) --no-print-directory tall-check
 	$(MAKE) --no-print-directory check-final $(TALL) -o $(TALL_BUILD)/final.def
-	tests/check_route.sh $(TALL_BUILD) $(TALL_BUILD)/5_eco_drc.rpt
+	tests/check_route.sh $(TALL_BUILD)
 	$(TALL) tests/four_state.sh -d $(TALL_DESIGN) $(TALL_BUILD)
 	$(MAKE) --no-print-directory tall-equiv
 

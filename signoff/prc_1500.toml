@@ -80,10 +80,10 @@ module = "prc_weight_loader"
 text = ["if (settle != '0) begin"]
 reason = "at eight lanes SETTLE is 1, so settle is loaded with zero and never counts down"
 
-# release 1.2's final layout, as its DEF, since the sign-off's reader does not take the layout
-# tool's newer database schema. The grade is placed and its clock tree built anew.
+# the 1.41 GHz part's final layout, as its DEF, since the sign-off's reader does not take the
+# layout tool's newer database schema. The grade is placed and its clock tree built anew.
 [frozen]
-start = "build/prc_eco/final.def"
+start = "build/prc_wide/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # faults of the grade's own checks, where they read the grade's build and settings
@@ -92,7 +92,7 @@ name = "grade_pin_moved"
 build = "python3 tests/faults/lef_pin.py build/prc_1500/handoff/prc.lef"
 command = "make grade-lef"
 says = "differ"
-needs = ["build/prc_1500/handoff/prc.lef", "build/prc_eco/handoff/prc.lef"]
+needs = ["build/prc_1500/handoff/prc.lef", "build/prc_wide/handoff/prc.lef"]
 
 [[fault]]
 name = "grade_reset_bound_1_41"

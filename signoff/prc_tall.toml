@@ -80,15 +80,16 @@ module = "prc_weight_loader"
 text = ["if (settle != '0) begin"]
 reason = "at eight lanes SETTLE is 1, so settle is loaded with zero and never counts down"
 
-# release 1.2's final layout, as its DEF, since the sign-off's reader does not take the layout
-# tool's newer database schema. The tall part is laid out anew on its own outline, so only the
-# ports (names and directions) are kept, and the modem's netlist binds either part
+# the 1.41 GHz part's final layout, as its DEF, since the sign-off's reader does not take the
+# layout tool's newer database schema. The tall part is laid out anew on its own outline, so only
+# the ports (names and directions) are kept, and the modem's netlist binds either part
 [frozen]
-start = "build/prc_eco/final.def"
+start = "build/prc_wide/final.def"
 keep = ["ports"]
 
 # faults of the project's own checks, where they read the tall part's build and settings
-# the floorplan check with the wide part's aspect and outline in the tall part's settings
+# the wide part's aspect and outline in the tall part's settings, which the floorplan check holds
+# to the tall part's targets
 [[fault]]
 name = "tall_wide_aspect"
 patch = "tests/faults/tall_wide_aspect.patch"
