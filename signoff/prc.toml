@@ -117,11 +117,31 @@ command = "make check -o build/prc/2_place.odb"
 says = "pin sides: 1 misplaced"
 needs = ["build/prc/2_place.odb"]
 
+# the pin sides of the settings swapped, and the floorplan and placement built again from them on
+# the synthesized netlist (under a minute on 4 threads); the check takes its sides from the targets
+[[fault]]
+name = "pin_sides_swapped"
+patch = "tests/faults/pin_sides_swapped.patch"
+build = "make place -o build/prc/synth.done"
+command = "make check -o build/prc/2_place.odb"
+says = "FAIL  pin sides: 475 misplaced"
+needs = ["build/prc/synth.v", "build/prc/2_place.odb"]
+
+# a short in the report of the last detailed route, the ECO stage's, whose wires are the ones that ship
 [[fault]]
 name = "router_short"
-build = "python3 tests/faults/router_marker.py"
+build = "python3 tests/faults/router_marker.py build/prc/5_eco_drc.rpt"
 command = "tests/check_route.sh build/prc"
 says = "router violations not listed"
+needs = ["build/prc/5_eco_drc.rpt", "build/prc/final.odb"]
+
+# the worst hold slack of the shift-mode report made negative
+[[fault]]
+name = "shift_hold_negative"
+build = "python3 tests/faults/shift_slack.py build/prc"
+command = "tests/check_route.sh build/prc"
+says = "negative shift hold slack not listed"
+needs = ["build/prc/final_shift.rpt", "build/prc/final.odb"]
 
 # the fast view rewritten in a session that also holds the slow corner, which gives it the slow
 # corner's minimum period

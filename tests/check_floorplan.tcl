@@ -5,20 +5,45 @@ set flow_dir [file join [file dirname [info script]] .. flow]
 read_db $database
 set block [ord::get_db_block]
 
-# the part's settings (outline, aspect, macro groups and places, pin sides, spare prefix), read in
-# an interpreter of their own, so that they overwrite none of the names here
-set settings_file [expr {[info exists ::env(DESIGN_SETTINGS)] ? $::env(DESIGN_SETTINGS) : "settings/prc.tcl"}]
-set reader [interp create]
-$reader eval [list source $settings_file]
-foreach name {core_aspect core_outline macro_groups macro_places stacked_tall_macros pin_sides} {
-  if {![$reader eval [list info exists $name]]} {
-    error "check_floorplan: $settings_file sets no $name"
+# a file's variables, read in an interpreter of its own, so that they overwrite none of the names here
+proc read_values {file preset} {
+  set reader [interp create]
+  dict for {name value} $preset {
+    $reader eval [list set $name $value]
   }
-  set setting($name) [$reader eval [list set $name]]
+  $reader eval [list source $file]
+  set values {}
+  foreach name [$reader eval {info vars}] {
+    if {![$reader eval [list array exists $name]]} {
+      dict set values $name [$reader eval [list set $name]]
+    }
+  }
+  interp delete $reader
+  return $values
 }
-set spare_prefix [$reader eval {expr {[info exists spare_prefix] ? $spare_prefix : ""}}]
-interp delete $reader
-puts "check_floorplan: $database against $settings_file"
+
+proc need {file values names} {
+  foreach name $names {
+    if {![dict exists $values $name]} {
+      error "check_floorplan: $file sets no $name"
+    }
+  }
+}
+
+# outline, aspect, stacking and pin sides come from the targets of the part that make names, so
+# that a change of the settings, which the flow builds from, cannot move the goal with the layout
+set part [expr {[info exists ::env(FLOORPLAN_PART)] ? $::env(FLOORPLAN_PART) : "wide"}]
+set targets_file [file join [file dirname [info script]] floorplan targets.tcl]
+array set target [read_values $targets_file [list part $part]]
+need $targets_file [array get target] {core_aspect core_outline stacked_tall_macros pin_sides centre_pin}
+
+# the part's settings: macro groups and places, which are the floorplan plan, the spare prefix,
+# and the settings that the targets hold
+set settings_file [expr {[info exists ::env(DESIGN_SETTINGS)] ? $::env(DESIGN_SETTINGS) : "settings/prc.tcl"}]
+array set setting [read_values $settings_file {}]
+need $settings_file [array get setting] {core_aspect core_outline core_size macro_groups macro_places stacked_tall_macros pin_sides}
+set spare_prefix [expr {[info exists setting(spare_prefix)] ? $setting(spare_prefix) : ""}]
+puts "check_floorplan: $database against the $part part's targets and $settings_file"
 set passed 0
 set failed 0
 
@@ -46,14 +71,31 @@ set core_x [um [$core xMin]]
 set core_y [um [$core yMin]]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
-check "core aspect" [near [expr {$core_width / $core_height}] $setting(core_aspect) 0.01] \
+check "core aspect" [near [expr {$core_width / $core_height}] $target(core_aspect) 0.01] \
   [format "%.3f x %.3f um, width over height %.3f against %.3f" $core_width $core_height \
-    [expr {$core_width / $core_height}] $setting(core_aspect)]
+    [expr {$core_width / $core_height}] $target(core_aspect)]
 
 # outline fixed for the part
-lassign $setting(core_outline) outline_width outline_height
+lassign $target(core_outline) outline_width outline_height
 check "core outline" [expr {[near $core_width $outline_width 0.001] && [near $core_height $outline_height 0.001]}] \
   [format "%.3f x %.3f um against %.3f x %.3f" $core_width $core_height $outline_width $outline_height]
+
+# the settings that size the core: the aspect, the outline, and a core size where one is given
+check "core aspect of the settings" [near $setting(core_aspect) $target(core_aspect) 0.001] \
+  [format "%.3f against %.3f" $setting(core_aspect) $target(core_aspect)]
+set outlines [list $setting(core_outline)]
+if {[llength $setting(core_size)]} {
+  lappend outlines $setting(core_size)
+}
+set outline_faults 0
+foreach outline $outlines {
+  lassign $outline width height
+  if {![near $width $outline_width 0.001] || ![near $height $outline_height 0.001]} {
+    incr outline_faults
+  }
+}
+check "core outline of the settings" [expr {$outline_faults == 0}] \
+  "core_outline {$setting(core_outline)}, core_size {$setting(core_size)}, against {$target(core_outline)}"
 
 set macros {}
 set cell_area 0.0
@@ -174,7 +216,7 @@ dict for {group expected} $orientations {
   }
 }
 
-# at most one tall macro under any point along the width, unless the part's settings allow stacking;
+# at most one tall macro under any point along the width, unless the part's targets allow stacking;
 # stacked ones then leave at least 14 um of rows between them
 set tall [lmap inst $macros {expr {[um [[$inst getMaster] getHeight]] > 80 ? $inst : [continue]}}]
 set overlaps 0
@@ -186,19 +228,21 @@ foreach a $tall {
       lassign [box_of $b] bx0 by0 bx1 by1
       if {$ax0 < $bx1 - 0.001 && $bx0 < $ax1 - 0.001 && $ay0 != $by0} {
         incr overlaps
-        if {$by0 >= $ay1 && $by0 - $ay1 < 14.0} {
+        if {max($by0 - $ay1, $ay0 - $by1) < 14.0} {
           incr close_stacks
         }
       }
     }
   }
 }
-if {$setting(stacked_tall_macros)} {
+if {$target(stacked_tall_macros)} {
   check "stacked tall macros" [expr {$close_stacks == 0}] \
-    "[expr {$overlaps / 2}] pairs of 84 um macros share a column, as the settings allow; $close_stacks with under 14 um of rows between"
+    "[expr {$overlaps / 2}] pairs of 84 um macros share a column, as the part's targets allow; [expr {$close_stacks / 2}] with under 14 um of rows between"
 } else {
-  check "stacked tall macros" [expr {$overlaps == 0}] "$overlaps pairs of 84 um macros share a column"
+  check "stacked tall macros" [expr {$overlaps == 0}] "[expr {$overlaps / 2}] pairs of 84 um macros share a column"
 }
+check "stacked tall macros of the settings" [expr {!$setting(stacked_tall_macros) == !$target(stacked_tall_macros)}] \
+  "stacked_tall_macros $setting(stacked_tall_macros) against $target(stacked_tall_macros)"
 
 # side by side, macro obstructions keep the wide-metal spacing of M4
 set close {}
@@ -282,35 +326,63 @@ proc side_of {bterm} {
   return $side
 }
 
-# the settings name the ports of each side by glob patterns; clk stands at the south edge
-set sides {}
-foreach {side patterns} $setting(pin_sides) {
-  lappend sides $patterns [dict get {left left right right bottom bottom top top} $side]
+# the first side whose glob patterns match a port's name
+proc planned_side {plan name} {
+  foreach {side patterns} $plan {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        return $side
+      }
+    }
+  }
+  return ""
 }
-lappend sides {clk} bottom
+
+# the flow places clk at the south edge apart from the settings' sides
+set settings_plan [concat $setting(pin_sides) {bottom clk}]
+foreach {file plan} [list $targets_file $target(pin_sides) $settings_file $settings_plan] {
+  foreach {side patterns} $plan {
+    if {$side ni {left right bottom top}} {
+      error "check_floorplan: $file names a pin side '$side'"
+    }
+  }
+}
+
 set misplaced {}
+set replanned {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
-  set expected ""
-  foreach {patterns side} $sides {
-    foreach pattern $patterns {
-      if {$expected eq "" && [string match $pattern $name]} {
-        set expected $side
-      }
-    }
-  }
+  set expected [planned_side $target(pin_sides) $name]
   if {$expected eq "" || [side_of $bterm] ne $expected} {
     lappend misplaced "$name ([side_of $bterm], expected $expected)"
   }
+  set planned [planned_side $settings_plan $name]
+  if {$planned ne $expected} {
+    lappend replanned "$name ($planned, expected $expected)"
+  }
 }
 check "pin sides" [expr {[llength $misplaced] == 0}] "[llength $misplaced] misplaced [lrange $misplaced 0 4]"
-set clock_box [[$block findBTerm clk] getBBox]
-set clock_x [um [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]]
-set centre_x [um [expr {([$die xMin] + [$die xMax]) / 2}]]
-check "clk pin" [near $clock_x $centre_x 1.0] [format "x %.2f um, centre of the south edge %.2f um" $clock_x $centre_x]
+check "pin sides of the settings" [expr {[llength $replanned] == 0}] \
+  "[llength $replanned] ports on another side than the targets' [lrange $replanned 0 4]"
+
+# the centre pin, along its edge
+set centre_pin $target(centre_pin)
+set centre_side [planned_side $target(pin_sides) $centre_pin]
+set centre_term [$block findBTerm $centre_pin]
+if {$centre_term eq "NULL" || $centre_side eq ""} {
+  check "$centre_pin pin" 0 "no such port, or none of the targets' sides names it"
+} else {
+  set axis [expr {$centre_side in {left right} ? "y" : "x"}]
+  set pin_box [$centre_term getBBox]
+  set pin_at [um [expr {([$pin_box ${axis}Min] + [$pin_box ${axis}Max]) / 2}]]
+  set centre_at [um [expr {([$die ${axis}Min] + [$die ${axis}Max]) / 2}]]
+  set edge_name [dict get {left west right east bottom south top north} $centre_side]
+  check "$centre_pin pin" [near $pin_at $centre_at 1.0] \
+    [format "%s %.2f um, centre of the %s edge %.2f um" $axis $pin_at $edge_name $centre_at]
+}
 
 # routing and supply layers
 set top_layer [[[ord::get_db_tech] findLayer M7] getRoutingLevel]

@@ -34,7 +34,8 @@ liberty=("$views/prc_slow.lib" "$views/prc_fast.lib")
 status=0
 python3 tests/abstract/views.py prepare --work "$work" --sdc "$sdc" --liberty "${liberty[@]}" \
   --netlist "$build/final.v" --lef "$views/prc.lef" --def "$build/final.def" \
-  --interface doc/interface.rst --floorplan flow/floorplan.tcl --settings "${DESIGN_SETTINGS:-settings/prc.tcl}" \
+  --interface doc/interface.rst --floorplan flow/floorplan.tcl \
+  --targets tests/floorplan/targets.tcl --part "${FLOORPLAN_PART:-wide}" \
   --tracks "$platform/openRoad/make_tracks.tcl" || status=1
 need_file "$work/ports.tsv"
 

@@ -2,6 +2,7 @@
 import argparse
 import fnmatch
 import re
+import subprocess
 import sys
 from pathlib import Path
 
@@ -139,17 +140,38 @@ def logical_lines(path):
     return [" ".join(line.split()) for line in text.splitlines()]
 
 
-def read_pin_plan(path, settings):
-    """Sides from the settings' pin_sides, layers and the fixed clock pin from the floorplan."""
-    regions = []
-    block = re.search(r"^set pin_sides \{\n(.*?)^\}", Path(settings).read_text(), re.M | re.S)
-    if not block:
-        raise ValueError(f"{settings}: no pin_sides")
-    for line in block.group(1).splitlines():
-        match = re.fullmatch(r"\s*(\w+)\s+\{([^}]*)\}\s*", line)
-        if not match or match.group(1) not in EDGES:
-            raise ValueError(f"{settings}: unparsed pin side {line!r}")
-        regions.append((match.group(1), match.group(2).split()))
+def read_targets(path, part):
+    """Pin sides and the centre pin of the part's floorplan targets, read by Tcl itself."""
+    # tclsh goes on after an error in a script on its input, so the script exits itself
+    script = f"""if {{[catch {{
+      set part {{{part}}}
+      source {{{path}}}
+      foreach {{side patterns}} $pin_sides {{puts "side $side [join $patterns]"}}
+      puts "centre $centre_pin"
+    }} message]}} {{
+      puts stderr $message
+      exit 1
+    }}
+    """
+    done = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    if done.returncode:
+        raise ValueError(f"{path}: {(done.stderr.strip().splitlines() or ['not read'])[0]}")
+    regions, centre = [], None
+    for line in done.stdout.splitlines():
+        words = line.split()
+        if words[:1] == ["side"] and len(words) > 2 and words[1] in EDGES:
+            regions.append((words[1], words[2:]))
+        elif words[:1] == ["centre"] and len(words) == 2:
+            centre = words[1]
+        else:
+            raise ValueError(f"{path}: unparsed target {line!r}")
+    if not regions or centre is None:
+        raise ValueError(f"{path}: no pin sides or centre pin for part {part}")
+    return regions, centre
+
+
+def read_pin_plan(path):
+    """Layers of the pin placer and of the fixed pins, from the floorplan script."""
     fixed = {}
     layers = None
     for line in logical_lines(path):
@@ -169,9 +191,9 @@ def read_pin_plan(path, settings):
                 raise ValueError(f"{path}: unparsed pin placement {line!r}")
             layers = {"left": match.group(1).split(), "right": match.group(1).split(),
                       "bottom": match.group(2).split(), "top": match.group(2).split()}
-    if not regions or layers is None:
+    if layers is None:
         raise ValueError(f"{path}: no pin plan found")
-    return regions, fixed, layers
+    return fixed, layers
 
 
 def read_tracks(path):
@@ -327,6 +349,13 @@ def on_track(box, edge, layer, tracks):
     return (centre - x_offset) % x_pitch == 0
 
 
+def at_centre(box, edge, layer, size, tracks):
+    """Within one track of the middle of its edge."""
+    if edge in ("left", "right"):
+        return abs((box[1] + box[3]) / 2 - size[1] / 2) <= tracks[layer][3] / 1000
+    return abs((box[0] + box[2]) / 2 - size[0] / 2) <= tracks[layer][1] / 1000
+
+
 def check_abstract(args, verdict, ports, groups):
     lef = read_lef(args.lef)
     signal_pins = {name: pin for name, pin in lef["pins"].items() if pin["use"] not in ("power", "ground")}
@@ -358,18 +387,16 @@ def check_abstract(args, verdict, ports, groups):
     verdict.check(names == ["VDD", "VSS"] and strap_layers == {"M7"},
                   "VDD and VSS are the only supply pins, all on M7", f"{names} on {sorted(strap_layers)}")
 
-    regions, fixed, layers = read_pin_plan(args.floorplan, args.settings)
+    regions, centre = read_targets(args.targets, args.part)
+    fixed, layers = read_pin_plan(args.floorplan)
     tracks = read_tracks(args.tracks)
     wrong_edge, wrong_layer, off_track, unplanned, off_centre = [], [], [], [], []
     for name, pin in sorted(signal_pins.items()):
         planned = None
-        if name in fixed:
-            planned = ("bottom", [fixed[name]])
-        else:
-            for edge, patterns in regions:
-                if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
-                    planned = (edge, layers[edge])
-                    break
+        for edge, patterns in regions:
+            if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
+                planned = (edge, [fixed[name]] if name in fixed else layers[edge])
+                break
         if planned is None:
             unplanned.append(name)
             continue
@@ -384,7 +411,7 @@ def check_abstract(args, verdict, ports, groups):
             wrong_layer.append(f"{name} on {layer}, planned {'/'.join(planned[1])}")
         if layer not in tracks or edge is None or not on_track(box, edge, layer, tracks):
             off_track.append(f"{name} on {layer}")
-        if name in fixed and abs((box[0] + box[2]) / 2 - lef["size"][0] / 2) > tracks[layer][1] / 1000:
+        if name == centre and (layer not in tracks or not at_centre(box, edge, layer, lef["size"], tracks)):
             off_centre.append(name)
     figure("pins_off_plan", len(wrong_edge) + len(wrong_layer) + len(unplanned))
     figure("pins_off_track", len(off_track))
@@ -392,7 +419,8 @@ def check_abstract(args, verdict, ports, groups):
     verdict.check(not wrong_edge, "every signal pin lies on its planned edge", "; ".join(wrong_edge[:5]))
     verdict.check(not wrong_layer, "every signal pin is on a planned layer", "; ".join(wrong_layer[:5]))
     verdict.check(not off_track, "every signal pin is centred on a routing track", "; ".join(off_track[:5]))
-    verdict.check(not off_centre, f"{', '.join(sorted(fixed))} at the centre of its edge", ", ".join(off_centre))
+    verdict.check(centre in signal_pins and not off_centre, f"{centre} at the centre of its edge",
+                  ", ".join(off_centre) or f"no pin {centre}")
 
 
 def check_arcs(args, verdict, ports, sdc):
@@ -662,7 +690,8 @@ def main():
     parser.add_argument("--lef")
     parser.add_argument("--interface")
     parser.add_argument("--floorplan")
-    parser.add_argument("--settings", default="settings/prc.tcl")
+    parser.add_argument("--targets", default="tests/floorplan/targets.tcl")
+    parser.add_argument("--part", default="wide")
     parser.add_argument("--tracks")
     parser.add_argument("--def", dest="def_file", help="the routed layout, for its die")
     parser.add_argument("--block", nargs=2, help="block sessions at slow and fast")

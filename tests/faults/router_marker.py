@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 import sys
 
-REPORT = sys.argv[1] if len(sys.argv) > 1 else "build/prc/4_route_drc.rpt"
+REPORT = sys.argv[1] if len(sys.argv) > 1 else "build/prc/5_eco_drc.rpt"
 
 # one short between two routed nets, as the router's checker reports it
 with open(REPORT, "a") as report:
