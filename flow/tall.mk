@@ -8,10 +8,15 @@ TALL_STAMPS = $(TALL_BUILD)/stamps
 TALL_DESIGN = $(TALL_SRC)/design.json
 TALL_SETTINGS = settings/prc_tall.tcl
 TALL_PATCHES = $(wildcard tall/rtl.patch tall/design.patch tall/model.patch tall/bench.patch tall/cases.patch)
+TALL_PINS_BUILD = build/prc_tall_pins
+TALL_PINS_SRC = $(TALL_PINS_BUILD)/src
+TALL_PINS = BUILD=$(TALL_PINS_BUILD) DESIGN_JSON=$(TALL_PINS_SRC)/design.json \
+            DESIGN_SETTINGS=settings/prc_tall_pins.tcl
 TALL = BUILD=$(TALL_BUILD) DESIGN_JSON=$(TALL_DESIGN) DESIGN_SETTINGS=$(TALL_SETTINGS) \
-       POWER_LIMITS=signoff/prc_tall.limits.toml FLOORPLAN_PART=tall
+       POWER_LIMITS=signoff/prc_tall.limits.toml FLOORPLAN_PART=tall \
+       FLOORPLAN_INPUTS=$(TALL_PINS_BUILD)/1_floorplan.def
 
-ifneq ($(BUILD),$(TALL_BUILD))
+ifeq ($(filter $(BUILD),$(TALL_BUILD) $(TALL_PINS_BUILD)),)
 
 .PHONY: tall-picture tall tall-src tall-synth tall-handoff tall-equiv tall-check tall-checks tall-resets tall-figures \
         tall-power tall-before tall-ci tall-ci-function tall-units
@@ -29,12 +34,26 @@ $(TALL_DESIGN): $(TALL_STAMPS)/src.sha
 
 tall-src: $(TALL_DESIGN)
 
+# release 3.0's sources, synthesized and floorplanned as release 3.0 was, for the pins
+$(TALL_STAMPS)/pins_src.sha: $(ECO_DESIGN) FORCE
+	@$(STAMP) $@ $(TALL_PATCHES) $(ECO_PATCHES) $(ECO_ORIGINALS) decoder/design.py
+
+$(TALL_PINS_SRC)/design.json: $(TALL_STAMPS)/pins_src.sha
+	rm -rf $(TALL_PINS_SRC)
+	mkdir -p $(TALL_PINS_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests $(ECO_DESIGN) $(TALL_PINS_SRC)/
+	for patch in $(TALL_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(TALL_PINS_SRC) < $$patch || exit 1; done
+	python3 decoder/design.py $(TALL_PINS_SRC)/design.json $(TALL_SRC) $(TALL_PINS_SRC) $(TALL_PINS_SRC)/design.json
+
+$(TALL_PINS_BUILD)/1_floorplan.odb: $(TALL_PINS_SRC)/design.json FORCE
+	$(MAKE) --no-print-directory floorplan $(TALL_PINS)
+
 tall-synth: $(TALL_DESIGN)
 	$(MAKE) --no-print-directory synth $(TALL)
 
 # the whole flow in the part's build folder, with the part's settings, or up to TALL_STAGE
 TALL_STAGE ?= final
-tall: $(TALL_DESIGN)
+tall: $(TALL_DESIGN) $(TALL_PINS_BUILD)/1_floorplan.odb
 	$(MAKE) --no-print-directory $(TALL_STAGE) $(TALL)
 
 tall-handoff: tall

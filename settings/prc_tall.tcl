@@ -1,4 +1,4 @@
-# the tall part (release 3.0): release 1.2's function on a 1:1.3 outline for a 164 um column
+# the tall part (releases 3.0 and 3.1): release 1.2's function on a 1:1.3 outline for a 164 um column
 
 # compute clock
 set period_ps 709
@@ -52,8 +52,9 @@ set pin_sides {
 # the abstract check places two blocks one above the other, as the modem's column holds them
 set abstract_pair above
 
-# signal pins copied from another layout's DEF after the pin placer, when named
-set pins_from {}
+# signal pins copied from release 3.0's floorplan, which make builds again from release 3.0's
+# sources with settings/prc_tall_pins.tcl, so that each later release keeps its abstract
+set pins_from build/prc_tall_pins/1_floorplan.def
 
 # cells kept out of layout
 set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}

@@ -80,12 +80,13 @@ module = "prc_weight_loader"
 text = ["if (settle != '0) begin"]
 reason = "at eight lanes SETTLE is 1, so settle is loaded with zero and never counts down"
 
-# the 1.41 GHz part's final layout, as its DEF, since the sign-off's reader does not take the
-# layout tool's newer database schema. The tall part is laid out anew on its own outline, so only
-# the ports (names and directions) are kept, and the modem's netlist binds either part
+# release 3.0's floorplan, which make builds again from release 3.0's sources, as its DEF, since
+# the sign-off's reader does not take the layout tool's newer database schema. Release 3.1 keeps
+# its ports, pins and outline, so that it drops into release 3.0's place; its ports are the wide
+# parts' as well, and the modem's netlist binds any part
 [frozen]
-start = "build/prc_wide/final.def"
-keep = ["ports"]
+start = "build/prc_tall_pins/1_floorplan.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 # faults of the project's own checks, where they read the tall part's build and settings
 # the wide part's aspect and outline in the tall part's settings, which the floorplan check holds
