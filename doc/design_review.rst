@@ -636,6 +636,8 @@ gave M1 to M5. The plan as then written in the specification was given to
 a reviewer with no part in it and only the specification, the interface
 and the requirements, together with sign-off's reference and the kit's
 views, who gave M6 to M21. Sign-off runs named below are those of run 10.
+The make targets of release 2.2 named below run at commit d0a97ec, since
+release 2.3 lays the grade out anew and leaves every spare group unused.
 
 .. list-table::
    :header-rows: 1
@@ -843,8 +845,9 @@ rows from T4 on.
      - high
      - Goals on die width, die height and core height over width in the
        part's limits; the floorplan check takes the outline, aspect, pin
-       sides and macro rules from each part's settings, and the tall
-       part's settings drop the stacking rule with their reason.
+       sides and stacking rule from its own targets for each outline
+       (``tests/floorplan/targets.tcl``), which allow stacking for the tall
+       part with their reason, and holds the settings to them as well.
      - the tall part's sign-off goals; fault ``tall_wide_aspect`` (the
        check with the wide aspect fails on the tall part)
    * - T3
@@ -910,7 +913,7 @@ rows from T4 on.
      - medium
      - The part's limits carry goals on die width, die height and core
        height over width, and the floorplan check takes the outline from
-       the part's settings (T2).
+       its targets for the part (T2).
      - sign-off goals of ``prc-tall``; fault ``tall_wide_aspect``
    * - T9
      - The interface document gave ``ID`` only for the 1.41 GHz part and

@@ -1,14 +1,68 @@
 Integration notes
 =================
 
-``prc`` is delivered as a hard macro with the views that ``make handoff``
-gathers in ``build/prc/handoff/``: the GDS, the abstract LEF, Liberty
-timing views at SS and FF, the routed netlist, its parasitics, the two
+``prc`` is delivered as a hard macro with the views that each part's
+hand-off target gathers (``make wide-handoff`` for the 1.41 GHz part in
+``build/prc_wide/handoff/``): the GDS, the abstract LEF, Liberty timing
+views at SS and FF, the routed netlist, its parasitics, the two
 constraint files and a power report for each workload. The modem carries
 two instances, one per carrier, and each needs its own
-``ring_station_id``. The figures below come from run 7, the layout of
-release 1.1 (see ``runs/``), and from ``make abstract-check`` on its
-hand-off.
+``ring_station_id``. The sections from Hand-off files on give figures of
+run 7, the layout of release 1.1 (see ``runs/``), and of ``make
+abstract-check`` on its hand-off; the release sections give each later
+release's own.
+
+Releases 1.3, 2.3 and 3.1, the combination index
+-------------------------------------------------
+
+Releases 1.3, 2.3 and 3.1 decode the beam combination index of a UE report
+as ``i1,2`` of the Type II codebook (3GPP TS 38.214, section 5.2.2.2.3),
+so the block now weights the beams that the UE reported. A modem that
+mapped indices to suit an earlier release must stop for these releases.
+``ID`` keeps each part's value, so the release must be known from the
+delivery. Nothing else of the function, the ports or the port budgets
+changes. Each part was laid out anew in run 13 (``make wide-handoff``,
+``grade-handoff`` and ``tall-handoff`` gather the views in
+``build/prc_wide/handoff/``, ``build/prc_1500/handoff/`` and
+``build/prc_tall/handoff/``):
+
+* Release 1.3's abstract without obstructions equals release 1.1's, and
+  so release 1.2's (``make wide-lef``), and release 2.3's equals release
+  1.3's (``make grade-lef``). Release 3.1's ports, pins, pin order and
+  outline equal release 3.0's (sign-off's frozen check against release
+  3.0's floorplan).
+* The views differ from the earlier releases' by the new placement and
+  clock trees. ``make abstract-check`` at SS (FF in parentheses) gives:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - figure
+       - release 1.3
+       - release 2.3
+       - release 3.1
+     * - ``clk`` minimum period (ps)
+       - 687.0 (404.9)
+       - 644.5 (382.1)
+       - 686.2 (402.2)
+     * - ``clk`` insertion, min / mean / max (ps)
+       - 200.5 / 293.6 / 356.1
+       - 188.2 / 295.8 / 334.3
+       - 227.4 / 335.9 / 382.6
+     * - ``ring_clk`` insertion, min / mean / max (ps)
+       - 131.3 / 142.3 / 153.6
+       - 133.2 / 144.1 / 155.8
+       - 114.1 / 124.2 / 134.7
+     * - views against the block, worst difference (ps)
+       - 1.07 (0.77)
+       - 0.66 (0.48)
+       - 0.59 (0.40)
+
+* Standard-cell power at TT (hand-off power reports) is 3.57 mW idle,
+  12.19 mW partial and 41.56 mW sustained for release 1.3 (8.6% and 29.3%
+  of sustained), 4.92, 14.24 and 46.06 mW for release 2.3 (10.7% and
+  30.9%), and 4.20, 12.72 and 41.67 mW for release 3.1 (10.1% and 30.5%).
+  Sign-off's static drop is 0.237%, 0.197% and 0.167%.
 
 Release 3.0, the tall part
 --------------------------
@@ -18,7 +72,8 @@ Release 3.0 is release 1.2's function for a column of the modem about
 east. Its clock, ports, port budgets and pin sides are release 1.2's, so
 the modem's netlist binds either part, but its outline, pin places,
 supply straps and timing views are its own. ``make tall-handoff`` gathers
-its views in ``build/prc_tall/handoff/``.
+its views in ``build/prc_tall/handoff/``, and release 3.1 keeps its
+pins.
 
 .. list-table:: The tall part against release 1.2
    :header-rows: 1
@@ -78,8 +133,8 @@ Release 2.1 is the grade laid out anew with 94 groups of spare cells, and
 release 2.2 is release 2.1 with its ``ID`` changed in metal alone. Both
 keep release 1.2's outline, pins, supply pins and port budgets, and their
 abstracts without obstructions equal release 1.2's (``make grade-lef``,
-``make metal-lef``). ``make metal-handoff`` gathers release 2.2's views in
-``build/prc_1500_metal/handoff/``.
+``make metal-lef``). At commit d0a97ec ``make metal-handoff`` gathers
+release 2.2's views in ``build/prc_1500_metal/handoff/``.
 
 .. list-table:: ``ID`` by part
    :header-rows: 1
@@ -122,8 +177,9 @@ Release 2.0, the 1.5 GHz grade
 
 Release 2.0 is a second part for the same place: release 1.2's function,
 outline, signal pins, supply pins and port budgets, with ``clk`` at 666 ps.
-``make grade-handoff`` gathers its views in ``build/prc_1500/handoff/``, and
-release 1.2's stay in ``build/prc_eco/handoff/``. The abstract without
+At commit 048d4fa ``make grade-handoff`` gathers its views in
+``build/prc_1500/handoff/``, and release 1.2's stay in
+``build/prc_eco/handoff/``. The abstract without
 obstructions equals release 1.2's (``make grade-lef``), so either part drops
 into the same placement and grid. For the top:
 
@@ -155,8 +211,8 @@ Release 1.2
 
 Release 1.2 changes what a status read returns after a reset (Interface
 and behaviour, section Status reads after a reset) by an ECO on release
-1.1's routed layout, and ``make eco-handoff`` gathers its views in
-``build/prc_eco/handoff/``. For the top:
+1.1's routed layout, and at commit d0a97ec ``make eco-handoff`` gathers
+its views in ``build/prc_eco/handoff/``. For the top:
 
 * Status reads (0x010 to 0x014) return 0 from the first ``ring_clk`` cycle
   after a ring reset until the counts arrive, by cycle 20, and never an
@@ -179,9 +235,9 @@ and behaviour, section Status reads after a reset) by an ECO on release
 Hand-off files
 --------------
 
-``make handoff`` writes these files in ``build/prc/handoff/``, and the other
-releases write the same set in their own build folders (``make
-eco-handoff``, ``grade-handoff``, ``metal-handoff`` and ``tall-handoff``).
+``make handoff`` writes these files in ``build/prc/handoff/``, and the three
+parts write the same set in their own build folders (``make
+wide-handoff``, ``grade-handoff`` and ``tall-handoff``).
 
 .. list-table::
    :header-rows: 1

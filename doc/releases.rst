@@ -2,15 +2,104 @@ Releases
 ========
 
 ``prc`` has three parts. The 1.41 GHz part went through releases 1.0,
-1.0.1, 1.1 and 1.2. Release 2.0 is the 1.5 GHz grade of release 1.2 on the
-same outline and pins, release 2.1 the grade with spare cells, and release
-2.2 the grade's identity changed in metal on release 2.1. Release 3.0 is the
-tall part, release 1.2's function on a 1:1.3 outline for a column 164 um
-wide. A release is named by its commit, since the
-release tags exist only in the local repository. Each release was signed off
-by a whole sign-off and then by ``signoff run`` with ``--release`` on the
-same layout, and the record of each run is in ``runs/``. The sections below
-give the newest release first.
+1.0.1, 1.1, 1.2 and 1.3. Release 2.0 is the 1.5 GHz grade of release 1.2 on
+the same outline and pins, release 2.1 the grade with spare cells, release
+2.2 the grade's identity changed in metal on release 2.1, and release 2.3
+the grade laid out anew with the report decoder's index corrected. Release
+3.0 is the tall part, release 1.2's function on a 1:1.3 outline for a
+column 164 um wide, and release 3.1 the same with the corrected index. A
+release is named by its commit, since the release tags exist only in the
+local repository. Each release was signed off by a whole sign-off, and the
+record of each run is in ``runs/``. The sections below give the newest
+releases first.
+
+``make`` builds release 1.1, whose sources are locked, and the current
+release of each part: 1.3, 2.3 and 3.1. Releases 1.2, 2.1, 2.2 and 3.0
+rebuild with their sums at commit d0a97ec (``make release-sums``), whose
+make rules and sign-off configurations the sections below name.
+
+Releases 1.3, 2.3 and 3.1
+-------------------------
+
+The report decoder read the beam combination index of a UE report as the
+index of the mirrored beam set, so 64 of its 70 values selected other beams
+than the UE reported (index 0 gave beams 0 to 3 instead of 4 to 7). Every
+earlier release of every part carries the fault. Releases 1.3, 2.3 and 3.1
+decode the index as ``i1,2`` of 3GPP TS 38.214, Physical layer procedures
+for data, section 5.2.2.2.3 (Type II codebook), as Interface and behaviour,
+section Report, now defines it. The change is one patch set in
+``decoder/`` for the RTL, the model and the cases, applied last to each
+part's patched sources; the record format, the combiner and the beam
+search are unchanged, and so is each part's ``ID``. The ``csi`` run now
+begins with a report of index 0 whose expected ports come from the
+codebook's beams, and it fails on release 1.2's RTL at its first antenna
+beat (``make wide-before``).
+
+Each part was laid out anew in run 13:
+
+* Release 1.3, the 1.41 GHz part (``make wide``, level ``prc-wide``), is
+  release 1.2's sources with the change on release 1.1's core and pins,
+  with the grade's port register step and leaf climbs. Its abstract
+  without obstructions equals release 1.1's, so it drops into the place of
+  releases 1.1 and 1.2. It replaces release 1.2, whose ECO on release 1.1's
+  routed layout is no longer built.
+* Release 2.3, the grade (``make grade``, level ``prc-1500``), is release
+  2.2's sources with the change, laid out anew with its spare groups at
+  666 ps on the same core and pins. Its abstract equals release 1.3's.
+  It replaces releases 2.1 and 2.2, and keeps every spare group unused.
+* Release 3.1, the tall part (``make tall``, level ``prc-tall``), is
+  release 3.0's sources with the change. Its pins are copied from release
+  3.0's floorplan, which make builds again from release 3.0's sources, and
+  sign-off's frozen check holds its ports, pins, pin order and outline to
+  that floorplan.
+
+.. list-table:: Sign-off of run 13 (SS for setup and port registers, FF for hold)
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 2.3
+     - release 3.1
+   * - setup slack, SS / TT / FF (ps)
+     - +25.3 / 104.4 / 150.9
+     - +26.2 / 96.6 / 135.9
+     - +16.3 / 97.8 / 144.0
+   * - hold slack, FF (ps)
+     - +2.3
+     - +1.0
+     - +1.9
+   * - port registers from the mean arrival (ps)
+     - 12.7 (limit 35.45)
+     - 12.5 (limit 33.3)
+     - 12.9 (limit 35.45)
+   * - static IR drop
+     - 0.237%
+     - 0.197%
+     - 0.167%
+   * - power, sustained workload, TT
+     - 107.9 mW
+     - 116.7 mW
+     - 108.1 mW
+   * - mutants caught, all and control
+     - 29/30, 19/20
+     - 29/30, 19/20
+     - 29/30, 19/20
+   * - verdict
+     - ``SIGNOFF PASS prc-wide: 30 passed``
+     - ``SIGNOFF PASS prc-1500: 30 passed``
+     - ``SIGNOFF PASS prc-tall: 30 passed``
+
+Each level was run once with ``--record``, which wrote its figures to
+``runs/signoff.csv``, and every own check passed after it (``make
+wide-checks``, ``grade-checks`` and ``tall-checks``).
+
+The same commits mend three checks. The routing check of ``make ci`` reads
+the report of the last detailed route (the ECO stage's) and judges
+shift-mode slack as well; the floorplan and abstract checks take pin sides,
+outline and aspect from targets of their own (``tests/floorplan/``) rather
+than from the settings that built the layout; and every layout stage
+stamps the files that its constraints and settings source, so a change of
+the base constraints redoes the grade's stages.
 
 Release 3.0
 -----------
@@ -303,6 +392,22 @@ before, and sign-off's equivalence, the bench and the whole sign-off of run
 Known weaknesses and misses
 ---------------------------
 
+* Releases 1.0 to 1.2, 2.0 to 2.2 and 3.0 read the combination index of a
+  report as the index of the mirrored beam set, so 64 of its 70 values
+  select other beams than the UE reported; only the six sets that are
+  their own mirror agree. ``ID`` is the same before and
+  after the change, so firmware cannot tell a part with the corrected
+  decoder from one without it.
+* Release 1.1 keeps the mirrored index, since its sources are locked. make
+  still builds and signs it off, because the 1.41 GHz part and the grade
+  copy their pins from its floorplan.
+* The routing check does not compare the date of the router report that it
+  reads with that of the database that it checks, and the rows of
+  ``signoff/pending`` that it honours are matched by ``prc:`` for every
+  part.
+* Hold slack at FF is +2.3 ps in release 1.3 and +1.0 ps in release 2.3
+  (run 13), on the flow's 2 ps margin, so any later change needs a new
+  sign-off.
 * The tall part's region guides are a measure only: at global placement the
   lanes and the output stage kept 84% and 67% of their cells inside their
   boxes, the west units 17 to 35%, and the control, sequencer and loader
@@ -342,7 +447,8 @@ Known weaknesses and misses
   so a fix there needs a nearer group or a path with margin. Fixes
   that need a second group's gates take up to about 36 um of wire.
 * The spare flops and their own clock trees cost 0.65 mW at TT when idle
-  (planned 0.3 to 0.5 mW), and the grade's idle ratio is 10.0% (limit 15%).
+  (planned 0.3 to 0.5 mW in release 2.1), and the grade's idle ratio is 10.7% in
+  release 2.3 (limit 15%).
 * One eqcheck proof of release 2.2's routed netlist against its RTL, with
   release 2.1's synthesis hints, was stopped undecided after 16 minutes 45
   seconds on a loaded machine, and in run 11 it ended ``Verdict:

@@ -805,6 +805,13 @@ the repair margins, the SLVT recovery's 25 ps and the SRAM clock rule.
 Synthesis and the repairs at 666 ps took the lanes, the combiner and the
 beam search past their budgets with 4.45% of the cells in SLVT.
 
+From release 1.3 the 1.41 GHz part uses the same port register step and
+the leaf climbs of the spare plan (section Spare cells and metal-only
+changes, ``port_clock_late_ps``). Laid out anew without them, its
+registers of the coefficient store's write data came 41.1 ps after the
+mean arrival at SS (run 13), as release 2.1's had before the climbs; with
+them they lie within 12.7 ps.
+
 Spare cells and metal-only changes
 ----------------------------------
 
@@ -1062,8 +1069,9 @@ cells and 148 um2 of taps, which on this core is 72.0% with the macros.
 Unit areas
 ~~~~~~~~~~
 
-Each unit's placed area is measured on release 1.2's final database by
-hierarchy (``make tall-units``, ``flow/unit_areas.tcl``). Repair, hold,
+Each unit's placed area was measured on release 1.2's final database by
+hierarchy (``flow/unit_areas.tcl``, run by ``make tall-units`` at commit
+d0a97ec; the target now reads the 1.41 GHz part's layout). Repair, hold,
 clock and tie cells, which carry no unit's name, take the unit of the cells
 that they drive, through chains of such cells. The region sizes below are
 these areas at 70% density.
@@ -1288,6 +1296,11 @@ under the macro, so the clock wire leaves north over it on M5 to M7 (the
 obstructions cover M1 to M4) or runs 16 um east along the 2.16 um margin to
 the first rows; the root wire is read after the first tree. No other pin
 stands in front of a macro.
+
+Release 3.0 placed the pins in these stretches with the pin placer, which
+orders them by the netlist. Later releases of the part copy every pin from
+release 3.0's floorplan, which make builds again from release 3.0's
+sources, so that a changed netlist keeps the abstract.
 
 Power grid
 ~~~~~~~~~~

@@ -22,7 +22,12 @@ run 10 is release 2.1 (10G) and release 2.2 on it. Run 11 rebuilt
 and signed off all four releases without a change; its figures are those
 of release 2.2. Runs 12A and 12 are the tall part (release 3.0): 12A
 stopped at placement with ``clk`` on the wrong edge, and run 12 is attempt
-12C, whose area is sign-off's cell area.
+12C, whose area is sign-off's cell area. Run 13 lays out every part
+anew with the corrected combination index: 13A is the 1.41 GHz part with
+release 1.1's settings, judged by sign-off's layout groups, and 13B, 13C
+and 13D are releases 1.3, 2.3 and 3.1; their area is sign-off's cell area
+and their overflow the count of gcell edges over the adjusted capacity in
+the global router's report, all with free tracks.
 
 .. list-table::
    :header-rows: 1
@@ -468,3 +473,43 @@ stopped at placement with ``clk`` on the wrong edge, and run 12 is attempt
      - 0
      - 13,053
      - ``12-tall-part.rst``
+   * - 13A
+     - release 1.2's sources with the corrected index, release 1.1's settings, core and pins
+     - sign-off's layout groups, FAIL clocks (port registers 41.1 ps from the mean)
+     - +27.5
+     - 0
+     - +0.9
+     -
+     - 0
+     - 12,973
+     - ``13-combination-index.rst``
+   * - 13B
+     - the same with the port register step and leaf climbs (release 1.3)
+     - sign-off, PASS
+     - +25.3
+     - 0
+     - +2.3
+     - 74
+     - 0
+     - 13,114
+     - ``13-combination-index.rst``
+   * - 13C
+     - release 2.2's sources with the corrected index, at 666 ps (release 2.3)
+     - sign-off, PASS
+     - +26.2
+     - 0
+     - +1.0
+     - 17
+     - 0
+     - 13,469
+     - ``13-combination-index.rst``
+   * - 13D
+     - the tall part's sources with the corrected index, release 3.0's pins (release 3.1)
+     - sign-off, PASS
+     - +16.3
+     - 0
+     - +1.9
+     - 7
+     - 0
+     - 13,159
+     - ``13-combination-index.rst``
