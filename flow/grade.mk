@@ -82,10 +82,11 @@ grade-lef:
 grade-ci-function: $(GRADE_DESIGN)
 	signoff run signoff/prc_1500.toml --only lock,design,bench --out $(SIGNOFF_CI)/ci_grade_function
 
-# the grade through its routing and final stage in make ci: sign-off's early check on its placed
-# design, its floorplan, routing and spare checks, and equivalence
+# the grade through its routing and final stage in make ci: sign-off's early check, its floorplan,
+# routing and spare checks, and equivalence. The early check reads the clock tree stage's DEF,
+# because the spare flops' clock pins stay open until the register tree is built
 grade-ci: grade
-	signoff run signoff/prc_1500.toml --early $(GRADE_BUILD)/2_place.def --out $(SIGNOFF_CI)/ci_grade_early
+	signoff run signoff/prc_1500.toml --early $(GRADE_BUILD)/3_cts.def --out $(SIGNOFF_CI)/ci_grade_early
 	$(MAKE) --no-print-directory check $(GRADE) -o $(GRADE_BUILD)/2_place.odb
 	tests/check_route.sh $(GRADE_BUILD)
 	$(MAKE) --no-print-directory grade-spares
