@@ -128,6 +128,22 @@ settings source, so the grade's stage stamps hold ``constraints/prc_func.sdc``
 and ``settings/prc.tcl`` beside the grade's own files, and release 1.1
 rebuilt to its three sums with the longer lists.
 
+CI
+--
+
+The first ``.ci/run`` of the change (commit 00fed5e) failed in the grade's
+new early check. On the placed DEF the spare flops have no clock yet,
+since their clock pins stay open until the register tree is built::
+
+    fail clock/func: 188 register clock pins have no clock: spare_g000_dff/CLK, ...
+    SIGNOFF FAIL prc-1500 (not signed off): 4 passed; failed: constrained
+
+The check now reads the clock tree stage's DEF, where it passes. Every
+other item of that run passed, and its build gave all twelve release sums.
+``.ci/run`` with an empty HOME on the otherwise idle machine then passed
+at commit 7ee1ee6 in 9 min 45 s, with four routed-netlist proofs
+``EQUIVALENT`` and the twelve sums OK.
+
 Not run
 -------
 
