@@ -411,11 +411,15 @@ Known weaknesses and misses
 * The tall part's region guides are a measure only: at global placement the
   lanes and the output stage kept 84% and 67% of their cells inside their
   boxes, the west units 17 to 35%, and the control, sequencer and loader
-  under 9% (run 12, design review T4). No fence was tried, since every
-  region stayed under 59% and timing closed.
+  under 9% (release 3.0, run 12, design review T4; not measured again for
+  release 3.1). No fence was tried, since every region stayed under 59%
+  and timing closed.
 * The tall part's weight store sends its read data across the column 3
-  macro to the loader, so the SRAM read class keeps +163.8 ps at SS
-  against release 1.2's +263.3 ps (T7); the weight bus keeps +319.8 ps.
+  macro to the loader, so the SRAM read class kept +163.8 ps at SS in
+  release 3.0 against release 1.2's +263.3 ps (T7); the weight bus kept
+  +319.8 ps. In release 3.1 the class keeps +202.7 ps, now on a read of
+  the coefficient store, and the weight bus +318.4 ps
+  (``tests/layout/slack_classes.tcl``, run 13).
 * The tall part's ``clk`` pin stands in front of the layer buffer's column 3
   macro, as the pin sides require (T10); the root wire over the macro was
   not read apart.
@@ -518,7 +522,10 @@ Known weaknesses and misses
 * The tightest port path is ``ant_tready`` into the enable of the output
   register's clock gate, whose clock comes about 100 ps ahead of the
   registers. Three other gates (``csi_tvalid``, ``layer_tvalid``) also take
-  a port input through one gate.
+  a port input through one gate. In releases 1.3 and 3.1 ``ant_tready``
+  into the output stage's ``ant_tuser`` registers is the worst setup end
+  of the whole layout (+25.3 and +16.3 ps at SS, run 13); release 3.0 had
+  +27.4 ps with its own placement of the same pins.
 * 664 hold buffers (54.3 um2) remain in run 7, against 11,343 (702.9 um2)
   in release 1.0. The hold paths of the run 7 record put most of them on
   paths from input ports. 299 register ends behind ports carry buffers, and

@@ -807,10 +807,8 @@ beam search past their budgets with 4.45% of the cells in SLVT.
 
 From release 1.3 the 1.41 GHz part uses the same port register step and
 the leaf climbs of the spare plan (section Spare cells and metal-only
-changes, ``port_clock_late_ps``). Laid out anew without them, its
-registers of the coefficient store's write data came 41.1 ps after the
-mean arrival at SS (run 13), as release 2.1's had before the climbs; with
-them they lie within 12.7 ps.
+changes, ``port_clock_late_ps``), which keep its port registers within
+12.7 ps of the mean arrival at SS (run 13).
 
 Spare cells and metal-only changes
 ----------------------------------
