@@ -405,9 +405,12 @@ Known weaknesses and misses
   reads with that of the database that it checks, and the rows of
   ``signoff/pending`` that it honours are matched by ``prc:`` for every
   part.
-* Hold slack at FF is +2.3 ps in release 1.3 and +1.0 ps in release 2.3
-  (run 13), on the flow's 2 ps margin, so any later change needs a new
-  sign-off.
+* Hold slack at FF is +2.3 ps in release 1.3, +1.0 ps in release 2.3 and
+  +1.9 ps in release 3.1 (run 13), on the flow's 2 ps margin, so any later
+  change needs a new sign-off. Flat timing of a top that holds the block
+  can read hold inside it a few ps worse than the block's own timing, and
+  the abstract check compares the views with the block, not with flat
+  timing, so the top must time hold flat across the block.
 * The tall part's region guides are a measure only: at global placement the
   lanes and the output stage kept 84% and 67% of their cells inside their
   boxes, the west units 17 to 35%, and the control, sequencer and loader
