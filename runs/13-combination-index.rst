@@ -128,6 +128,20 @@ settings source, so the grade's stage stamps hold ``constraints/prc_func.sdc``
 and ``settings/prc.tcl`` beside the grade's own files, and release 1.1
 rebuilt to its three sums with the longer lists.
 
+Each check of commit d0a97ec was run once more on the bad inputs, in a
+scratch copy. With left and right swapped in ``settings/prc.tcl`` and the
+floorplan and placement built again, the old floorplan check gave ``pass
+pin sides: 0 misplaced`` and ``check_floorplan: 37 passed, 0 failed``; the
+new one fails with 475 ports on the wrong side, in the layout and in the
+settings. With a short in ``5_eco_drc.rpt`` and the shift hold set to
+-4.20 ps, the old routing check printed ``router violations: 0`` and
+exited 0; the new one names both and exits 1. For the grade's stage stamps
+``make -n`` lists ``constraints/prc_1500_func.sdc`` and
+``settings/prc_1500.tcl`` alone at d0a97ec, and now also
+``constraints/prc_func.sdc``, ``constraints/prc_shift.sdc``,
+``settings/prc.tcl`` and the sign-off command's SDC helper, which the
+constraints source.
+
 CI
 --
 
