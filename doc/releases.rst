@@ -93,6 +93,12 @@ Each level was run once with ``--record``, which wrote its figures to
 ``runs/signoff.csv``, and every own check passed after it (``make
 wide-checks``, ``grade-checks`` and ``tall-checks``).
 
+One ``make -j 2 signoff`` of a clean checkout of commit 7ee1ee6 (run 13,
+103 minutes, exit 0), the three parts at ``--release``, rebuilt every
+release with its sums and ended ``SIGNOFF PASS`` for ``prc`` (30 passed),
+``prc-wide``, ``prc-1500`` and ``prc-tall`` (31 passed each), every own
+check passing after each.
+
 The same commits mend three checks. The routing check of ``make ci`` reads
 the report of the last detailed route (the ECO stage's) and judges
 shift-mode slack as well; the floorplan and abstract checks take pin sides,

@@ -158,6 +158,18 @@ other item of that run passed, and its build gave all twelve release sums.
 at commit 7ee1ee6 in 9 min 45 s, with four routed-netlist proofs
 ``EQUIVALENT`` and the twelve sums OK.
 
+Whole sign-off
+--------------
+
+One ``make -j 2 signoff`` of a clean checkout of commit 7ee1ee6 (
+103 minutes, exit 0), the three parts at ``--release``, rebuilt every
+release with its sums and ended ``SIGNOFF PASS`` for ``prc`` (30 passed),
+``prc-wide``, ``prc-1500`` and ``prc-tall`` (31 passed each), every own
+check passing after each.
+
+Faults: 12 of 12 (``prc``), 1 of 1, 7 of 7 and 9 of 9; record 20, 20, 20
+and 21 of each.
+
 Not run
 -------
 
