@@ -105,7 +105,7 @@ Ports
      - 9
      - in
      - clk
-     - bit 0 marks the first beat of a slot; bits 8:1 carry that slot's number
+     - bit 0 marks the first beat of a slot; bits 8:1 carry that slot's number and are ignored on other beats
    * - ``ant_tdata``
      - 256
      - out
@@ -315,16 +315,19 @@ the beats of every other RE. On a mismatch the rest of the slot, starting
 with the RE that popped the beat, is output as zeros and beats are dropped up
 to the next first beat of a slot. A head beat marked as a slot's first beat
 is not popped, so it is not checked for ``layer_tlast``, and a beat that
-breaks both rules counts once and is kept. Each of
-these events adds one to ``LAYER_SYNC_ERRORS``. A slot output as zeros keeps
-its walk: every remaining RE leaves as a zero RE.
+breaks both rules counts once and is kept. Every event above, the three at
+the first allocated RE included, adds one to ``LAYER_SYNC_ERRORS``. A slot
+output as zeros keeps its walk: every remaining RE leaves as a zero RE.
 
 Issue and throughput
 --------------------
 
 ``LANES`` is 8, and the lane time is ``4 * ceil(16 / LANES)`` cycles (8 at
 8 lanes). Allocated REs are issued at most one per lane time, and a zero RE
-three cycles after the previous RE. With ``ant_tready`` high and the layer
+three cycles after the previous RE, or four (a slot output as zeros) or five
+(a slot started by a swap) when it is the first RE of a slot, and one cycle
+later than that when a head beat marked as a slot's first beat turns the RE
+into a zero RE (see `Layer stream`_). With ``ant_tready`` high and the layer
 beats waiting, a slot of allocated REs runs at one RE per lane time, that is
 8 cycles per RE or 176 M RE/s at 1.41 GHz, and zero REs at one per 3 cycles.
 A subband change costs no cycle between two allocated REs.
@@ -338,7 +341,11 @@ zero RE). The wait for weights is at most 12 cycles.
 Latency: when the block waits only for the layer beat of an allocated RE,
 the second beat of that RE is presented on ``ant_*`` at most 20 cycles after
 the cycle in which the layer beat is accepted (two cycles into the buffer,
-and at most 18 from the buffer read).
+and at most 18 from the buffer read). Order holds, but a zero RE uses no lane
+and waits in the output FIFO only behind the REs ahead of it, so it can leave
+sooner after its issue than an allocated RE: behind an allocated RE, with
+``ant_tready`` high, its first beat leaves in the cycle after that RE's
+second beat.
 
 Slots and allocations
 ---------------------
@@ -359,6 +366,14 @@ later slot boundary, for the next slot ``n``:
   boundary adds one to ``LATE_ALLOCATIONS``. The stop is counted when the
   weights are not complete in the first cycle in which the block waits at
   the boundary, so weights that complete close to it may or may not count.
+
+A combiner pass completes the weights 1,392 cycles after the allocation's
+last beat is accepted. When the block waits at the boundary for them, the
+slot's first beat is accepted on ``ant_*`` 1,398 cycles after that beat, or
+1,412 when the slot's first RE is allocated and its layer beat is waiting.
+The weight loader's reads go first in the weight store: a finished weight
+word that meets a load (eight reads, each time an allocated RE needs weights
+that the lanes do not hold) waits for it, and the pass with it.
 
 Configuration applies take effect when a slot starts (see `Configuration`_),
 so ``N_PRB`` and ``OUT_SHIFT`` change only on a beat that carries
@@ -457,7 +472,9 @@ more beat are accepted before ``csi_tready`` falls. ``csi_tready`` is also
 low during a compute reset, and while a writer waits for a free record slot
 or for its store. After a compute reset no header is processed until the
 configuration copy has arrived, since the source bits are unknown until
-then. Beats are still taken into the buffer from the first cycle.
+then. Beats are still taken into the buffer from the first cycle, and the
+first is taken as a header, so the rest of a message that the reset cut is
+checked as a message of its own (checks 1 to 8).
 
 Report
 ~~~~~~
@@ -534,10 +551,10 @@ Slot allocation
      - layer mask of PRB ``16(beat-6)+k``; PRBs from ``N_PRB`` on are ignored
 
 A subband map holds four bytes, one for each layer position ``n`` in bits
-``8n+7:8n``: bit 7 valid, bit 6 user layer (0 or 1), bits 4:0 user. A
-layer position that is not valid, whose user is over 23 or has no record,
-or whose user layer is not present in the record, has zero weights. The
-slot number is the header's.
+``8n+7:8n``: bit 7 valid, bit 6 user layer (0 or 1), bits 4:0 user; bit 5
+is ignored. A layer position that is not valid, whose user is over 23 or
+has no record, or whose user layer is not present in the record, has zero
+weights. The slot number is the header's.
 
 Records
 -------
@@ -555,8 +572,10 @@ pointer and no pass holds it, so every pass sees whole records, and a
 message or search that ends during a pass is seen by the next pass.
 
 A sounding vector that ends well is published and queues a beam search for
-its user. The beam search serves queued users in ascending order, one at a
-time, and a new sounding for a queued user replaces the queued vector.
+its user. A sounding vector is checked at its header only; its search checks
+the bit at its end. The beam search serves queued users in ascending order,
+one at a time, and a new sounding for a queued user replaces the queued
+vector.
 
 A search takes a fixed time. When no other search runs or waits, it checks
 the source bit 1,452 ``clk`` cycles after the rising edge that accepts the
@@ -576,7 +595,10 @@ Beam search
 
 Let ``h[p]`` be the sounding vector. Port ``p`` lies on polarization
 ``s = p div 8`` at ``i = p mod 8``, with ``n1 = i mod 4`` and
-``n2 = i div 4``. For each of the 128 beams ``(m1, m2)`` and each
+``n2 = i div 4``. The DFT vectors of TS 38.214, section 5.2.2.2.3 (Type II
+codebook), run ``n2`` fastest, so the antenna that sends CSI-RS port
+``8s + 2*n1 + n2``, to which a UE's report refers, must take port
+``8s + n1 + 4*n2`` here. For each of the 128 beams ``(m1, m2)`` and each
 polarization, the coefficient is ``sum over i of conj(h) * conj(v)`` with
 ``v = COS[f] + j SIN[f]`` and ``f = (m1*n1 + 2*m2*n2) mod 16``, computed
 exactly and then shifted right by 16 bits (arithmetic, toward minus
@@ -627,7 +649,8 @@ as in the beam search) sums the four beams of the polarization of ``p``::
     rI, rQ = RND(sumI, 15), RND(sumQ, 15)
 
 The layer's normalization counts all eight coefficients of the layer in the
-subband. ``X = sum over c with a > 0 of 2**(8 - e)`` lies from 256 to 2048.
+subband. ``X = sum over c with a > 0 of 2**(8 - e)`` lies from 256 to 2048,
+or is 0 for a searched record of a zero channel, whose weights are zero.
 With ``t`` such that ``X >> t`` lies from 128 to 255 and ``mt = X >> t``,
 ``N = NT(t mod 2, mt) >> (t div 2)``, where
 ``NT(q, m) = round(65536 * sqrt(32 / (m * 2**q)))``, rounded half up. Then::
@@ -710,6 +733,8 @@ unchanged.
      - RO
      - 0
      - allocations for slots already output
+
+Bits that a register does not name read 0 and are ignored on write.
 
 Counters are 16 bits, saturate, and are cleared only by a compute reset.
 The compute domain captures them into a hold register and sends that over a

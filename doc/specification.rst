@@ -51,12 +51,15 @@ Data flow
 Layer symbols enter on the west side into the layer buffer. The sequencer
 walks the carrier (slot, symbol, PRB, subcarrier), reads each PRB's layer
 mask from the active half of the allocation table, and issues one token per
-RE into a fixed-latency pipeline: an allocated RE pops one layer-buffer
-entry and is issued at most once per lane time, and a zero RE is issued three
-cycles after the previous RE and uses no lane. Because both kinds travel the
-same pipeline, order and latency hold, and a zero RE costs no arithmetic.
-An RE is issued only when the output stage has room reserved for it, so
-backpressure on ``ant_tready`` never stops a lane in the middle of an RE.
+RE: an allocated RE pops one layer-buffer entry and is issued at most once
+per lane time into the fixed-latency lanes, and a zero RE is issued three
+cycles after the previous RE (more at a slot's first RE, see *Interface and
+behaviour*, section Issue and throughput). Order holds, but a zero RE uses
+no lane and waits in the output FIFO only behind the REs ahead of it, so it
+can leave sooner after its issue than an allocated RE, and it costs no
+arithmetic. An RE is issued only when the output stage has room reserved
+for it, so backpressure on ``ant_tready`` never stops a lane in the middle
+of an RE.
 
 Port ``p`` is computed by lane ``p mod LANES``. Each lane holds
 ``ceil(16 / LANES)`` port accumulators and the weights that it needs for the
@@ -99,11 +102,12 @@ Sizing parameter
 8. The lane time is ``4 * ceil(16 / LANES)`` cycles: 8 at 8 lanes, 12 at 6
 and 16 at 4. At 8 lanes an RE of four layers to 16 ports takes 8 cycles, or
 176 M RE/s, against the 78.6 M RE/s of a fully loaded carrier. At 4 lanes a
-slot of 273 PRBs with 12 data symbols and 2 empty ones takes
-``273 * 12 * 12 * 16 + 273 * 12 * 2 * 3 = 648,648`` cycles, within the
-705,000 cycles of a 0.5 ms slot, and at 8 lanes 334,152 cycles (7.29 per
-RE). The symbol mask and the three-cycle zero RE are what make this fit:
-issuing every RE at the lane time would take 733,824 cycles.
+slot of 273 PRBs with 12 data symbols and 2 empty ones takes at most
+``273 * 12 * 12 * 16 + 273 * 12 * 2 * 3 + 2 = 648,650`` cycles (the 2 for
+the slot's first RE), within the 705,000 cycles of a 0.5 ms slot, and at 8
+lanes 334,154 cycles (7.29 per RE). The symbol mask and the three-cycle zero
+RE are what make this fit: issuing every RE at the lane time would take
+733,824 cycles.
 
 Memories
 --------
