@@ -369,8 +369,12 @@ later slot boundary, for the next slot ``n``:
 
 A combiner pass completes the weights 1,392 cycles after the allocation's
 last beat is accepted. When the block waits at the boundary for them, the
-slot's first beat is accepted on ``ant_*`` 1,398 cycles after that beat, or
-1,412 when the slot's first RE is allocated and its layer beat is waiting.
+slot's first beat is accepted on ``ant_*`` 1,398 cycles after that beat at
+every lane count, or 1,404 plus the lane time when the slot's first RE is
+allocated and its layer beat is waiting, and one cycle more at 5 lanes,
+where a weight word spans three terms of a lane and the weight loader
+settles a cycle longer: 1,420 at 4 lanes, 1,421 at 5, 1,416 at 6 and 7, and
+1,412 at 8.
 The weight loader's reads go first in the weight store: a finished weight
 word that meets a load (eight reads, each time an allocated RE needs weights
 that the lanes do not hold) waits for it, and the pass with it.
